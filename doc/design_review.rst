@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+This table keeps the faults found by reading the plan before any design work. Each fault was shown with a
+concrete failing case. Rows R1 to R10 come from the first reading and rows S1 to S6 from a second reading of
+the fixed plan. Every fix is now part of the specification. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A registered ``rpt_ready`` breaks the handshake. Ready low until cycle 4 and high from cycle 5 is seen a
+       cycle late, so one report is taken twice, and when ready falls a shown report is lost. Dropping
+       ``rpt_valid`` for a cycle instead withdraws it before acceptance and can livelock a receiver whose
+       ready follows valid.
+     - serious
+     - ``rpt_ready`` is the one unregistered input and drives the load enable of the registered
+       ``rpt_valid`` and ``rpt_data`` stage.
+     - ``+test=ready``, with ready held high, toggling every cycle and registered from ``rpt_valid``
+   * - R2
+     - ``rst_smp_n`` low for 20 cycles in a run with no register write. The register file's clock gate stays
+       closed, so RUN, GROUPS, CODE and BEAM_MASK keep their values and the run restarts on release. At
+       power-up the gated flops stay unknown.
+     - serious
+     - Every ``acq_clock_gate`` enable is or'ed with its domain's reset, and the enable logic runs on the
+       ungated clock.
+     - ``+test=reset_smp`` (reset while idle with beams masked, then every register read), the four-state
+       reset simulation of the netlist
+   * - R3
+     - L = 11, pass 1, d0 = 11. The pass needs words 2 to 131 (130 words) but read 129, so positions 524 and
+       525 never enter the window and delays 20 and 21 lose the term of chip 126. L = 15 needs 131 words.
+     - serious
+     - S(p) = 127 + floor((r + L - 1) / 4) words with r = d0 mod 4, a window of floor((r + L - 1) / 4) + 1
+       words, and lane taps that move with r.
+     - ``model/check_schedule.py`` against a direct correlation for every L from 10 to 16 with c(126) not
+       zero, ``+test=basic`` and ``+test=workload`` at the chosen LANES. The bench keeps the top's
+       parameters, so the RTL at an odd L is not run and the odd cases rest on the model check.
+   * - R4
+     - NCI_SHIFT = 0, GROUPS = 31 and a path of 20,000 a group at beam 4, delay 200. The peak and its four
+       neighbours all saturate at 65,535. A strict maximum finds no candidate, and a non-strict one fills all
+       eight reports with the one path.
+     - moderate
+     - Strictly greater than the neighbours at beam b-1 and delay d-1, not smaller than those at b+1 and
+       d+1, both circular. The report has a saturation flag.
+     - ``+test=plateau``, exactly one candidate with the flag set
+   * - R5
+     - BEAM_MASK takes beam 2 only. The gated tiles of beams 1 and 3 hold stale or unknown drain values,
+       which enter the power sums and the neighbour test, so the run reports none or goes unknown.
+     - moderate
+     - A masked beam's magnitude is forced to 0 before the power sum, so it adds nothing to the noise sum and
+       never blocks the neighbour test.
+     - ``+test=mask``, one beam unmasked, all masked (one none report), masked beams read 0
+   * - R6
+     - Cell (b, 0) needs delays 490 to 505 and 507, and cell (b, 507) needs 3 to 18 and 0. One scan of 508
+       reads gives the first and last 18 delays partial windows.
+     - moderate
+     - The CFAR reads 544 words (delays 490 to 507, 0 to 507, 0 to 17) and judges each cell once. The cycle
+       table counts them.
+     - ``+test=wrap``, paths at delays 0 and 507
+   * - R7
+     - RUN = 1 is performed on clk_smp, and ``rst_smp_n`` pulses before the acknowledge crosses. After
+       release the request is still up, so RUN = 1 is performed again and a run starts on reset values of
+       CODE, TRIM and GROUPS.
+     - moderate
+     - A clk_smp reset sets SMP_RESET, and while it is set a RUN = 1 write is refused and sets WRITE_ERR.
+       RUN_COUNT and DROP_COUNT are the reliable record where a clear of a status bit is repeated.
+     - ``+test=reset_smp``, reset swept across a request's lifetime, access in the first cycle after release
+   * - R8
+     - 0.48 x 210 x 140 um less 5,698 um2 of macros leaves 8,414 um2 for cells, but a recount gives about
+       9,400 um2 and 57,000 cells at L = 12 (53,000 at L = 10). Padding takes another 10% of the rows
+       outside the utilization figure.
+     - moderate
+     - A script computes the outline from the first synthesis at the chosen L, and the density budget states
+       the padding.
+     - first synthesis run record, floorplan check of utilization
+   * - R9
+     - About 18,500 clk_smp flops at L = 16 give 1,160 flops a chain over 16 chains, above 1,000.
+     - moderate
+     - clk_smp gets N = ceil(flops / 1,000) + 1 chains and clk_reg one, fixed with LANES at the first
+       synthesis before the ports freeze.
+     - scan shift simulation and the floorplan check
+   * - R10
+     - The 500 ps output budget less 350 ps of insertion delay leaves about 104 ps for the ``rpt_*`` paths.
+     - not taken as stated
+     - The budgets count from the mean clock arrival at the port registers, so the launch insertion delay is
+       not charged in full. What holds is taken in. The port registers are LVT or SLVT flops against their
+       pins, clocked within the clock check's window of the mean, with the 5 fF port load in the
+       constraints.
+     - placed and routed timing of the smp and rpt paths; clocks check of port registers
+   * - S1
+     - With SMP_RESET cleared after programming, a clk_smp reset between the programming and the clear, or a
+       clear that the port repeats after a reset, leaves SMP_RESET at 0, and RUN starts on cleared
+       configuration.
+     - serious
+     - The programming sequence clears SMP_RESET first, then writes the configuration, then RUN.
+     - ``+test=reset_smp``, reset between each pair of the sequence's writes
+   * - S2
+     - With one active antenna the peak is equal in all eight beams. The strict circular beam comparison
+       rejects every beam, so the path gives no candidate.
+     - moderate
+     - When all eight beams are equal at a delay, beam 0 passes the beam comparison and the others fail it.
+     - ``+test=equal_beams``, exactly one candidate at beam 0
+   * - S3
+     - A reported delay had no stated time origin, and the pairing of samples into chips depended on the
+       cycle at which RUN took effect.
+     - serious
+     - Valid samples are counted modulo 1016 from the first after the clk_smp reset, and runs start at count
+       0. Delay d puts the symbol boundary at count 2d mod 1016.
+     - ``+test=basic`` and ``+test=workload``, reports match the model whatever cycle RUN arrives in
+   * - S4
+     - The reset was asserted asynchronously into flops that use it synchronously and into clock-gate
+       enables, so ``rpt_valid`` could go metastable and gated clocks could give runt pulses.
+     - serious
+     - ``acq_reset_sync`` synchronizes both assertion and release. The minimum pulse is four cycles.
+     - crossings check of the sign-off, ``+test=reset_smp``
+   * - S5
+     - A complete surface could not be held for reading. Clearing RUN aborts, which leaves a partial surface
+       if too early, while too late the next run is already overwriting it, and no status bit tells which.
+     - moderate
+     - CTRL.SINGLE ends the runs after the current one and keeps its surface, and STATUS.SURFACE_VALID shows
+       when a complete surface is held.
+     - ``+test=basic``, a SINGLE run with the whole surface read
+   * - S6
+     - The clock trunk rule and its report took only clk_smp, so clk_reg's trunk could route off M6 and M7
+       unreported.
+     - moderate
+     - The rule and the rules report take the trunk nets of every defined clock, including those after clock
+       gates.
+     - rules report on the routed database

@@ -1,0 +1,608 @@
+======================
+Danube-ACQ design plan
+======================
+
+Danube-ACQ is the preamble-acquisition block of the UWB HRP anchor radio. It takes the four antenna streams
+after carrier derotation, corrects each antenna's gain and phase, folds eight preamble symbols per antenna,
+forms eight fixed beams, correlates every beam against the 508-chip preamble symbol at every delay, sums power
+over up to 32 groups and reports up to eight beam-delay candidates per run. It is one flat level,
+``danube_acq``, on ASAP7 at 998.4 MHz, with about 50,000 cells and ten SRAM macros.
+
+We keep one level. At this size the block can be placed, routed and signed off flat, and the reserved M7 pattern and
+the clock trunk rule apply across the whole block, where a partition edge would only complicate them.
+Placement regions keep the eight beam tiles apart.
+
+The gain correction ahead of the transform and the zero-padded spatial transform follow "Implementation of a
+Direct-Imaging and FX Correlator for the BEST-2 Array", sections "Complex Gain Calibration" and "Correlation
+using a spatial Fourier transform". There the complex gain of every element is corrected before the spatial
+transform, and the antenna signals are zero-padded so that the transform gives twice as many beams in each
+array dimension. Our four antennas form one line, so an 8-point transform of four antennas and four zeros
+gives eight beams at half the natural spacing. This limits the straddle loss between beams.
+
+
+Data flow
+=========
+
+Samples arrive on the west edge at two per chip. ``acq_input`` trims them and sums sample pairs to chip
+spacing. ``acq_fold`` adds each chip position of the symbol over the eight symbols of a group into the
+filling fold buffer, while the other buffer, which holds the previous group, is read four positions a cycle.
+Four ``acq_dft`` units turn each position read into eight beams. Each beam tile (``acq_beam``) keeps a sliding
+window over its beam's folded symbol, and its ``LANES`` lanes (``acq_lane``) correlate the window with the code
+chip that ``acq_seq`` broadcasts, one delay per lane. ``acq_power`` takes magnitudes and sums them over the
+groups of a run in the power memories. When the run's last group is in, ``acq_cfar`` searches the surface and
+sends the reports east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 46 20
+
+   * - unit
+     - instances
+     - function
+     - output
+   * - ``acq_input``
+     - ``u_input``
+     - registers ``smp_valid`` and ``smp_data``, trims each antenna, sums sample pairs, counts valid samples
+     - one chip per two valid samples, 4 antennas x 5-bit I/Q
+   * - ``acq_fold``
+     - ``u_fold``
+     - folds into one buffer, reads the other four positions a cycle
+     - 4 positions x 4 antennas x 8-bit I/Q
+   * - ``acq_dft``
+     - ``u_dft[0]`` to ``u_dft[3]``
+     - 8-point spatial DFT of one position, antennas zero-padded
+     - 8 beams x 10-bit I/Q each
+   * - ``acq_seq``
+     - ``u_seq``
+     - run, group and pass control, fold read addresses, code chip and strobes
+     -
+   * - ``acq_beam``
+     - ``u_beam[0]`` to ``u_beam[7]``
+     - window of one beam, drain chain of its lanes
+     - one delay a cycle after each pass
+   * - ``acq_lane``
+     - ``u_lane[0]`` to ``u_lane[LANES-1]`` in each tile
+     - one delay per pass, a 17-bit add or subtract per cycle
+     - 17-bit I/Q
+   * - ``acq_power``
+     - ``u_power``
+     - magnitude, shift, noncoherent sum, surface reads
+     - 8 x 16 bits per delay
+   * - ``acq_cfar``
+     - ``u_cfar``
+     - CFAR, top eight, report buffer and output stage
+     - 64-bit reports
+   * - ``acq_regs``
+     - ``u_regs``
+     - register file, clk_smp side of the register crossing
+     -
+   * - ``acq_regport``
+     - ``u_regport``
+     - register port on clk_reg
+     -
+
+Cell-specific instances sit only in wrappers: ``acq_sram_fold`` (fakeram7_128x64), ``acq_sram_power``
+(fakeram_256x128), ``acq_clock_gate`` (ICGx1_ASAP7_75t_L with its test enable), ``acq_sync`` (two-flop
+synchronizer) and ``acq_reset_sync`` (``u_rst_smp``, ``u_rst_reg``). The macro inside each memory wrapper is
+``u_ram``, and the wrappers are ``u_fold_ram0`` to ``u_fold_ram7`` and ``u_power_ram0`` and ``u_power_ram1``.
+
+``LANES`` is a top parameter from 10 to 16. It is planned at 12 and is set at the first synthesis to the value
+that lands nearest 50,000 placed cells. The surface rate holds across the whole range (see the cycle table
+below).
+
+
+Number formats
+==============
+
+All values are two's complement unless marked unsigned. The reference model follows these rules bit for
+bit, and each rounding is stated here once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - step
+     - rule
+     - result
+   * - input
+     - antenna a: I = ``smp_data[8a+3:8a]``, Q = ``smp_data[8a+7:8a+4]``
+     - 4 bits
+   * - trim
+     - gain g = gi + j gq from TRIMa, 8 bits each with 6 fraction bits (unity 64).
+       I = xi gi - xq gq, Q = xi gq + xq gi, exact. Each result v is then rounded half up,
+       t = floor((v + 32) / 64), and saturated to -8 to 7.
+     - 4 bits
+   * - pair sum
+     - s(k) = t(2k) + t(2k+1) over the valid-sample count, exact
+     - 5 bits, -16 to 14
+   * - fold
+     - F(p) = sum of s at position p over the group's 8 symbols, exact. Symbol 0 writes, symbols 1 to 7
+       read, add and write back. The fold never saturates.
+     - 8 bits, -128 to 112
+   * - spatial DFT
+     - for beam k = 0 to 7, S = sum over antennas n = 0 to 3 of F_n w(nk mod 8), where F_n = Fr + j Fi is
+       antenna n's fold value and w comes from the table below in units of 1/256. Real part SR = sum (Fr wr - Fi wi), imaginary part SI = sum (Fr wi + Fi wr).
+       Each part is halved with rounding half up, B = floor((S + 256) / 512).
+     - 10 bits, -303 to 295
+   * - lane
+     - y(b,d) = sum over i = 0 to 126 of c(i) B_b((4i + d) mod 508), c(i) in {-1, 0, +1}, exact
+     - 17 bits
+   * - magnitude
+     - m = max(abs(I), abs(Q)) + floor(3 min(abs(I), abs(Q)) / 8). A masked beam has m = 0.
+     - 17 bits unsigned
+   * - noncoherent sum
+     - P = min(65535, P_prev + (m >> NCI_SHIFT)). The first group of a run takes P_prev = 0.
+     - 16 bits unsigned
+
+The twiddle w(m) is 256 exp(-j 2 pi m / 8) rounded to integers, and 181 is 256 / sqrt(2) rounded.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+m      0      1      2      3      4      5      6      7
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+wr     256    181    0      -181   -256   -181   0      181
+wi     0      -181   -256   -181   0      181    256    181
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Memory words:
+
+- Fold word (64 bits), antenna a: I in ``[16a+7:16a]``, Q in ``[16a+15:16a+8]``.
+- Power word (128 bits), beam b in ``[16b+15:16b]``.
+
+
+Correlation pass schedule
+=========================
+
+The preamble symbol is the 127-chip ternary code spread by 4, so code chip i sits at symbol position 4i.
+With L = ``LANES``, pass p covers the L delays d0 = pL to pL + L - 1. We write r = d0 mod 4.
+
+In step i (i = 0 to 126) ``acq_seq`` sends c(i) to every lane of every beam, and lane j adds, subtracts or
+holds window slot r + j, which holds position 4i + d0 + j. The window therefore spans
+floor((r + L - 1) / 4) + 1 words and shifts by one word, four positions, each cycle. A pass starts at word
+floor(d0 / 4) and reads
+
+    S(p) = 127 + floor((r + L - 1) / 4)
+
+words, wrapping from word 126 to word 0. The first S(p) - 127 words fill the window. Lane j taps word
+floor((r + j) / 4), position (r + j) mod 4 of the window, so the taps move with r from pass to pass. At L = 12
+and 16, r is 0 in every pass and the taps are fixed. At L = 10 and 14 r takes 0 and 2, and at odd L all four
+values.
+
+Passes run back to back. At a pass end each lane copies its sums into its drain register and starts the next
+pass from zero. The drain registers shift one lane a cycle toward the east end of the tile, where lane 0
+sits, so delays leave in increasing order. ``acq_seq`` drives the code chip and the pass-start and pass-end
+strobes through a register tree (one copy per beam tile, then one per lane quad), and the window data are
+delayed by the same number of stages.
+
+The last pass covers delays up to ceil(508 / L) L - 1. Delays of 508 and above are computed and then dropped
+before ``acq_power``, because they would add delays 0 onward a second time.
+
+The cycle budget is one group, 8 symbols x 508 chips x 2 samples = 8,128 cycles with ``smp_valid`` held high.
+A group's correlation must end before the next group is folded. The last group of a run also needs the CFAR
+to end before the next run's first correlation writes the power memories, which is again at least 8,128
+cycles after the last correlation started. The table charges the CFAR to every group, which covers both.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - L
+     - 10
+     - 11
+     - 12 (planned)
+     - 13
+     - 14
+     - 15
+     - 16
+   * - passes per group, ceil(508/L)
+     - 51
+     - 47
+     - 43
+     - 40
+     - 37
+     - 34
+     - 32
+   * - values of r
+     - 0, 2
+     - 0 to 3
+     - 0
+     - 0 to 3
+     - 0, 2
+     - 0 to 3
+     - 0
+   * - words per pass, S(p)
+     - 129
+     - 129, 130
+     - 129
+     - 130
+     - 130
+     - 130, 131
+     - 130
+   * - window words, largest
+     - 3
+     - 4
+     - 3
+     - 4
+     - 4
+     - 5
+     - 4
+   * - delays dropped, ceil(508/L) L - 508
+     - 2
+     - 9
+     - 8
+     - 12
+     - 10
+     - 2
+     - 4
+   * - readout cycles, sum of S(p)
+     - 6,579
+     - 6,087
+     - 5,547
+     - 5,200
+     - 4,810
+     - 4,437
+     - 4,160
+   * - correlation cycles with about 20 of pipeline
+     - 6,600
+     - 6,110
+     - 5,570
+     - 5,220
+     - 4,830
+     - 4,460
+     - 4,180
+   * - CFAR, 544 reads plus sorting, about
+     - 560
+     - 560
+     - 560
+     - 560
+     - 560
+     - 560
+     - 560
+   * - slack in 8,128 cycles, about
+     - 970
+     - 1,460
+     - 2,000
+     - 2,350
+     - 2,740
+     - 3,110
+     - 3,390
+
+The pipeline and CFAR figures are estimates. The smallest slack, about 970 cycles at L = 10, covers any error
+in them. Gaps in ``smp_valid`` only lengthen the fold, so they add slack.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 20 20
+
+   * - macros
+     - use
+     - word
+     - banking
+     - accesses
+   * - 8 x fakeram7_128x64
+     - two fold buffers, buffer 0 in ``u_fold_ram0`` to ``u_fold_ram3``, buffer 1 in ``u_fold_ram4`` to
+       ``u_fold_ram7``
+     - one position, four antennas, 8-bit I/Q
+     - bank = p mod 4, address = p div 4 (127 of 128 words)
+     - fill: one read-modify-write per bank every 8 cycles. Readout: one read per bank per cycle.
+   * - 2 x fakeram_256x128
+     - power sums
+     - one delay, eight beams, 16 bits each
+     - bank = d mod 2, address = d div 2 (254 of 256 words)
+     - one read-modify-write per delay, 544 CFAR reads per run, surface reads in free cycles
+
+Groups alternate between the two fold buffers. The filling buffer and the read buffer are different macros,
+so no bank serves two units at once. The buffers swap when the eighth symbol of a group is folded. The
+correlation of the previous group has always ended by then (cycle table above), and an assertion in
+``acq_seq`` checks it. The first symbol of a group writes the fold buffer without reading it, because a read
+would add the previous group's sums.
+
+The power update takes up to L delays in consecutive cycles. Consecutive delays alternate banks, so each
+single-port bank sees one read and one write every two cycles and keeps up exactly. ``acq_power`` cannot stall
+the array, so it buffers at least 16 beats, one pass at L = 16. The first group of a run writes the power sums
+without reading them. The CFAR reads through ``acq_power``'s read port while ``acq_power`` is otherwise idle,
+and a surface read from the register port waits at most 64 clk_smp cycles for a free cycle.
+
+Read data are valid in the cycle after a read with ``ce_in`` high, a write returns the old data, and
+``rd_out`` holds while ``ce_in`` is low. The project has its own model of each macro, because
+fakeram7_128x64 ships only an empty stub and the shipped fakeram_256x128 model ORs writes. A reset does not
+clear either memory. Neither is read before it is written in a run. The Liberty views of both macros are
+typical only, so the 10% derate applies and every figure that rests on them is an estimate.
+
+
+Run control
+===========
+
+``acq_input`` counts valid samples modulo 1016, from count 0 at the first valid sample after the clk_smp
+reset ends. Only a clk_smp reset restarts the count. Sample count n belongs to chip position
+floor(n / 2) mod 508, and the pairs summed are counts 2k and 2k + 1. Because every run starts at count 0, a
+reported delay d places the symbol boundary at sample count 2d mod 1016 whatever cycle the run started in.
+
+BUSY is RUN or'ed with the activity of the fold, correlation, power and CFAR units. Staged reports do not count.
+
+- A run starts at the first valid sample with count 0 at which RUN = 1 and no unit is active.
+- It folds GROUPS + 1 groups of eight symbols (8 x 1016 valid samples each). Each folded group is correlated
+  while the next one is folded.
+- When the last group's correlation and power update end, the CFAR runs once and stages the reports.
+- While RUN stays 1, runs repeat back to back. The next run's first group starts folding with the sample
+  after the previous run's last folded sample, which has count 0, so it overlaps the last correlation and the
+  CFAR of the previous run.
+- If SINGLE = 1 when a run's last group has been folded, no further run starts. The block clears RUN at that
+  moment without an abort, and the run's correlation, CFAR and reports complete. The power memories then hold
+  that run's complete surface until the next run's first correlation writes them.
+- SURFACE_VALID is 1 from the end of a run's CFAR until the next run first writes the power memories, an
+  abort or a clk_smp reset, and 0 otherwise.
+- A host write that clears RUN while it is 1 aborts at once. Fold and correlation stop, partial sums are
+  discarded, a running CFAR is abandoned without reports or a RUN_COUNT step, and staged reports are still
+  delivered. BUSY falls within 200 clk_smp cycles.
+
+The outcomes of these rules at the registers, phase by phase, are tabled in "Danube-ACQ ports and
+registers", section "Run control".
+
+
+Detection
+=========
+
+``acq_cfar`` runs once per run, after the last group's last power update. It reads 544 power words in delay
+order, delays 490 to 507, then 0 to 507, then 0 to 17, so that every cell sees its whole reference window
+across the wrap, and it judges each cell (b, d), d = 0 to 507, once. All delay arithmetic is modulo 508 and all
+beam arithmetic modulo 8.
+
+- Beam sum T(d) is the sum of P(b,d) over the unmasked beams. Masked beams read 0, so they add nothing.
+- Noise total N(d) is the sum of T over the 32 reference delays d - 18 to d - 3 and d + 3 to d + 18. Delays
+  d - 2 to d + 2 are the guard. The reported noise mean is floor(N(d) / 32).
+- Threshold. The cell passes when P(b,d) >= 1 and 512 P(b,d) > CFAR_SCALE N(d), in integers without
+  division. CFAR_SCALE has 4 fraction bits, so this is P above CFAR_SCALE / 16 times the mean beam sum. With
+  n unmasked beams of equal noise the threshold lies at n CFAR_SCALE / 16 times one beam's noise level.
+- Local maximum. The cell must satisfy P(b,d) > P(b-1,d), P(b,d) >= P(b+1,d), P(b,d) > P(b,d-1) and
+  P(b,d) >= P(b,d+1). A saturated plateau then gives exactly one candidate. When P(0,d) to P(7,d) are all
+  equal, beam 0 passes the beam comparison and beams 1 to 7 fail it, while the delay comparison still
+  applies. Without this rule a path seen equally in all beams (one active antenna) gives no candidate.
+- Ranking. Candidates are ranked by power, strongest first. Among equal powers the one judged earlier
+  (lower delay, then lower beam) ranks first. The eight best are reported.
+
+A run with no candidate sends one report with the none flag, so every run that is not dropped ends with
+exactly one report with the last flag. Reports wait in an 8-entry buffer ahead of the registered output
+stage. A run's reports enter the buffer together. If any report of an earlier run is still in the buffer or
+the output stage when a CFAR ends, the new run's reports are dropped whole, DROP_COUNT steps and RPT_DROP is
+set. RUN_COUNT steps at every CFAR that ends, dropped or not. The report format is given in "Danube-ACQ ports
+and registers", section "Reports".
+
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - pin
+     - logic
+   * - clk_smp
+     - 1,001.6 ps (998.4 MHz)
+     - ADC sample clock
+     - west
+     - everything but ``acq_regport``
+   * - clk_reg
+     - 8,012.8 ps (124.8 MHz)
+     - separate source, asynchronous to clk_smp
+     - north
+     - ``acq_regport``
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - uncertainty, both clocks
+     - 30 ps setup, 8 ps hold
+   * - clk_smp skew and insertion delay
+     - 80 ps, 350 ps
+   * - corners
+     - SS 0.63 V 100 C with 5% OCV for setup, SS and FF for hold
+   * - crossings and reset pins
+     - ``set_max_delay -ignore_clock_latency`` 1.0 ns with ``set_false_path -hold``
+   * - cell mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 10 ns (100 MHz) from their own pins
+
+The crossings are the request and acknowledge levels of the register port through ``acq_sync``, the
+address, write data and read data holding registers that they qualify, and the two reset pins. A bound of
+1.0 ns, just under one clk_smp period, keeps the held data settled before the synchronized level that
+qualifies it is used on either side. In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1. Port budgets
+count from the mean clock arrival at the port registers, which are LVT or SLVT flops placed against their
+pins and clocked within the clock check's window of that mean (5% of the period or 30 ps).
+
+Resets
+------
+
+Each domain has its own active-low reset pin. ``acq_reset_sync`` samples the pin with two flops of the domain's
+clock, without an asynchronous clear, because ASAP7's scan flops have none. Both assertion and release are
+therefore synchronous, and no flop or clock-gate enable sees the pin itself. The internal reset is active high,
+follows each edge of the pin two to three cycles later and is used synchronously by all other logic. The
+minimum pulse is four cycles of the domain's clock while that clock runs. Under ``test_mode`` the internal
+reset follows the pin directly. Datapath registers carry no reset.
+
+A reset of clk_smp alone resets every clk_smp register that has a reset, stops acquisition, drops staged reports, holds
+``rpt_valid`` low and sets SMP_RESET. The memories keep their contents. A reset of clk_reg alone clears only
+``acq_regport``, and acquisition goes on. "Danube-ACQ ports and registers", section "Resets", gives the
+outcomes at the ports.
+
+Clock gating
+------------
+
+Every ``acq_clock_gate`` enables its clock with ``enable | rst``, and its enable logic runs on the ungated clock,
+so that a synchronous reset reaches the flops behind a closed gate. The gate's test enable is ``scan_en``.
+Gating never changes function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated group
+     - enable
+   * - each beam tile
+     - a pass runs and the beam is unmasked
+   * - window shift registers
+     - the fold buffer is read
+   * - fold and DFT pipelines
+     - a fold or a readout runs
+   * - power unit
+     - the correlation stream, the CFAR or a surface read uses it
+   * - CFAR unit
+     - the CFAR runs or reports wait
+   * - register file
+     - a write is performed
+
+Scan
+----
+
+Scan is full, and every chain stays within one clock domain. clk_smp gets ceil(flops / 1,000) + 1 chains
+and clk_reg one, which takes the last index. The extra clk_smp chain keeps every chain under 1,000 flops after
+stitching by location, which leaves the chains uneven. Stitching follows the first global placement. The top
+parameter ``SCAN_CHAINS`` carries N, the total (RTL default 18). N is fixed at the first synthesis, before the
+ports freeze, and stands here as N = (set at the first synthesis). In the RTL ``scan_in`` is unread and
+``scan_out`` is tied low, and both are listed as inserted.
+
+
+Floorplan
+=========
+
+The core is sized by script from the first synthesis at the chosen L, for 48% utilization (standard cells
+after scan, taps and macros over the core area) at about 1.5:1 wide. The die width is a multiple of 0.192 um,
+three M7 pitches, so the reserved pattern stays in phase with the chip's grid at both edges. The height is a
+whole number of 0.27 um rows. Padding takes about another 10% of the row area, which the 48% does not count,
+so the density budget states it separately. Outline: (set at the first synthesis).
+
+- West. The input and trim logic sits just inside the west pins. The eight fold macros stand in two columns
+  of four with their pin edges facing a shared channel, the west column mirrored (MY) and the east column
+  unmirrored (R0). The fold logic, the buffer selection and the four DFTs sit in and beside that channel.
+- Centre. The eight beam tiles are horizontal stripes, beam 0 at the south, each in its own placement region.
+  Window data enter each stripe at its west end, and drain results leave at its east end. ``acq_seq`` sits at
+  the middle of the west side of the array, so the tree to every lane quad is short.
+- East. The magnitude logic sits at the stripe ends. Then come the two power macros side by side with their
+  pin edges facing the NCI and CFAR logic between them (west macro MY, east macro R0), and the report buffer
+  at the east pins.
+- North middle. ``acq_regport`` and ``acq_regs``. Configuration fans out west (trims), to the sequencer (code)
+  and east (CFAR and NCI).
+
+Every macro has a halo wide enough for pin escape and hold buffers, wider on its pin edge. Rows narrower
+than 14 um beside a macro are blocked. Both macro types have their signal pins on M4 along one edge, the west
+edge in R0, so the orientations above turn every macro's pins toward its logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``clk_smp``, ``rst_smp_n``, ``smp_valid``, ``smp_data[31:0]``
+     - M4, ``clk_smp`` on M6
+   * - east
+     - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``
+     - M4
+   * - north
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - M5, ``clk_reg`` on M7 on a free track
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+     - M5
+
+The clock pins sit on trunk layers so that each trunk starts on M6 or M7 at its pin.
+
+
+Product rules
+=============
+
+A Python script generates the rules from the installed kit at build time, and a report on the routed
+database counts each of them. Every count must be zero.
+
+- Reserved tracks. M7 track k of the kit's grid, counted from the die's west edge, is reserved when
+  k mod 3 = 0. The block draws nothing on it, and its abstract LEF leaves these tracks open. Only the other two
+  tracks in three carry signals, clock and power. M7 wider than 0.032 um needs 0.072 um spacing, which does not
+  fit between reserved tracks, so every M7 shape of the block, straps and via landings included, is a
+  minimum-width wire on a free track.
+- Clock trunk. For every clock, clk_smp and clk_reg, the trunk is every net from the clock's root pin down to
+  the level above the leaf buffers, including the nets after clock gates. A clock net belongs to the trunk
+  when it drives at least one clock buffer, inverter or gate. The rule and its report find these nets from
+  every defined clock, and they route on M6 and M7 only, pin access and via stacks aside. The clk_smp trunk
+  enters from the west pin on M6 and branches as an H-tree over the array.
+- Padding. Every master with four or more signal pins, scan flops included, gets one site (0.054 um) of
+  placement padding on each side. The masters are selected by a query of the LEF.
+
+
+Power grid
+==========
+
+The grid runs M1 and M2 rails along the rows, M5 and M6 straps, minimum-width M7 straps on free tracks only,
+and M8 and M9 straps, which are the block's supply pins. M5 straps cross the macros and reach their M4 supply
+stripes. Signals use M1 to M7.
+
+The static IR limit is 2.5% per rail. The block is one flat level, so the whole budget is its own. The
+analysis adds 2.5 mW per fakeram7_128x64 and 5 mW per fakeram_256x128, 30 mW for the ten macros, to the
+cells' power from the sustained workload's activity.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - item
+     - derivation
+     - figure
+   * - group period
+     - 8 symbols x 508 chips x 2 samples, one surface per group
+     - 8,128 cycles
+   * - fold range
+     - 8 symbols x pair sums of -16 to 14
+     - -128 to 112, 8 bits
+   * - fold word and depth
+     - 4 antennas x 2 x 8 bits, 508 positions over 4 banks
+     - 64 bits, 127 words
+   * - DFT range
+     - Each part sums four terms of at most 128 x (181 + 181) for odd twiddles or 128 x 256 for even ones.
+       Worked term by term over the fold range, the extremes after rounding are -303 and 295, at beams 1
+       and 7. The complex size is at most 4 x 128 sqrt(2) x 256 / 512, about 362.
+     - 10 bits
+   * - lane width
+     - 127 chips x 303 = 38,481, above 32,767
+     - 17 bits
+   * - magnitude
+     - 38,481 + floor(3 x 38,481 / 8) = 52,911
+     - 17-bit field
+   * - power word and depth
+     - 8 beams x 16 bits, 508 delays over 2 banks
+     - 128 bits, 254 words
+   * - power update rate
+     - one delay a cycle, banks alternate, one read and one write per bank every 2 cycles
+     - full use during a drain
+   * - CFAR sums
+     - T <= 8 x 65,535 = 524,280, N <= 32 T = 16,776,960, mean <= 524,280
+     - 20, 24 and 19 bits
+   * - threshold products
+     - 512 x 65,535 and 255 x 16,776,960
+     - 25 and 32 bits
+   * - report buffer
+     - one run's eight reports
+     - 8 entries
+   * - cycle budget
+     - cycle table above, smallest slack at L = 10
+     - about 970 cycles
+   * - outline estimate
+     - core = (cells + 5,698 um2 of macros) / 0.48 at 1.5:1. The macros are 8 x 16.72 x 21.6 and
+       2 x 16.72 x 84 um. Cells of 8,600 to 10,900 um2 for L = 10 to 16 give about 211 x 141 to
+       228 x 152 um, and the recount of about 9,400 um2 at L = 12 gives about 217 x 145 um.
+     - set at the first synthesis
+   * - scan chain length
+     - flops / (ceil(flops / 1,000) + 1) < 1,000, one load of 1,000 cycles at 100 MHz takes 10 us
+     - N fixed at the first synthesis
