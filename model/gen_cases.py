@@ -1,0 +1,327 @@
+import argparse
+import math
+import random
+import sys
+from dataclasses import dataclass
+import pathlib
+
+import acq_model as model
+
+CODE_SEED = 127
+CODE_TRIALS = 64
+LANES = 12
+NOISE_SIGMA = 0.45
+
+# Channel gain and phase error of each antenna, and the trims that correct it
+CHANNEL = ((1.00, 0.00), (0.96, 0.12), (1.04, -0.09), (0.98, 0.06))
+
+
+@dataclass
+class Path:
+    beam: float  # phase step per antenna pi * beam / 4
+    sample_delay: int  # symbol boundary at this sample count, 2d for delay d
+    amplitude: float
+    phase: float
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    paths: list
+    groups: int  # -1 picks the smallest value that saturates the plateau
+    nci_shift: int
+    cfar_scale: int
+    beam_mask: int = 0xFF
+    antennas: int = 4
+    zero_field: int = 0b00
+    seed: int = 0
+
+
+CASES = [
+    Case("basic", "One path at beam 2, delay 137. The other two reports are the array sidelobes "
+         "at beams 5 and 7.",
+         [Path(2, 274, 4.5, 0.4)], groups=0, nci_shift=0, cfar_scale=44, seed=11),
+    Case("multipath", "Three paths at beams 1, 5.5 and 6 and delays 60, 75 and 311. More than eight "
+         "cells pass the threshold, so the eight strongest are reported. Zero chips are written as 10.",
+         [Path(1, 120, 4.0, 0.3), Path(5.5, 150, 3.0, 2.1), Path(6, 622, 2.5, -1.2)],
+         groups=1, nci_shift=1, cfar_scale=16, zero_field=0b10, seed=12),
+    Case("plateau", "A strong path between beams 3 and 4 and between delays 200 and 201. GROUPS is the "
+         "smallest value at which all four cells reach 65535, and the plateau gives one saturated report.",
+         [Path(3.5, 401, 6.5, 0.9)], groups=-1, nci_shift=0, cfar_scale=32, seed=13),
+    Case("equal_beams", "Antenna 0 alone (TRIM1 to TRIM3 are zero), so all eight beams are equal. "
+         "One path at delay 250 gives one report at beam 0.",
+         [Path(4, 500, 5.0, -0.5)], groups=1, nci_shift=2, cfar_scale=40, antennas=1, seed=14),
+    Case("mask_one", "Only beam 6 is taken. Paths at beam 6, delay 90 and at beam 2, delay 400.",
+         [Path(6, 180, 4.0, 1.7), Path(2, 800, 4.0, 0.2)], groups=1, nci_shift=1, cfar_scale=160,
+         beam_mask=0x40, seed=15),
+    Case("mask_all", "Every beam is masked, so the run gives one report with the none flag. "
+         "One path at beam 1, delay 30.",
+         [Path(1, 60, 4.5, 0.0)], groups=0, nci_shift=0, cfar_scale=24, beam_mask=0x00, seed=16),
+    Case("wrap", "Paths at beam 2, delay 0 and at beam 5, delay 507. Zero chips are written as 10.",
+         [Path(2, 0, 4.0, 0.6), Path(5, 1014, 4.0, -2.4)], groups=3, nci_shift=2, cfar_scale=48,
+         zero_field=0b10, seed=17),
+]
+
+
+# CODE AND CHANNEL
+
+def periodic_sidelobe(code):
+    worst = 0
+    for shift in range(1, model.CODE_LENGTH):
+        total = sum(code[i] * code[(i + shift) % model.CODE_LENGTH] for i in range(model.CODE_LENGTH))
+        worst = max(worst, abs(total))
+    return worst
+
+
+def make_code():
+    """Best of a fixed set of pseudo-random ternary codes, about 2/3 nonzero, chip 126 nonzero."""
+    generator = random.Random(CODE_SEED)
+    best = None
+    for _ in range(CODE_TRIALS):
+        code = [generator.choice((-1, 0, 1)) for _ in range(model.CODE_LENGTH)]
+        code[-1] = generator.choice((-1, 1))
+        score = periodic_sidelobe(code)
+        if best is None or score < best[0]:
+            best = (score, code)
+    return tuple(best[1])
+
+
+def make_trims(antennas):
+    trims = []
+    for a, (gain, phase) in enumerate(CHANNEL):
+        if a >= antennas:
+            trims.append((0, 0))
+            continue
+        trims.append((round(64 / gain * math.cos(phase)), round(-64 / gain * math.sin(phase))))
+    return tuple(trims)
+
+
+# SIGNAL
+
+def noise(generator):
+    return (sum(generator.random() for _ in range(4)) - 2.0) * NOISE_SIGMA * math.sqrt(3.0)
+
+
+def quantize(value):
+    return model.saturate(math.floor(value + 0.5), -8, 7)
+
+
+def make_samples(case, code):
+    generator = random.Random(case.seed)
+    samples = []
+    for n in range(model.GROUP_SAMPLES):
+        antennas = []
+        for a, (gain, channel_phase) in enumerate(CHANNEL):
+            value_i = 0.0
+            value_q = 0.0
+            for path in case.paths:
+                position = ((n - path.sample_delay) % model.SYMBOL_SAMPLES) // 2
+                chip = code[position // model.SPREAD] if position % model.SPREAD == 0 else 0
+                if chip:
+                    angle = path.phase + math.pi * path.beam * a / 4 + channel_phase
+                    value_i += chip * gain * path.amplitude * math.cos(angle)
+                    value_q += chip * gain * path.amplitude * math.sin(angle)
+            antennas.append((quantize(value_i + noise(generator)), quantize(value_q + noise(generator))))
+        samples.append(model.pack_sample(antennas))
+    return samples
+
+
+# INTENT
+
+class IntentError(Exception):
+    pass
+
+
+def expect(condition, message):
+    if not condition:
+        raise IntentError(message)
+
+
+def found(result, beam, delay):
+    return any(c.beam == beam and c.delay == delay for c in result.candidates)
+
+
+def check_common(case, result):
+    expect(1 <= len(result.reports) <= model.MAX_REPORTS, "report count out of range")
+    fields = [model.unpack_report(word) for word in result.reports]
+    expect([f["last"] for f in fields] == [0] * (len(fields) - 1) + [1], "last flag not on the final report only")
+    expect([f["rank"] for f in fields] == list(range(len(fields))), "ranks not in order")
+    for b in range(model.BEAMS):
+        if not case.beam_mask >> b & 1:
+            expect(all(result.power[d][b] == 0 for d in range(model.POSITIONS)), f"masked beam {b} not zero")
+
+
+def check_basic(case, result):
+    expect(2 <= len(result.candidates) <= 6, f"{len(result.candidates)} candidates, expected a few")
+    top = result.candidates[0]
+    expect((top.beam, top.delay) == (2, 137), "strongest candidate is not the path")
+    expect(all(c.power < model.POWER_MAX for c in result.candidates), "saturated")
+
+
+def check_multipath(case, result):
+    passing = model.cfar(result.power, case.beam_mask, case.cfar_scale, limit=None)
+    expect(len(passing) > model.MAX_REPORTS, f"only {len(passing)} cells pass the threshold")
+    expect(len(result.reports) == model.MAX_REPORTS, "not eight reports")
+    strongest = [(c.beam, c.delay) for c in result.candidates[:3]]
+    expect(strongest in ([(1, 60), (5, 75), (6, 311)], [(1, 60), (6, 75), (6, 311)]), "paths are not the three strongest")
+    expect(all(c.power < model.POWER_MAX for c in result.candidates), "saturated")
+
+
+PLATEAU = [(3, 200), (4, 200), (3, 201), (4, 201)]
+
+
+def plateau_saturated(power):
+    return all(power[d][b] == model.POWER_MAX for b, d in PLATEAU)
+
+
+def check_plateau(case, result):
+    expect(plateau_saturated(result.power), "plateau not saturated")
+    saturated = [c for c in result.candidates if c.power == model.POWER_MAX]
+    expect(len(saturated) == 1, f"{len(saturated)} saturated candidates")
+    expect((saturated[0].beam, saturated[0].delay) == (3, 200), "plateau candidate not at beam 3, delay 200")
+    nearby = [c for c in result.candidates if abs(c.delay - 200) <= 3]
+    expect(len(nearby) == 1, "more than one candidate near the plateau")
+    fields = model.unpack_report(result.reports[0])
+    expect(fields["saturated"] == 1 and fields["rank"] == 0, "plateau report not first with saturation flag")
+
+
+def check_equal_beams(case, result):
+    expect(all(len(set(row)) == 1 for row in result.power), "beams not equal")
+    expect(len(result.candidates) == 1, f"{len(result.candidates)} candidates, expected one")
+    expect((result.candidates[0].beam, result.candidates[0].delay) == (0, 250), "candidate not at beam 0, delay 250")
+
+
+def check_mask_one(case, result):
+    expect(all(c.beam == 6 for c in result.candidates), "candidate in a masked beam")
+    expect(found(result, 6, 90), "path at beam 6, delay 90 missed")
+    expect(result.candidates[0].delay == 90, "path not strongest")
+
+
+def check_mask_all(case, result):
+    expect(len(result.reports) == 1, "more than one report")
+    fields = model.unpack_report(result.reports[0])
+    expect(fields["none"] == 1 and fields["last"] == 1, "report without none flag")
+    expect(all(word == 0 for word in result.surface), "surface not zero")
+
+
+def check_wrap(case, result):
+    expect(found(result, 2, 0), "path at delay 0 missed")
+    expect(found(result, 5, 507), "path at delay 507 missed")
+
+
+CHECKS = dict(basic=check_basic, multipath=check_multipath, plateau=check_plateau, equal_beams=check_equal_beams,
+              mask_one=check_mask_one, mask_all=check_mask_all, wrap=check_wrap)
+
+
+# BUILD
+
+def make_config(case, code, groups):
+    return model.Config(groups=groups, nci_shift=case.nci_shift, cfar_scale=case.cfar_scale,
+                        beam_mask=case.beam_mask, trims=make_trims(case.antennas), code=code)
+
+
+def smallest_saturating_groups(samples, case, code):
+    correlation = model.run(samples, make_config(case, code, 0)).correlation
+    power = [[0] * model.BEAMS for _ in range(model.POSITIONS)]
+    for groups in range(32):
+        model.accumulate(power, correlation, case.nci_shift, case.beam_mask, groups == 0)
+        if plateau_saturated(power):
+            return groups
+    raise IntentError("plateau never saturates")
+
+
+def build(case, code):
+    samples = make_samples(case, code)
+    groups = smallest_saturating_groups(samples, case, code) if case.groups < 0 else case.groups
+    config = make_config(case, code, groups)
+    result = model.run(samples, config)
+    scheduled = model.correlate_scheduled(result.symbol, code, LANES)
+    expect(all(result.correlation[d] == scheduled[d] for d in range(model.POSITIONS)),
+           "scheduled correlation differs from the direct one")
+    check_common(case, result)
+    CHECKS[case.name](case, result)
+    return samples, config, result
+
+
+def write_case(directory, case, samples, config, result):
+    directory.mkdir(parents=True, exist_ok=True)
+    writes = model.config_writes(config, case.zero_field)
+    model.write_hex(directory / "samples.hex", samples, 8)
+    model.write_hex(directory / "regs.hex", [address << 32 | data for address, data in writes]
+                    + [model.END_OF_WRITES], 11)
+    model.write_hex(directory / "expect_reports.hex", result.reports + [model.END_OF_REPORTS], 16)
+    model.write_hex(directory / "expect_surface.hex", result.surface, 8)
+
+
+def describe(case, config, result):
+    candidates = ", ".join(f"{c.beam}/{c.delay}" for c in result.candidates) or "none"
+    return (f"{case.name}: GROUPS {config.groups}, NCI_SHIFT {config.nci_shift}, CFAR_SCALE {config.cfar_scale}, "
+            f"BEAM_MASK 0x{config.beam_mask:02X}, reports {candidates}")
+
+
+README_HEAD = """\
+Test cases
+==========
+
+These files are generated by ``model/gen_cases.py`` from the reference model in
+``model/acq_model.py``. Do not edit them by hand. To regenerate them, run::
+
+    python3 model/gen_cases.py
+
+The generator uses fixed seeds and writes the same bytes on every run. It also
+checks that each case shows what it is meant to show, and stops with an error
+if one does not.
+
+Each case directory holds the samples of one group (``samples.hex``), the
+register writes that configure the run (``regs.hex``), the reports of one run
+(``expect_reports.hex``) and the surface window after that run
+(``expect_surface.hex``). Every case uses the same ternary code. Trims correct a
+small gain and phase error on each antenna.
+
+"""
+
+
+def readme(cases, rows):
+    table = [("Case", "GROUPS", "NCI_SHIFT", "CFAR_SCALE", "BEAM_MASK", "Reports (beam/delay)")] + rows
+    widths = [max(len(row[k]) for row in table) for k in range(len(table[0]))]
+    rule = " ".join("=" * w for w in widths)
+    lines = [rule]
+    for index, row in enumerate(table):
+        lines.append(" ".join(row[k].ljust(widths[k]) for k in range(len(widths))).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    signals = [f"- ``{case.name}``: {case.summary}" for case in cases]
+    return README_HEAD + "\n".join(signals) + "\n\n" + "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--output", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    arguments = parser.parse_args()
+    code = make_code()
+    built = []
+    for case in CASES:
+        try:
+            built.append((case, *build(case, code)))
+        except IntentError as error:
+            print(f"{case.name}: FAILED: {error}")
+    if len(built) != len(CASES):
+        print(f"{len(CASES) - len(built)} case(s) failed their checks, nothing written")
+        return 1
+
+    rows = []
+    for case, samples, config, result in built:
+        write_case(arguments.output / case.name, case, samples, config, result)
+        print(describe(case, config, result))
+        rows.append((case.name, str(config.groups), str(config.nci_shift), str(config.cfar_scale),
+                     f"0x{config.beam_mask:02X}",
+                     ", ".join(f"{c.beam}/{c.delay}" for c in result.candidates) or "none"))
+    (arguments.output / "README.rst").write_text(readme(CASES, rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

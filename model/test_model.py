@@ -1,0 +1,295 @@
+import cmath
+import itertools
+import math
+import pathlib
+import random
+import sys
+
+import acq_model as model
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def flat_surface(value):
+    return [[value] * model.BEAMS for _ in range(model.POSITIONS)]
+
+
+def cells(candidates):
+    return [(c.beam, c.delay) for c in candidates]
+
+
+# NUMBERS
+
+def test_twiddle_table():
+    for m in range(8):
+        exact = 256 * cmath.exp(-2j * math.pi * m / 8)
+        assert model.TWIDDLE[m] == (round(exact.real), round(exact.imag)), m
+
+
+def test_trim_rounding():
+    assert model.trim(1, 0, 32, 0) == (1, 0)  # +0.5 rounds up
+    assert model.trim(-1, 0, 32, 0) == (0, 0)  # -0.5 rounds up to 0
+    assert model.trim(1, 0, 31, 0) == (0, 0)
+    assert model.trim(-1, 0, 33, 0) == (-1, 0)
+    assert model.trim(3, 0, 32, 0) == (2, 0)  # 1.5
+    assert model.trim(-3, 0, 32, 0) == (-1, 0)  # -1.5
+    assert model.trim(0, 1, 0, 32) == (0, 0)  # I = -0.5
+    assert model.trim(0, 1, 0, 33) == (-1, 0)
+    assert model.trim(7, 0, 127, 0) == (7, 0)
+    assert model.trim(-8, 0, 127, 0) == (-8, 0)
+    assert model.trim(-8, -8, -128, -128) == (0, 7)
+    assert model.trim(-8, -8, -128, 127) == (7, 0)
+    assert model.trim(5, 3, 64, 6) == (5, 3)
+
+
+def test_trim_unity():
+    for i, q in itertools.product(range(-8, 8), repeat=2):
+        assert model.trim(i, q, 64, 0) == (i, q)
+        assert model.trim(i, q, 0, 64) == (model.saturate(-q, -8, 7), i)
+
+
+def test_sample_packing():
+    antennas = [(-8, 7), (0, -1), (3, -4), (-5, 2)]
+    assert model.unpack_sample(model.pack_sample(antennas)) == antennas
+    assert model.unpack_sample(0x000000F8) == [(-8, -1), (0, 0), (0, 0), (0, 0)]
+
+
+def test_fold_range():
+    unity = ((64, 0),) * model.ANTENNAS
+    lowest = model.fold([model.pack_sample([(-8, -8)] * 4)] * model.GROUP_SAMPLES, unity)
+    highest = model.fold([model.pack_sample([(7, 7)] * 4)] * model.GROUP_SAMPLES, unity)
+    assert all(value == (-128, -128) for row in lowest for value in row)
+    assert all(value == (112, 112) for row in highest for value in row)
+    generator = random.Random(5)
+    samples = [generator.getrandbits(32) for _ in range(model.GROUP_SAMPLES)]
+    trims = [(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(model.ANTENNAS)]
+    folded = model.fold(samples, trims)
+    assert all(-128 <= v <= 112 for row in folded for value in row for v in value)
+
+
+def test_fold_positions():
+    samples = [0] * model.GROUP_SAMPLES
+    for symbol in range(model.GROUP_SYMBOLS):
+        samples[symbol * model.SYMBOL_SAMPLES + 2 * 300 + 1] = model.pack_sample([(1, 0), (0, 1), (0, 0), (-1, 0)])
+    folded = model.fold(samples, ((64, 0),) * 4)
+    assert folded[300] == [(8, 0), (0, 8), (0, 0), (-8, 0)]
+    assert all(value == (0, 0) for p, row in enumerate(folded) if p != 300 for value in row)
+
+
+def test_dft_range():
+    largest = 0
+    for values in itertools.product((-128, 112), repeat=2 * model.ANTENNAS):
+        row = [(values[2 * a], values[2 * a + 1]) for a in range(model.ANTENNAS)]
+        for i, q in model.dft(row):
+            largest = max(largest, abs(i), abs(q))
+            assert math.hypot(i, q) <= 363
+    assert largest <= 362
+    assert model.dft([(112, 0)] * 4)[0] == (224, 0)
+
+
+def test_dft_rounding():
+    assert model.dft([(1, 0), (0, 0), (0, 0), (0, 0)]) == [(1, 0)] * 8  # +0.5 rounds up
+    assert model.dft([(-1, 0), (0, 0), (0, 0), (0, 0)]) == [(0, 0)] * 8  # -0.5 rounds up
+    beams = model.dft([(100, 0), (0, 0), (0, 0), (0, 0)])
+    assert beams == [(50, 0)] * 8
+
+
+def test_dft_direction():
+    for k in range(model.BEAMS):
+        row = [(round(100 * math.cos(math.pi * k * n / 4)), round(100 * math.sin(math.pi * k * n / 4)))
+               for n in range(model.ANTENNAS)]
+        power = [math.hypot(*beam) for beam in model.dft(row)]
+        assert max(range(model.BEAMS), key=power.__getitem__) == k
+
+
+def test_magnitude():
+    assert model.magnitude(0, 0) == 0
+    assert model.magnitude(8, 0) == 8
+    assert model.magnitude(0, -8) == 8
+    assert model.magnitude(8, 8) == 11
+    assert model.magnitude(-5, 3) == 6
+    assert model.magnitude(3, -5) == 6
+    assert model.magnitude(39243, -39243) == 53959
+
+
+def test_accumulate_saturates():
+    correlation = [[(40000, 0)] * model.BEAMS for _ in range(model.POSITIONS)]
+    power = flat_surface(7)
+    model.accumulate(power, correlation, 0, 0xFF, True)
+    assert power[0][0] == 40000
+    model.accumulate(power, correlation, 0, 0x7F, False)
+    assert power[0][0] == model.POWER_MAX and power[0][7] == 40000
+    model.accumulate(power, correlation, 3, 0xFF, True)
+    assert power[5][5] == 5000
+
+
+# CORRELATION
+
+def test_schedule_matches_direct():
+    generator = random.Random(9)
+    code = [generator.choice((-1, 0, 1)) for _ in range(model.CODE_LENGTH - 1)] + [-1]
+    folded = [[(generator.randint(-128, 112), generator.randint(-128, 112)) for _ in range(4)]
+              for _ in range(model.POSITIONS)]
+    symbol = model.beam_symbol(folded)
+    direct = model.correlate(symbol, code)
+    for lanes in (11, 12):
+        scheduled = model.correlate_scheduled(symbol, code, lanes)
+        assert all(direct[d] == scheduled[d] for d in range(model.POSITIONS))
+
+
+def test_correlation_peak():
+    code = [0] * model.CODE_LENGTH
+    code[0] = 1
+    code[126] = -1
+    symbol = [[(0, 0)] * model.BEAMS for _ in range(model.POSITIONS)]
+    symbol[10] = [(3, -2)] * model.BEAMS
+    result = model.correlate(symbol, code)
+    assert result[10][0] == (3, -2)
+    assert result[(10 - 504) % model.POSITIONS][0] == (-3, 2)
+
+
+# CFAR
+
+def test_cfar_flat_surface():
+    assert model.cfar(flat_surface(10), 0xFF, 0) == []
+    assert model.cfar(flat_surface(0), 0xFF, 0) == []
+
+
+def test_cfar_plateau():
+    power = flat_surface(10)
+    for b, d in ((3, 100), (4, 100), (3, 101), (4, 101)):
+        power[d][b] = model.POWER_MAX
+    candidates = model.cfar(power, 0xFF, 16)
+    assert cells(candidates) == [(3, 100)]
+    fields = model.unpack_report(model.reports(candidates)[0])
+    assert fields["saturated"] == 1 and fields["last"] == 1
+
+
+def test_cfar_all_beams_equal():
+    power = flat_surface(10)
+    power[200] = [5000] * model.BEAMS
+    assert cells(model.cfar(power, 0xFF, 16)) == [(0, 200)]
+
+
+def test_cfar_masked_beams():
+    power = flat_surface(0)
+    power[300][5] = 9000
+    power[300][4] = 4000
+    assert cells(model.cfar(power, 0xFF, 16)) == [(5, 300)]
+    assert cells(model.cfar(power, 0xFF & ~(1 << 5), 16)) == [(4, 300)]
+    assert model.cfar(power, 0x00, 0) == []
+    power = flat_surface(0)
+    power[40] = [700] * model.BEAMS
+    assert cells(model.cfar(power, 0x0C, 0)) == [(2, 40)]
+
+
+def test_cfar_delay_wrap():
+    power = flat_surface(0)
+    power[0][2] = 5000
+    power[507][6] = 5000
+    assert cells(model.cfar(power, 0xFF, 16)) == [(2, 0), (6, 507)]
+    power[0][4] = 7000
+    power[507][4] = 7000
+    assert cells(model.cfar(power, 0xFF, 16)) == [(4, 507), (2, 0), (6, 507)]
+
+
+def test_cfar_noise_window():
+    power = flat_surface(0)
+    power[0][0] = 100
+    for delay in (490, 505, 3, 18):
+        power[delay][7] = 1
+    candidates = model.cfar(power, 0xFF, 0)
+    assert candidates[0].delay == 0 and candidates[0].noise == 0
+    noise = [c for c in model.cfar(power, 0xFF, 0, limit=None) if c.delay == 0][0]
+    power[489][3] = 64
+    power[506][3] = 64
+    power[2][3] = 64
+    power[19][3] = 64
+    assert [c for c in model.cfar(power, 0xFF, 0, limit=None) if c.delay == 0][0].noise == noise.noise
+    power[490][3] = 64
+    assert [c for c in model.cfar(power, 0xFF, 0, limit=None) if c.delay == 0][0].noise == 2
+
+
+def test_cfar_threshold():
+    power = flat_surface(0)
+    power[103][0] = 32
+    power[100][0] = 1
+    assert (0, 100) not in cells(model.cfar(power, 0xFF, 16, limit=None))  # 512 > 16 * 32 fails
+    power[100][0] = 2
+    assert (0, 100) in cells(model.cfar(power, 0xFF, 16, limit=None))
+
+
+def test_cfar_ranking():
+    power = flat_surface(0)
+    peaks = {(1, 50): 900, (5, 50): 900, (3, 20): 900, (6, 400): 1200}
+    for extra in range(8):
+        peaks[(extra % 8, 100 + 20 * extra)] = 100 + extra
+    for (b, d), value in peaks.items():
+        power[d][b] = value
+    candidates = model.cfar(power, 0xFF, 0)
+    assert cells(candidates) == [(6, 400), (3, 20), (1, 50), (5, 50), (7, 240), (6, 220), (5, 200), (4, 180)]
+    assert len(model.cfar(power, 0xFF, 0, limit=None)) == 12
+
+
+# REPORTS AND REGISTERS
+
+def test_report_round_trip():
+    generator = random.Random(3)
+    for _ in range(200):
+        fields = dict(run=generator.randrange(256), rank=generator.randrange(8), last=generator.randrange(2),
+                      none=generator.randrange(2), saturated=generator.randrange(2), beam=generator.randrange(8),
+                      delay=generator.randrange(508), power=generator.randrange(65536),
+                      noise=generator.randrange(1 << 19))
+        word = model.pack_report(**fields)
+        assert model.unpack_report(word) == dict(fields, zero=0)
+    assert model.pack_report(0xA5, 7, 1, 0, 1, 7, 507, 65535, (1 << 19) - 1) == 0xA5F7FEFFFFC7FFFF
+
+
+def test_none_report():
+    assert model.reports([], run=3) == [0x0318000000000000]
+
+
+def test_code_encoding():
+    generator = random.Random(4)
+    code = tuple(generator.choice((-1, 0, 1)) for _ in range(model.CODE_LENGTH))
+    for zero_field in (0b00, 0b10):
+        words = model.encode_code(code, zero_field)
+        assert model.decode_code(words) == code
+        assert words[7] >> 30 == 0
+    assert model.decode_code([0b10_11_01_00] + [0] * 7)[:4] == (0, 1, -1, 0)
+
+
+def test_config_writes():
+    config = model.Config(groups=31, nci_shift=15, cfar_scale=255, beam_mask=0x5A,
+                          trims=((64, 0), (-128, 127), (0, -1), (66, -8)),
+                          code=tuple([1, -1, 0] * 42 + [1]))
+    assert model.config_from_writes(model.config_writes(config, 0b10)) == config
+
+
+def test_case_files():
+    directories = sorted(path for path in CASES.iterdir() if path.is_dir()) if CASES.is_dir() else []
+    assert directories, "no case files"
+    for directory in directories:
+        assert len(model.read_hex(directory / "samples.hex")) == model.GROUP_SAMPLES
+        assert len(model.read_hex(directory / "expect_surface.hex")) == 4 * model.POSITIONS
+        result, errors = model.check_case(directory)
+        assert not errors, f"{directory.name}: {errors}"
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+        else:
+            print(f"ok   {name}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
