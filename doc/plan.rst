@@ -162,16 +162,22 @@ floor(d0 / 4) and reads
 
     S(p) = 127 + floor((r + L - 1) / 4)
 
-words, wrapping from word 126 to word 0. The first S(p) - 127 words fill the window. Lane j taps word
-floor((r + j) / 4), position (r + j) mod 4 of the window, so the taps move with r from pass to pass. At L = 12
-and 16, r is 0 in every pass and the taps are fixed. At L = 10 and 14 r takes 0 and 2, and at odd L all four
-values.
+words, wrapping from word 126 to word 0. The first S(p) - 127 words fill the window.
+
+We apply r at the fold read rather than at the lanes. In a pass with offset r, banks below r read one word
+further on, and ``acq_fold`` rotates the four positions of each word read by r, so that window slot j always
+holds position 4i + d0 + j and lane j always taps slot j. One 256-bit rotation then replaces a multiplexer in
+every lane. With the rotation, a pass takes 126 + ceil(L / 4) reads of each bank (129 for L up to 12 and 130
+above), and these reads cover the S(p) words of every r. ``model/check_schedule.py`` checks S(p) against a
+direct correlation for every L. The testbench at the chosen L and ``make sim-odd`` at L = 11 check the
+rotated reads against the model.
 
 Passes run back to back. At a pass end each lane copies its sums into its drain register and starts the next
 pass from zero. The drain registers shift one lane a cycle toward the east end of the tile, where lane 0
-sits, so delays leave in increasing order. ``acq_seq`` drives the code chip and the pass-start and pass-end
-strobes through a register tree (one copy per beam tile, then one per lane quad), and the window data are
-delayed by the same number of stages.
+sits, so delays leave in increasing order. Each tile holds ceil(L / 4) window words, and a word moves one lane
+quad east each cycle. ``acq_seq`` drives the code chip and the pass-start and pass-end strobes through a
+register tree (one copy per beam tile, then one per lane quad) and times the chip to the quad's window word,
+so no net spans the array in one cycle.
 
 The last pass covers delays up to ceil(508 / L) L - 1. Delays of 508 and above are computed and then dropped
 before ``acq_power``, because they would add delays 0 onward a second time.

@@ -1,0 +1,104 @@
+// One beam tile: window shift register, code chip copies and correlator lanes.
+module acq_beam #(
+  parameter int LANES = 12
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        beam_enable,
+  input  logic        array_active,
+  input  logic        chip_nonzero,
+  input  logic        chip_negative,
+  input  logic        pass_start,
+  input  logic        pass_end,
+  input  logic [79:0] window_in,
+  output logic [16:0] corr_i,
+  output logic [16:0] corr_q
+);
+
+  localparam int QUADS = (LANES + 3) / 4;
+
+  logic        tile_active;
+  logic        tile_clk;
+  logic        tile_nonzero;
+  logic        tile_negative;
+  logic        tile_start;
+  logic        tile_end;
+  logic        quad_nonzero [QUADS];
+  logic        quad_negative [QUADS];
+  logic        quad_start [QUADS];
+  logic        quad_end [QUADS];
+  logic [79:0] window [QUADS];
+  logic [16:0] drain_i [LANES + 1];
+  logic [16:0] drain_q [LANES + 1];
+
+  // TILE CLOCK GATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_active <= 1'b0;
+    end else begin
+      tile_active <= array_active;
+    end
+  end
+
+  acq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (tile_active & beam_enable),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .gclk        (tile_clk)
+  );
+
+  // CODE CHIP COPIES
+  // One copy per tile, then one per lane quad, so that no net spans the array.
+  always_ff @(posedge tile_clk) begin
+    tile_nonzero  <= chip_nonzero;
+    tile_negative <= chip_negative;
+    tile_start    <= pass_start;
+    tile_end      <= pass_end;
+  end
+
+  always_ff @(posedge tile_clk) begin
+    for (int q = 0; q < QUADS; q++) begin
+      quad_nonzero[q]  <= tile_nonzero;
+      quad_negative[q] <= tile_negative;
+      quad_start[q]    <= tile_start;
+      quad_end[q]      <= tile_end;
+    end
+  end
+
+  // WINDOW
+  // Words enter at the west end and move one lane quad east per cycle. The fold read
+  // already rotates each word by the pass's first slot, so lane j always taps slot j.
+  always_ff @(posedge tile_clk) begin
+    window[QUADS - 1] <= window_in;
+    for (int q = 0; q < QUADS - 1; q++) begin
+      window[q] <= window[q + 1];
+    end
+  end
+
+  // LANES
+  assign drain_i[LANES] = '0;
+  assign drain_q[LANES] = '0;
+
+  for (genvar j = 0; j < LANES; j++) begin : u_lane
+    acq_lane u_lane (
+      .clk           (tile_clk),
+      .chip_nonzero  (quad_nonzero[j / 4]),
+      .chip_negative (quad_negative[j / 4]),
+      .pass_start    (quad_start[j / 4]),
+      .pass_end      (quad_end[j / 4]),
+      .sample_i      (window[j / 4][20 * (j % 4) +: 10]),
+      .sample_q      (window[j / 4][20 * (j % 4) + 10 +: 10]),
+      .drain_in_i    (drain_i[j + 1]),
+      .drain_in_q    (drain_q[j + 1]),
+      .drain_i       (drain_i[j]),
+      .drain_q       (drain_q[j])
+    );
+  end
+
+  // EAST END
+  assign corr_i = drain_i[0];
+  assign corr_q = drain_q[0];
+
+endmodule
