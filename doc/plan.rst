@@ -612,3 +612,50 @@ Sizes and margins
    * - scan chain length
      - flops / (ceil(flops / 1,000) + 1) < 1,000, one load of 1,000 cycles at 100 MHz takes 10 us
      - N fixed at the first synthesis
+
+
+Verification
+============
+
+The reference model (``model/acq_model.py``) implements the number formats and detection rules above bit
+for bit, and ``model/check_schedule.py`` holds the pass schedule to a direct correlation for every L from 10
+to 16. ``model/gen_cases.py`` writes the cases in ``tests/cases/`` and refuses a case that does not show what
+it is meant to show.
+
+The testbench (``tb/danube_acq_tb.sv``) drives the block at its ports only and checks every report and
+surface word against the cases. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it shows
+   * - ``+test=workload``
+     - sustained input, RUN held, every report against the model, the surface period (``FIGURE surface_cycles``)
+       and the activity for the power analysis
+   * - ``+test=basic``
+     - one SINGLE run, reports, the whole surface window and SURFACE_VALID
+   * - ``+test=ready``
+     - ``rpt_ready`` held high, toggling every cycle, and registered from ``rpt_valid``
+   * - ``+test=plateau``
+     - a saturated plateau gives one candidate with its saturation flag
+   * - ``+test=equal_beams``
+     - one active antenna, all beams equal, one candidate at beam 0
+   * - ``+test=mask``
+     - one beam taken, then no beam (one none report), masked beams read zero
+   * - ``+test=wrap``
+     - paths at delays 0 and 507
+   * - ``+test=reset_smp``
+     - clk_smp reset alone in mid-traffic and across the lifetime of a request, between each pair of writes of
+       the programming sequence, and an access in the first cycle after release
+   * - ``+test=reset_reg``
+     - clk_reg reset alone in mid-traffic, a request cut off by it, and an access in the first cycle after release
+   * - ``+test=busy``
+     - configuration writes while BUSY, surface reads during accumulation and CFAR, RUN cleared mid-run
+   * - ``+test=drop``
+     - report drop, DROP_COUNT, RPT_DROP and run numbers
+
+Three checks of our own stand beside the sign-off: ``make sim-odd`` runs the testbench on the RTL at L = 11,
+``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown after
+reset, and ``make equiv`` proves the netlist of the last placement stage equal to the RTL.

@@ -1,6 +1,6 @@
 // One beam tile: window shift register, code chip copies and correlator lanes.
 module acq_beam #(
-  parameter int LANES = 12
+  parameter int LANES = 10
 ) (
   input  logic        clk,
   input  logic        rst,

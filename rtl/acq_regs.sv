@@ -1,6 +1,6 @@
 // Register file on clk_smp and the acknowledge side of the register port crossing.
 module acq_regs #(
-  parameter int LANES = 12
+  parameter int LANES = 10
 ) (
   input  logic         clk,
   input  logic         rst,

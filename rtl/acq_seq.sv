@@ -1,6 +1,6 @@
 // Run, group and pass control of the correlator array.
 module acq_seq #(
-  parameter int LANES = 12
+  parameter int LANES = 10
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,6 @@
 // Beamspace preamble acquisition for the UWB HRP anchor.
 module danube_acq #(
-  parameter int LANES = 12,
+  parameter int LANES = 10,
   parameter int SCAN_CHAINS = 18
 ) (
   input  logic                   clk_smp,
