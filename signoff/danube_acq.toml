@@ -28,3 +28,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Scan ports in functional mode: they are held static there, but still carry the sample-side budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# Shift mode: every port keeps at least the functional sample-side budgets at the 10 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the reset synchronisers, so each reset pin drives its domain directly; the tester holds the resets static during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_smp_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronised on both assertion and release by two plain flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.xreq", "u_regs.xack"]
+reason = "request and acknowledge levels of the four-phase register-port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_*", "u_regs.held_*"]
+reason = "address, write data and read data are held steady from before the request or acknowledge level rises until after it is seen to fall"
