@@ -83,8 +83,8 @@ the fixed plan. Every fix is now part of the specification. Bench runs are named
    * - R9
      - About 18,500 clk_smp flops at L = 16 give 1,160 flops a chain over 16 chains, above 1,000.
      - moderate
-     - clk_smp gets N = ceil(flops / 1,000) + 1 chains and clk_reg one, fixed with LANES at the first
-       synthesis before the ports freeze.
+     - N = ceil(clk_smp flops / 1,000) + 1 chains in all: ceil(flops / 1,000) on clk_smp, each of at most
+       1,000 flops, and one on clk_reg. N is fixed with LANES at the first synthesis, before the ports freeze.
      - scan shift simulation and the floorplan check
    * - R10
      - The 500 ps output budget less 350 ps of insertion delay leaves about 104 ps for the ``rpt_*`` paths.

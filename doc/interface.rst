@@ -140,7 +140,7 @@ timed with a BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load.
      -
      - scan chain outputs, not defined in operation (0 in the RTL)
 
-Parameters: ``LANES`` (10 to 16, default 12) sets the lanes per beam and is read back in ID. It does not
+Parameters: ``LANES`` (10 to 16, default 10) sets the lanes per beam and is read back in ID. It does not
 change any result. ``SCAN_CHAINS`` is N (default 18). The testbench holds ``scan_en`` and ``test_mode`` at 0
 and does not check ``scan_out``.
 

@@ -86,9 +86,10 @@ Cell-specific instances sit only in wrappers: ``acq_sram_fold`` (fakeram7_128x64
 synchronizer) and ``acq_reset_sync`` (``u_rst_smp``, ``u_rst_reg``). The macro inside each memory wrapper is
 ``u_ram``, and the wrappers are ``u_fold_ram0`` to ``u_fold_ram7`` and ``u_power_ram0`` and ``u_power_ram1``.
 
-``LANES`` is a top parameter from 10 to 16. It is planned at 12 and is set at the first synthesis to the value
-that lands nearest 50,000 placed cells. The surface rate holds across the whole range (see the cycle table
-below).
+``LANES`` is a top parameter from 10 to 16. It was planned at 12 and set at the first synthesis to the value
+that lands nearest 50,000 placed cells, which is 10: the block then synthesizes to 54,085 cells against 57,119
+at 12 (runs "First synthesis" and "Lane count"). The surface rate holds across the whole range (see the cycle
+table below).
 
 
 Number formats
@@ -468,11 +469,11 @@ Gating never changes function.
 Scan
 ----
 
-Scan is full, and every chain stays within one clock domain. clk_smp gets ceil(flops / 1,000) + 1 chains
-and clk_reg one, which takes the last index. The extra clk_smp chain keeps every chain under 1,000 flops after
-stitching by location, which leaves the chains uneven. Stitching follows the first global placement. The top
-parameter ``SCAN_CHAINS`` carries N, the total (RTL default 18). N is fixed at the first synthesis, before the
-ports freeze, and stands here as N = (set at the first synthesis). In the RTL ``scan_in`` is unread and
+Scan is full, and every chain stays within one clock domain. clk_smp gets ceil(flops / 1,000) chains, which
+the stitcher balances so that none holds more than 1,000 flops, and clk_reg one, which takes the last index.
+Stitching by location follows the first global placement. The top parameter ``SCAN_CHAINS`` carries the
+total, N = ceil(clk_smp flops / 1,000) + 1. It was fixed at the first synthesis at LANES = 10: 16,476 clk_smp
+flops give 17 chains of 969 or 970 flops, and the clk_reg chain holds 131, so N = 18. In the RTL ``scan_in`` is unread and
 ``scan_out`` is tied low, and both are listed as inserted.
 
 
@@ -483,7 +484,9 @@ The core is sized by script from the first synthesis at the chosen L, for 48% ut
 after scan, taps and macros over the core area) at about 1.5:1 wide. The die width is a multiple of 0.192 um,
 three M7 pitches, so the reserved pattern stays in phase with the chip's grid at both edges. The height is a
 whole number of 0.27 um rows. Padding takes about another 10% of the row area, which the 48% does not count,
-so the density budget states it separately. Outline: (set at the first synthesis).
+so the density budget states it separately. At LANES = 10 the script gives a core of 222.804 x 148.500 um and a
+die of 227.136 x 152.820 um (1,183 x 0.192 um wide), from 10,070 um2 of cells after scan, 113 um2 of taps and
+5,698 um2 of macros, at 48.0% (run "Lane count").
 
 - West. The input and trim logic sits just inside the west pins. The eight fold macros stand in two columns
   of four with their pin edges facing a shared channel, the west column mirrored (MY) and the east column
@@ -607,11 +610,11 @@ Sizes and margins
    * - outline estimate
      - core = (cells + 5,698 um2 of macros) / 0.48 at 1.5:1. The macros are 8 x 16.72 x 21.6 and
        2 x 16.72 x 84 um. Cells of 8,600 to 10,900 um2 for L = 10 to 16 give about 211 x 141 to
-       228 x 152 um, and the recount of about 9,400 um2 at L = 12 gives about 217 x 145 um.
-     - set at the first synthesis
+       228 x 152 um. At L = 10 synthesis gives 10,070 um2 after scan, so the core is 222.804 x 148.500 um.
+     - die 227.136 x 152.820 um
    * - scan chain length
-     - flops / (ceil(flops / 1,000) + 1) < 1,000, one load of 1,000 cycles at 100 MHz takes 10 us
-     - N fixed at the first synthesis
+     - 16,476 clk_smp flops over ceil(16,476 / 1,000) = 17 chains, one load of 970 cycles at 100 MHz takes 9.7 us
+     - N = 18, at most 970 flops
 
 
 Verification

@@ -1,0 +1,1219 @@
+module danube_acq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CONSTANTS
+  localparam int LANES = 10;
+  localparam int SCAN_CHAINS = 18;
+  localparam int SAMPLES = 8128;
+  localparam int GROUP_CYCLES = 8128;
+  localparam int SURFACE_WORDS = 2032;
+  localparam int FILE_DEPTH = 8192;
+  localparam int ACK_LIMIT = 24;
+  localparam int BUSY_FALL_LIMIT = 200;
+  localparam int RESET_ACTED = 5;
+  localparam real REG_PERIOD_NS = 8.0128;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h001;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_GROUPS = 12'h003;
+  localparam logic [11:0] ADDR_NCI_SHIFT = 12'h004;
+  localparam logic [11:0] ADDR_CFAR_SCALE = 12'h005;
+  localparam logic [11:0] ADDR_BEAM_MASK = 12'h006;
+  localparam logic [11:0] ADDR_TRIM0 = 12'h008;
+  localparam logic [11:0] ADDR_CODE0 = 12'h010;
+  localparam logic [11:0] ADDR_CODE7 = 12'h017;
+  localparam logic [11:0] ADDR_RUN_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_DROP_COUNT = 12'h021;
+  localparam logic [11:0] ADDR_SURFACE = 12'h800;
+  localparam logic [11:0] ADDR_SURFACE_END = 12'hFF0;
+
+  localparam logic [31:0] ID_VALUE = {16'hDA0A, 8'h01, 8'(LANES)};
+  localparam logic [31:0] CTRL_RUN = 32'h1;
+  localparam logic [31:0] CTRL_SINGLE = 32'h2;
+  localparam logic [31:0] STATUS_BUSY = 32'h01;
+  localparam logic [31:0] STATUS_WRITE_ERR = 32'h02;
+  localparam logic [31:0] STATUS_RPT_DROP = 32'h04;
+  localparam logic [31:0] STATUS_SMP_RESET = 32'h08;
+  localparam logic [31:0] STATUS_SURFACE_VALID = 32'h10;
+  localparam logic [31:0] STATUS_CLEAR = STATUS_SMP_RESET | STATUS_WRITE_ERR;
+
+  localparam logic [63:0] RUN_FIELD = 64'hFF00_0000_0000_0000;
+  localparam logic [63:0] REPORT_END = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam logic [43:0] REGS_END = 44'hFFF_0000_0000;
+
+  typedef enum int {READY_LOW, READY_HIGH, READY_TOGGLE, READY_REGISTERED, READY_RANDOM} ready_mode_t;
+
+  typedef struct packed {
+    logic [7:0] run;
+    logic [2:0] rank;
+    logic last;
+    logic none;
+    logic saturated;
+    logic [2:0] beam;
+    logic [8:0] delay;
+    logic [15:0] power;
+    logic [2:0] zero;
+    logic [18:0] noise;
+  } report_t;
+
+  // PORTS
+  logic clk_smp = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic [31:0] smp_data = '0;
+  logic rpt_valid;
+  logic [63:0] rpt_data;
+  logic rpt_ready = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  danube_acq dut (
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  real smp_period_ns = 1.0016;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", smp_period_ns)) smp_period_ns = 1.0016;
+    #0.3131;
+    forever begin
+      clk_smp = ~clk_smp;
+      #(smp_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #3.1411;
+    forever begin
+      clk_reg = ~clk_reg;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // FAILURES
+  string test_name = "";
+  int errors = 0;
+  longint smp_cycle = 0;
+
+  function automatic void fail(input string reason);
+    errors++;
+    $display("BENCH FAIL %s (test %s, %0t, clk_smp cycle %0d)", reason, test_name, $realtime, smp_cycle);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many failures, stopping");
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", errors);
+    $finish;
+  endtask
+
+  // CASE FILES
+  logic [63:0] file_low [0:FILE_DEPTH-1];
+  logic [63:0] file_high [0:FILE_DEPTH-1];
+  logic [31:0] samples [0:SAMPLES-1];
+  logic [43:0] regs_list [0:63];
+  int regs_count = 0;
+  logic [63:0] expect_list [0:8];
+  int expect_count = 0;
+  logic [31:0] surface_expect [0:SURFACE_WORDS-1];
+
+  task automatic read_hex(input string path, input int width, output int lines);
+    for (int i = 0; i < FILE_DEPTH; i++) begin
+      file_low[i] = '0;
+      file_high[i] = '1;
+    end
+    $readmemh(path, file_low);
+    $readmemh(path, file_high);
+    lines = 0;
+    while (lines < FILE_DEPTH && file_low[lines] == file_high[lines]) lines++;
+    for (int i = lines; i < FILE_DEPTH; i++) begin
+      if (file_low[i] == file_high[i]) begin
+        fail($sformatf("%s has a gap at line %0d", path, i));
+        break;
+      end
+    end
+    for (int i = 0; i < lines; i++) begin
+      if (width < 64 && (file_low[i] >> width) != 0) begin
+        fail($sformatf("%s line %0d is wider than %0d bits", path, i + 1, width));
+        break;
+      end
+    end
+    if (lines == 0) fail($sformatf("%s is missing or empty", path));
+  endtask
+
+  task automatic load_case(input string name);
+    int lines;
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+
+    read_hex({folder, "samples.hex"}, 32, lines);
+    if (lines != SAMPLES) fail($sformatf("samples.hex of %s has %0d lines, expected %0d", name, lines, SAMPLES));
+    for (int i = 0; i < SAMPLES; i++) samples[i] = file_low[i][31:0];
+
+    read_hex({folder, "regs.hex"}, 44, lines);
+    if (lines < 1 || lines > 64 || file_low[lines-1][43:0] != REGS_END) fail($sformatf("regs.hex of %s has no end line", name));
+    regs_count = (lines >= 1 && lines <= 64) ? lines - 1 : 0;
+    for (int i = 0; i < regs_count; i++) regs_list[i] = file_low[i][43:0];
+
+    read_hex({folder, "expect_reports.hex"}, 64, lines);
+    if (lines < 2 || lines > 9 || file_low[lines-1] != REPORT_END) fail($sformatf("expect_reports.hex of %s has no end line or a wrong length", name));
+    expect_count = (lines >= 2 && lines <= 9) ? lines - 1 : 0;
+    for (int i = 0; i < expect_count; i++) expect_list[i] = file_low[i];
+
+    read_hex({folder, "expect_surface.hex"}, 32, lines);
+    if (lines != SURFACE_WORDS) fail($sformatf("expect_surface.hex of %s has %0d lines, expected %0d", name, lines, SURFACE_WORDS));
+    for (int i = 0; i < SURFACE_WORDS; i++) surface_expect[i] = file_low[i][31:0];
+  endtask
+
+  function automatic logic [31:0] case_register(input logic [11:0] address);
+    logic [31:0] value = '0;
+    for (int i = 0; i < regs_count; i++) if (regs_list[i][43:32] == address) value = regs_list[i][31:0];
+    return value;
+  endfunction
+
+  // REGISTER MODEL
+  logic [31:0] shadow [0:63];
+
+  function automatic logic [31:0] field_mask(input logic [11:0] address);
+    if (address == ADDR_CTRL) return 32'h3;
+    if (address == ADDR_GROUPS) return 32'h1F;
+    if (address == ADDR_NCI_SHIFT) return 32'hF;
+    if (address == ADDR_CFAR_SCALE) return 32'hFF;
+    if (address == ADDR_BEAM_MASK) return 32'hFF;
+    if (address >= ADDR_TRIM0 && address <= ADDR_TRIM0 + 3) return 32'hFFFF;
+    if (address >= ADDR_CODE0 && address < ADDR_CODE7) return 32'hFFFF_FFFF;
+    if (address == ADDR_CODE7) return 32'h3FFF_FFFF;
+    return '0;
+  endfunction
+
+  function automatic bit is_surface(input logic [11:0] address);
+    return address >= ADDR_SURFACE && address < ADDR_SURFACE_END;
+  endfunction
+
+  function automatic bit is_config(input logic [11:0] address);
+    return address != ADDR_CTRL && field_mask(address) != 0;
+  endfunction
+
+  function automatic void clear_shadow();
+    for (int i = 0; i < 64; i++) shadow[i] = '0;
+  endfunction
+
+  // SAMPLES, REPORTS AND THE CLK_SMP MONITOR
+  int smp_low_count = 0;
+  int smp_high_count = 0;
+  bit smp_started = 1'b0;
+  bit smp_pin_last = 1'b0;
+  bit report_waiting = 1'b0;
+  logic [63:0] report_held = '0;
+  bit valid_seen = 1'b0;
+  ready_mode_t ready_mode = READY_LOW;
+  bit ready_pulse = 1'b0;
+  bit ready_force_low = 1'b0;
+  bit stream_on = 1'b0;
+  bit stream_hold = 1'b0;
+  int gap_percent = 0;
+  int sample_index = 0;
+
+  bit reports_allowed = 1'b0;
+  int report_index = 0;
+  logic [7:0] run_number = '0;
+  int expected_run_number = 0;
+  int runs_done = 0;
+  longint first_report_cycles [$];
+  longint last_report_cycles [$];
+  logic [63:0] current_run [0:7];
+  logic [63:0] last_run [0:7];
+  int last_run_size = 0;
+
+  function automatic void take_report(input logic [63:0] word);
+    report_t report;
+    report = word;
+    if (!reports_allowed) begin
+      fail($sformatf("unexpected report %h", word));
+      return;
+    end
+    if (report_index == 0) begin
+      first_report_cycles.push_back(smp_cycle);
+      run_number = report.run;
+      if (report.run != 8'(expected_run_number)) fail($sformatf("run number %0d, expected %0d", report.run, 8'(expected_run_number)));
+    end
+    else if (report.run != run_number) fail($sformatf("run number changed from %0d to %0d within a run", run_number, report.run));
+    if (report_index >= 8) begin
+      fail($sformatf("more than 8 reports in run %0d", run_number));
+      return;
+    end
+    if (report.rank != 3'(report_index)) fail($sformatf("rank %0d in place %0d", report.rank, report_index));
+    if (report.zero != 0) fail($sformatf("report %h has bits 21:19 set", word));
+    if (report.delay > 507) fail($sformatf("report %h has delay %0d", word, report.delay));
+    if (report.saturated != (report.power == 16'hFFFF)) fail($sformatf("report %h: saturated flag does not match power", word));
+    if (report.none && (report.rank != 0 || !report.last || report.saturated || report.beam != 0 || report.delay != 0 || report.power != 0 || report.noise != 0))
+      fail($sformatf("none report %h has fields set", word));
+    if (report_index >= expect_count) fail($sformatf("report %h beyond the %0d expected", word, expect_count));
+    else if ((word & ~RUN_FIELD) != (expect_list[report_index] & ~RUN_FIELD))
+      fail($sformatf("report %0d of run %0d is %h, expected %h", report_index, run_number, word & ~RUN_FIELD, expect_list[report_index] & ~RUN_FIELD));
+    current_run[report_index] = word;
+    report_index++;
+    if (report.last) begin
+      if (report_index != expect_count) fail($sformatf("run %0d ended after %0d reports, expected %0d", run_number, report_index, expect_count));
+      for (int i = 0; i < 8; i++) last_run[i] = current_run[i];
+      last_run_size = report_index;
+      runs_done++;
+      expected_run_number++;
+      last_report_cycles.push_back(smp_cycle);
+      report_index = 0;
+    end
+  endfunction
+
+  always @(posedge clk_smp) begin
+    smp_cycle++;
+
+    // RESET STATE
+    if (rst_smp_n) begin
+      smp_high_count++;
+      smp_low_count = 0;
+    end
+    else begin
+      smp_low_count++;
+      smp_high_count = 0;
+    end
+    if (smp_low_count >= RESET_ACTED) smp_started = 1'b1;
+
+    // REPORT PORT
+    if (smp_started) begin
+      if ($isunknown(rpt_valid)) fail("rpt_valid unknown");
+      else begin
+        if (smp_low_count >= RESET_ACTED && rpt_valid) fail("rpt_valid high in the clk_smp reset");
+        if (rpt_valid && $isunknown(rpt_data)) fail("rpt_data unknown while rpt_valid is high");
+        if (report_waiting && rst_smp_n && smp_pin_last) begin
+          if (!rpt_valid) fail("rpt_valid withdrawn before the report was taken");
+          else if (rpt_data !== report_held) fail($sformatf("rpt_data changed from %h to %h while waiting for rpt_ready", report_held, rpt_data));
+        end
+        if (rpt_valid) valid_seen = 1'b1;
+        if (rpt_valid && rpt_ready) take_report(rpt_data);
+        report_waiting = rpt_valid && !rpt_ready;
+        report_held = rpt_data;
+      end
+    end
+    smp_pin_last = rst_smp_n;
+
+    // READY
+    if (ready_force_low) rpt_ready <= 1'b0;
+    else if (ready_pulse) begin
+      rpt_ready <= 1'b1;
+      ready_pulse = 1'b0;
+    end
+    else begin
+      case (ready_mode)
+        READY_LOW: rpt_ready <= 1'b0;
+        READY_HIGH: rpt_ready <= 1'b1;
+        READY_TOGGLE: rpt_ready <= !rpt_ready;
+        READY_REGISTERED: rpt_ready <= rpt_valid === 1'b1;
+        default: rpt_ready <= 1'($urandom_range(1));
+      endcase
+    end
+
+    // SAMPLE STREAM
+    if (stream_on && !stream_hold && rst_smp_n && smp_high_count >= 5 && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
+      smp_valid <= 1'b1;
+      smp_data <= samples[sample_index % SAMPLES];
+      sample_index++;
+    end
+    else begin
+      smp_valid <= 1'b0;
+      smp_data <= $urandom;
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  int reg_low_count = 0;
+  int smp_low_by_reg = 0;
+  bit reg_started = 1'b0;
+  bit ack_last = 1'b0;
+  bit req_last = 1'b0;
+  bit request_open = 1'b0;
+  bit request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  bit request_late = 1'b0;
+  int request_age = 0;
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n) reg_low_count = 0;
+    else reg_low_count++;
+    if (rst_smp_n) smp_low_by_reg = 0;
+    else smp_low_by_reg++;
+    if (reg_low_count >= RESET_ACTED) reg_started = 1'b1;
+
+    if (reg_started) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+      else if ($isunknown(reg_rdata) && !(reg_ack && is_surface(request_address))) fail($sformatf("reg_rdata %h unknown", reg_rdata));
+      else begin
+        if (reg_ack && ack_last) fail("reg_ack high for more than one cycle");
+        if (!reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata %h outside reg_ack", reg_rdata));
+        if (reg_ack && reg_low_count >= RESET_ACTED) fail("reg_ack in the clk_reg reset");
+        if (reg_ack && smp_low_by_reg >= RESET_ACTED) fail("reg_ack while clk_smp is in reset");
+        if (reg_ack && !request_open && reg_low_count == 0) fail("reg_ack without a request");
+        if (reg_ack && request_open && request_write && reg_rdata != 0) fail($sformatf("reg_rdata %h in the reg_ack cycle of a write", reg_rdata));
+      end
+
+      if (request_open) begin
+        if (!rst_reg_n || !rst_smp_n) request_age = 0;
+        else request_age++;
+        if (reg_ack === 1'b1) begin
+          if (request_age > ACK_LIMIT) fail($sformatf("reg_ack after %0d clk_reg cycles", request_age));
+          request_open = 1'b0;
+        end
+        else if (!reg_req) request_open = 1'b0;
+        else if (request_age > ACK_LIMIT && !request_late) begin
+          fail($sformatf("no reg_ack within %0d clk_reg cycles", ACK_LIMIT));
+          request_late = 1'b1;
+        end
+      end
+      else if (reg_req && !req_last) begin
+        request_open = 1'b1;
+        request_write = reg_we;
+        request_address = reg_addr;
+        request_late = 1'b0;
+        request_age = (rst_reg_n && rst_smp_n) ? 1 : 0;
+      end
+    end
+    ack_last = reg_ack === 1'b1;
+    req_last = reg_req;
+  end
+
+  // WATCHDOG
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk_smp) begin
+    if (smp_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d clk_smp cycles", watchdog_cycles));
+      finish_bench();
+    end
+  end
+
+  // HOST
+  bit host_abort = 1'b0;
+  bit host_hold = 1'b0;
+  int host_linger = 0;
+  longint request_smp_cycle = 0;
+
+  task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed, input bit at_edge = 1'b0);
+    int waited = 0;
+    if (!at_edge) @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    request_smp_cycle = smp_cycle;
+    completed = 1'b0;
+    read_data = '0;
+    forever begin
+      @(posedge clk_reg);
+      waited++;
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        completed = 1'b1;
+        break;
+      end
+      if (host_abort && !host_hold) break;
+      if (waited > 4000) begin
+        fail($sformatf("register access to %h never answered", address));
+        break;
+      end
+    end
+    if (completed && host_linger > 0) repeat (host_linger) @(posedge clk_reg);
+    reg_req <= 1'b0;
+    reg_we <= 1'($urandom);
+    reg_addr <= 12'($urandom);
+    reg_wdata <= $urandom;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address, data, unused, completed);
+    if (!completed) fail($sformatf("write of %h to %h not answered", data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input bit at_edge = 1'b0);
+    bit completed;
+    reg_access(1'b0, address, '0, data, completed, at_edge);
+    if (!completed) fail($sformatf("read of %h not answered", address));
+    else if ($isunknown(data) && !is_surface(address)) fail($sformatf("read of %h returned %h", address, data));
+  endtask
+
+  task automatic config_write(input logic [11:0] address, input logic [31:0] data);
+    reg_write(address, data);
+    if (address < 64 && field_mask(address) != 0) shadow[address[5:0]] = data & field_mask(address);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what, input bit at_edge = 1'b0);
+    logic [31:0] value;
+    reg_read(address, value, at_edge);
+    if (value !== expected) fail($sformatf("%s: %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string what, input bit at_edge = 1'b0);
+    expect_register(ADDR_STATUS, expected, {"STATUS ", what}, at_edge);
+  endtask
+
+  function automatic logic [31:0] register_expected(input logic [11:0] address, input logic [31:0] status, input logic [15:0] runs, input logic [15:0] drops);
+    if (address == ADDR_ID) return ID_VALUE;
+    if (address == ADDR_STATUS) return status;
+    if (address == ADDR_RUN_COUNT) return {16'h0, runs};
+    if (address == ADDR_DROP_COUNT) return {16'h0, drops};
+    if (address < 64) return shadow[address[5:0]] & field_mask(address);
+    return '0;
+  endfunction
+
+  task automatic check_register_file(input logic [31:0] status, input logic [15:0] runs, input logic [15:0] drops, input string what);
+    for (int address = 0; address <= 12'h023; address++)
+      expect_register(12'(address), register_expected(12'(address), status, runs, drops), what);
+  endtask
+
+  // SEQUENCES
+  task automatic smp_reset(input int cycles);
+    ready_force_low = 1'b1;
+    stream_hold = 1'b1;
+    @(posedge clk_smp);
+    @(posedge clk_smp);
+    rst_smp_n <= 1'b0;
+    repeat (cycles) @(posedge clk_smp);
+    rst_smp_n <= 1'b1;
+    sample_index = 0;
+    report_index = 0;
+    expected_run_number = 0;
+    valid_seen = 1'b0;
+    clear_shadow();
+    stream_hold = 1'b0;
+    ready_force_low = 1'b0;
+  endtask
+
+  task automatic reg_reset(input int cycles);
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    host_abort = 1'b1;
+    repeat (cycles) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    host_abort = 1'b0;
+  endtask
+
+  task automatic bench_start(input longint watchdog);
+    watchdog_cycles = watchdog;
+    clear_shadow();
+    repeat (6) @(posedge clk_reg);
+    @(posedge clk_smp);
+    rst_smp_n <= 1'b1;
+    repeat (3) @(posedge clk_smp);
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    stream_on = 1'b1;
+    expect_register(ADDR_ID, ID_VALUE, "ID", 1'b1);
+    expect_status(STATUS_SMP_RESET, "after reset");
+    expect_register(ADDR_CTRL, '0, "CTRL after reset");
+    expect_register(ADDR_RUN_COUNT, '0, "RUN_COUNT after reset");
+    expect_register(ADDR_DROP_COUNT, '0, "DROP_COUNT after reset");
+  endtask
+
+  task automatic wait_smp(input int cycles);
+    repeat (cycles) @(posedge clk_smp);
+  endtask
+
+  task automatic program_case();
+    reg_write(ADDR_STATUS, STATUS_CLEAR);
+    for (int i = 0; i < regs_count; i++) config_write(regs_list[i][43:32], regs_list[i][31:0]);
+  endtask
+
+  task automatic start_run(input logic [31:0] control);
+    logic [31:0] status;
+    reports_allowed = 1'b1;
+    config_write(ADDR_CTRL, control);
+    reg_read(ADDR_STATUS, status);
+    if (status[3:0] != STATUS_BUSY[3:0]) fail($sformatf("STATUS %h after the RUN write, expected BUSY only", status));
+  endtask
+
+  function automatic longint run_cycles();
+    return longint'(shadow[ADDR_GROUPS] + 1) * GROUP_CYCLES * (100 + gap_percent) / 100;
+  endfunction
+
+  task automatic wait_runs(input int count, input longint limit);
+    longint start = smp_cycle;
+    while (runs_done < count) begin
+      @(posedge clk_smp);
+      if (smp_cycle - start > limit) begin
+        fail($sformatf("%0d runs reported after %0d clk_smp cycles, expected %0d", runs_done, limit, count));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input longint limit, input string what);
+    logic [31:0] status;
+    longint start = smp_cycle;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[0]) break;
+      if (smp_cycle - start > limit) begin
+        fail($sformatf("BUSY still set %0d clk_smp cycles %s", limit, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic abort_run(input string what);
+    logic [31:0] status;
+    longint written;
+    config_write(ADDR_CTRL, '0);
+    written = smp_cycle;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[0]) break;
+      if (request_smp_cycle - written > BUSY_FALL_LIMIT) begin
+        fail($sformatf("BUSY still set %0d clk_smp cycles after RUN was cleared %s", request_smp_cycle - written, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_surface(input int step, input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int mismatches = 0;
+    for (int index = 0; index < SURFACE_WORDS; index += step) begin
+      reg_read(ADDR_SURFACE + 12'(index), value);
+      expected = surface_expect[index];
+      for (int half = 0; half < 2; half++) begin
+        if (!shadow[ADDR_BEAM_MASK][2 * (index % 4) + half]) expected[16*half +: 16] = '0;
+      end
+      if (value !== expected) begin
+        mismatches++;
+        if (mismatches <= 4) fail($sformatf("surface word %h reads %h, expected %h %s", ADDR_SURFACE + 12'(index), value, expected, what));
+      end
+    end
+    for (int address = ADDR_SURFACE_END; address <= 12'hFFF; address += 3)
+      expect_register(12'(address), '0, "undefined address above the surface");
+  endtask
+
+  task automatic check_last_run(input string what);
+    report_t report;
+    int saturated = 0;
+    int beam_zero = 0;
+    bit delay_first = 1'b0;
+    bit delay_last = 1'b0;
+    for (int i = 0; i < last_run_size; i++) begin
+      report = last_run[i];
+      if (report.saturated) saturated++;
+      if (!report.none && report.beam == 0) beam_zero++;
+      if (!report.none && report.delay == 0) delay_first = 1'b1;
+      if (!report.none && report.delay == 507) delay_last = 1'b1;
+    end
+    case (what)
+      "plateau": if (saturated != 1 || !last_run[0][50]) fail($sformatf("plateau gave %0d saturated reports", saturated));
+      "equal_beams": if (beam_zero != 1 || last_run_size != 1) fail($sformatf("equal beams gave %0d reports, %0d at beam 0", last_run_size, beam_zero));
+      "mask_all": if (last_run_size != 1 || !last_run[0][51]) fail("all beams masked did not give one none report");
+      "wrap": if (!delay_first || !delay_last) fail("no report at delay 0 and at delay 507");
+      default: ;
+    endcase
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint interval;
+    longint worst = 0;
+    int runs = 3;
+    load_case("multipath");
+    bench_start(200000);
+    ready_mode = READY_HIGH;
+    program_case();
+    start_run(CTRL_RUN);
+    wait_runs(runs, longint'(runs + 1) * run_cycles() + 4 * GROUP_CYCLES);
+    for (int i = 1; i < last_report_cycles.size(); i++) begin
+      interval = last_report_cycles[i] - last_report_cycles[i-1];
+      if (interval != longint'(shadow[ADDR_GROUPS] + 1) * GROUP_CYCLES)
+        fail($sformatf("last reports of runs %0d and %0d are %0d cycles apart, expected %0d", i - 1, i, interval, (shadow[ADDR_GROUPS] + 1) * GROUP_CYCLES));
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE surface_cycles %0d", worst / (shadow[ADDR_GROUPS] + 1));
+    if (worst / (shadow[ADDR_GROUPS] + 1) > GROUP_CYCLES) fail("surface period above 8128 clk_smp cycles");
+    reports_allowed = 1'b0;
+    abort_run("in the workload");
+    expect_register(ADDR_RUN_COUNT, 32'(runs), "RUN_COUNT after the workload");
+  endtask
+
+  task automatic single_run(input string name, input bit surface, input int step, input bit tail_write = 1'b0);
+    logic [31:0] status;
+    logic [31:0] control;
+    longint start;
+    int target = runs_done + 1;
+    load_case(name);
+    ready_mode = READY_RANDOM;
+    program_case();
+    start_run(CTRL_RUN | CTRL_SINGLE);
+    if (tail_write) begin
+      start = smp_cycle;
+      do begin
+        reg_read(ADDR_CTRL, control);
+        if (smp_cycle - start > run_cycles() + 2 * GROUP_CYCLES) begin
+          fail("RUN not cleared by SINGLE");
+          break;
+        end
+      end while (control[0]);
+      if (control !== CTRL_SINGLE) fail($sformatf("CTRL %h when SINGLE cleared RUN", control));
+      if (runs_done >= target) fail("reports before SINGLE cleared RUN");
+      expect_status(STATUS_BUSY, "when SINGLE cleared RUN");
+      config_write(ADDR_CTRL, CTRL_SINGLE);
+      expect_status(STATUS_BUSY, "after RUN = 0 was written in the tail of a single run");
+    end
+    wait_idle(run_cycles() + 3 * GROUP_CYCLES, "in a single run");
+    reg_read(ADDR_STATUS, status);
+    if (status != STATUS_SURFACE_VALID) fail($sformatf("STATUS %h after BUSY fell in a single run, expected SURFACE_VALID only", status));
+    wait_runs(target, 400);
+    reports_allowed = 1'b0;
+    check_last_run(name);
+    expect_register(ADDR_CTRL, CTRL_SINGLE, "CTRL after a single run");
+    shadow[ADDR_CTRL] = CTRL_SINGLE;
+    if (surface) begin
+      read_surface(step, {"after case ", name});
+      expect_status(STATUS_SURFACE_VALID, "after the surface was read");
+    end
+  endtask
+
+  task automatic test_basic();
+    bench_start(300000);
+    gap_percent = 10;
+    single_run("basic", 1'b1, 1, 1'b1);
+    expect_register(ADDR_RUN_COUNT, 32'd1, "RUN_COUNT after one run");
+    expect_register(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT after one run");
+  endtask
+
+  task automatic test_ready();
+    longint limit;
+    load_case("multipath");
+    bench_start(200000);
+    gap_percent = 5;
+    program_case();
+    limit = 2 * run_cycles() + 4 * GROUP_CYCLES;
+    ready_mode = READY_HIGH;
+    start_run(CTRL_RUN);
+    wait_runs(1, limit);
+    ready_mode = READY_TOGGLE;
+    wait_runs(2, limit);
+    ready_mode = READY_REGISTERED;
+    wait_runs(3, limit);
+    reports_allowed = 1'b0;
+    abort_run("after the ready runs");
+    expect_register(ADDR_RUN_COUNT, 32'd3, "RUN_COUNT after the ready runs");
+  endtask
+
+  task automatic test_single(input string name);
+    bench_start(200000);
+    single_run(name, 1'b0, 1);
+  endtask
+
+  task automatic test_mask();
+    bench_start(400000);
+    single_run("mask_one", 1'b1, 1);
+    single_run("mask_all", 1'b1, 1);
+    expect_register(ADDR_RUN_COUNT, 32'd2, "RUN_COUNT after the mask runs");
+  endtask
+
+  // RESET OF CLK_SMP
+  bit issued = 1'b0;
+
+  task automatic sweep_run_write();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit completed;
+    int refused = 0;
+    int performed = 0;
+    for (int offset = -8; offset <= 72; offset++) begin
+      reg_write(ADDR_STATUS, STATUS_CLEAR);
+      config_write(ADDR_GROUPS, 32'h3);
+      config_write(ADDR_BEAM_MASK, 32'hFF);
+      expect_status('0, "before the swept RUN write");
+      issued = 1'b0;
+      fork
+        begin
+          if (offset < 0) begin
+            wait (rst_smp_n == 1'b0);
+            repeat (-offset) @(posedge clk_smp);
+          end
+          @(posedge clk_reg);
+          issued = 1'b1;
+          reg_access(1'b1, ADDR_CTRL, CTRL_RUN, value, completed, 1'b1);
+          if (!completed) fail("swept RUN write not answered");
+        end
+        begin
+          if (offset >= 0) begin
+            wait (issued);
+            repeat (offset) @(posedge clk_smp);
+          end
+          smp_reset(5);
+        end
+      join
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~STATUS_WRITE_ERR) != STATUS_SMP_RESET) fail($sformatf("STATUS %h after a reset at offset %0d of the RUN write", status, offset));
+      if (status[1]) refused++;
+      else performed++;
+      if (offset < 0 && !status[1]) fail($sformatf("RUN write after a reset at offset %0d left WRITE_ERR clear", offset));
+      expect_register(ADDR_CTRL, '0, $sformatf("CTRL after a reset at offset %0d of the RUN write", offset));
+      expect_register(ADDR_GROUPS, '0, "GROUPS after the reset");
+      expect_register(ADDR_BEAM_MASK, '0, "BEAM_MASK after the reset");
+      expect_status(status, "a second time");
+    end
+    $display("RUN write swept across a clk_smp reset: %0d refused after the reset, %0d performed before it", refused, performed);
+    if (refused == 0 || performed == 0) fail("the reset sweep did not reach both sides of the RUN write");
+  endtask
+
+  task automatic sweep_after_ack();
+    logic [31:0] status;
+    for (int offset = 0; offset < 16; offset += 3) begin
+      reg_write(ADDR_STATUS, STATUS_CLEAR);
+      config_write(ADDR_GROUPS, 32'h3);
+      config_write(ADDR_CTRL, CTRL_RUN);
+      repeat (offset) @(posedge clk_smp);
+      smp_reset(5);
+      expect_status(STATUS_SMP_RESET, $sformatf("after a reset %0d cycles after the RUN write was answered", offset));
+      expect_register(ADDR_CTRL, '0, "CTRL after the reset");
+    end
+  endtask
+
+  task automatic sweep_sequence();
+    logic [11:0] addresses [0:63];
+    logic [31:0] values [0:63];
+    int length = 0;
+    int last_clear = 0;
+    logic [31:0] status;
+    bit accepted;
+
+    addresses[length] = ADDR_STATUS;
+    values[length] = STATUS_CLEAR;
+    length++;
+    for (int i = 0; i < regs_count; i++) begin
+      addresses[length] = regs_list[i][43:32];
+      values[length] = regs_list[i][31:0];
+      length++;
+    end
+    addresses[length] = ADDR_CTRL;
+    values[length] = CTRL_RUN;
+    length++;
+    for (int i = 0; i < length; i++) if (addresses[i] == ADDR_STATUS && values[i][3]) last_clear = i;
+
+    for (int gap = 0; gap < length - 1; gap++) begin
+      reg_write(ADDR_STATUS, STATUS_WRITE_ERR);
+      for (int i = 0; i < length; i++) begin
+        if (addresses[i] == ADDR_STATUS) reg_write(addresses[i], values[i]);
+        else config_write(addresses[i], values[i]);
+        if (i == gap) smp_reset(6);
+      end
+      accepted = gap < last_clear;
+      reg_read(ADDR_STATUS, status);
+      if (accepted && status[3:0] != STATUS_BUSY[3:0]) fail($sformatf("STATUS %h after a reset before the clear in write %0d, expected BUSY only", status, gap + 1));
+      if (!accepted && status != (STATUS_SMP_RESET | STATUS_WRITE_ERR)) fail($sformatf("STATUS %h after a reset after write %0d of the sequence, expected SMP_RESET and WRITE_ERR", status, gap));
+      if (!accepted) shadow[ADDR_CTRL] = '0;
+      expect_register(ADDR_CTRL, accepted ? CTRL_RUN : '0, $sformatf("CTRL after a reset after write %0d", gap));
+      if (gap % 4 == 0 || accepted) check_register_file(status, '0, '0, $sformatf("register file after a reset after write %0d", gap));
+      if (accepted) begin
+        abort_run("after the accepted sequence");
+        expect_register(ADDR_RUN_COUNT, '0, "RUN_COUNT after the abort");
+      end
+    end
+  endtask
+
+  task automatic reset_idle_masked();
+    reg_write(ADDR_STATUS, STATUS_CLEAR);
+    config_write(ADDR_GROUPS, 32'hFFFF_FFF5);
+    config_write(ADDR_NCI_SHIFT, 32'hFFFF_FFFA);
+    config_write(ADDR_CFAR_SCALE, 32'hFFFF_FFA5);
+    config_write(ADDR_BEAM_MASK, 32'hFFFF_FF00);
+    for (int a = 0; a < 4; a++) config_write(ADDR_TRIM0 + 12'(a), 32'hFFFF_0000 | 32'(16'h5AC3 ^ (16'h1111 * a)));
+    for (int c = 0; c < 8; c++) config_write(ADDR_CODE0 + 12'(c), 32'hA5C3_0F69 ^ (32'h1111_1111 * c));
+    config_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    for (int address = 0; address < 12'h30; address++)
+      if (field_mask(12'(address)) == 0 && address != ADDR_STATUS) reg_write(12'(address), '1);
+    reg_write(12'h7FF, '1);
+    reg_write(12'h9A5, '1);
+    check_register_file('0, '0, '0, "register file before the idle reset");
+    smp_reset(8);
+    @(posedge clk_reg);
+    expect_status(STATUS_SMP_RESET, "in the first cycle after the idle reset", 1'b1);
+    check_register_file(STATUS_SMP_RESET, '0, '0, "register file after the idle reset");
+  endtask
+
+  task automatic test_reset_smp();
+    logic [31:0] value;
+    load_case("basic");
+    bench_start(300000);
+    ready_mode = READY_LOW;
+    program_case();
+    start_run(CTRL_RUN);
+
+    // MID-TRAFFIC
+    wait (valid_seen);
+    if (expect_count > 1) begin
+      ready_pulse = 1'b1;
+      wait (report_index == 1);
+    end
+    wait_smp(1500);
+    reports_allowed = 1'b0;
+    fork
+      smp_reset(96);
+      begin
+        wait (rst_smp_n == 1'b0);
+        repeat (2) @(posedge clk_reg);
+        reg_read(ADDR_STATUS, value);
+        if (value != STATUS_SMP_RESET) fail($sformatf("STATUS %h from a read that waited for the clk_smp reset", value));
+      end
+    join
+    ready_mode = READY_HIGH;
+    check_register_file(STATUS_SMP_RESET, '0, '0, "register file after the mid-traffic reset");
+    wait_smp(2 * 1016);
+    expect_status(STATUS_SMP_RESET, "long after the mid-traffic reset");
+    smp_reset(6);
+    @(posedge clk_reg);
+    expect_status(STATUS_SMP_RESET, "in the first cycle after the reset", 1'b1);
+
+    // REQUEST LIFETIME
+    sweep_run_write();
+    sweep_after_ack();
+
+    // SOFTWARE SEQUENCE
+    sweep_sequence();
+
+    // IDLE WITH BEAMS MASKED
+    reset_idle_masked();
+
+    // RUN AFTER THE RESETS
+    if (runs_done != 0) fail("reports from a run that should not have started");
+    single_run("basic", 1'b0, 1);
+    expect_register(ADDR_RUN_COUNT, 32'd1, "RUN_COUNT after the run that followed the resets");
+  endtask
+
+  // RESET OF CLK_REG
+  bit cut_done = 1'b0;
+  logic [31:0] cut_data = '0;
+
+  task automatic cut_access(input logic write, input logic [11:0] address, input logic [31:0] data, input int offset, input int length,
+                            output bit completed, output logic [31:0] first_read, input logic [11:0] first_address);
+    cut_done = 1'b0;
+    cut_data = '0;
+    first_read = '0;
+    fork
+      begin
+        @(posedge clk_reg);
+        reg_access(write, address, data, cut_data, cut_done, 1'b1);
+      end
+      begin
+        @(posedge clk_reg);
+        repeat (offset) @(posedge clk_reg);
+        reg_reset(length);
+        if (!host_hold) reg_read(first_address, first_read, 1'b1);
+      end
+    join
+    completed = cut_done;
+    if (host_hold) first_read = cut_data;
+  endtask
+
+  task automatic test_reset_reg();
+    logic [11:0] targets [0:5];
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit completed;
+    int offset = 0;
+    load_case("basic");
+    bench_start(200000);
+    program_case();
+    targets[0] = ADDR_CODE7;
+    targets[1] = ADDR_TRIM0 + 2;
+    targets[2] = ADDR_CFAR_SCALE;
+    targets[3] = ADDR_CODE0 + 3;
+    targets[4] = ADDR_GROUPS;
+    targets[5] = ADDR_BEAM_MASK;
+
+    // IDLE WRITES CUT OFF
+    for (int k = 0; k < 12; k++) begin
+      address = targets[k % 6];
+      old_value = shadow[address[5:0]];
+      new_value = ~old_value & field_mask(address);
+      cut_access(1'b1, address, new_value, k, 4 + k % 3, completed, value, address);
+      if (value != old_value && value != new_value) fail($sformatf("write cut off by the clk_reg reset left %h at %h (old %h, new %h)", value, address, old_value, new_value));
+      if (completed && value != new_value) fail($sformatf("answered write of %h to %h not performed", new_value, address));
+      config_write(address, old_value);
+      if (k % 4 == 3) check_register_file('0, '0, '0, "register file after writes cut off");
+    end
+
+    // REQUEST HELD THROUGH THE RESET
+    host_hold = 1'b1;
+    cut_access(1'b0, ADDR_ID, '0, 2, 6, completed, value, ADDR_ID);
+    host_hold = 1'b0;
+    if (!completed) fail("request held through the clk_reg reset not answered");
+    if (value != ID_VALUE) fail("ID wrong after the held request");
+
+    // REQUEST HELD AFTER ITS ACKNOWLEDGE
+    host_linger = 12;
+    expect_register(ADDR_ID, ID_VALUE, "ID with the request held after reg_ack");
+    host_linger = 0;
+
+    // TRAFFIC
+    ready_mode = READY_RANDOM;
+    start_run(CTRL_RUN);
+    while (runs_done < 3) begin
+      case (offset % 5)
+        0: cut_access(1'b0, ADDR_STATUS, '0, offset % 11, 4 + offset % 4, completed, value, ADDR_STATUS);
+        1: cut_access(1'b0, ADDR_SURFACE + 12'($urandom_range(SURFACE_WORDS - 1)), '0, offset % 11, 4, completed, value, ADDR_RUN_COUNT);
+        2: begin
+          reg_write(ADDR_CFAR_SCALE, 32'h5A);
+          cut_access(1'b1, ADDR_STATUS, STATUS_WRITE_ERR, offset % 11, 5, completed, value, ADDR_STATUS);
+          if (completed && value[1]) fail("answered clear of WRITE_ERR not performed");
+          reg_write(ADDR_STATUS, STATUS_WRITE_ERR);
+        end
+        3: cut_access(1'b1, ADDR_TRIM0 + 1, 32'h1234, offset % 11, 4, completed, value, ADDR_TRIM0 + 1);
+        default: cut_access(1'b1, ADDR_CTRL, CTRL_RUN, offset % 11, 6, completed, value, ADDR_STATUS);
+      endcase
+      if (offset % 5 == 0 || offset % 5 == 4) begin
+        if (!value[0]) fail($sformatf("BUSY clear in the first access after a clk_reg reset, STATUS %h", value));
+      end
+      if (offset % 5 == 3 && value != shadow[ADDR_TRIM0 + 1]) fail($sformatf("TRIM1 reads %h after a refused write cut off, expected %h", value, shadow[ADDR_TRIM0 + 1]));
+      offset++;
+      repeat ($urandom_range(40)) @(posedge clk_reg);
+      if (smp_cycle > 5 * run_cycles() + 4 * GROUP_CYCLES) begin
+        fail("runs stopped during the clk_reg resets");
+        break;
+      end
+    end
+    reports_allowed = 1'b0;
+    reg_write(ADDR_STATUS, STATUS_WRITE_ERR);
+    abort_run("after the clk_reg resets");
+    check_register_file('0, 16'd3, '0, "register file after the clk_reg resets");
+    if (offset < 20) fail($sformatf("only %0d clk_reg resets during traffic", offset));
+  endtask
+
+  // BUSY
+  task automatic test_busy();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [11:0] address;
+    int reads = 0;
+    int index;
+    logic [31:0] words [0:11];
+    int abort_lead [0:9] = '{1200, 600, 300, 150, 70, 60, 50, 40, 20, -40};
+    int aborted_late = 0;
+    int runs_before;
+    longint next_first;
+    longint acked;
+    longint issued_at;
+    load_case("basic");
+    bench_start(400000);
+    ready_mode = READY_LOW;
+    program_case();
+    start_run(CTRL_RUN);
+
+    // CONFIGURATION WRITES WHILE BUSY
+    for (int a = 0; a < 12'h18; a++) begin
+      address = 12'(a);
+      if (!is_config(address)) continue;
+      reg_write(address, ~shadow[a]);
+      reg_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b11) fail($sformatf("STATUS %h after a write to %h while BUSY", status, address));
+    end
+    check_register_file(STATUS_BUSY | STATUS_WRITE_ERR, '0, '0, "register file after writes while BUSY");
+    reg_write(ADDR_STATUS, '0);
+    expect_status(STATUS_BUSY | STATUS_WRITE_ERR, "after writing STATUS with zero");
+    reg_write(ADDR_STATUS, STATUS_WRITE_ERR);
+    expect_status(STATUS_BUSY, "after clearing WRITE_ERR");
+    reg_write(ADDR_ID, '1);
+    reg_write(ADDR_RUN_COUNT, '1);
+    reg_write(ADDR_DROP_COUNT, '1);
+    reg_write(12'h007, '1);
+    reg_write(12'h018, '1);
+    reg_write(ADDR_SURFACE, '1);
+    config_write(ADDR_CTRL, CTRL_RUN);
+    expect_status(STATUS_BUSY, "after writes to read-only addresses and CTRL while BUSY");
+
+    // SURFACE READS DURING ACCUMULATION AND CFAR
+    while (!valid_seen) begin
+      address = ADDR_SURFACE + 12'($urandom_range(4095 - 2048));
+      reg_read(address, value);
+      if (!is_surface(address) && value != 0) fail($sformatf("undefined address %h reads %h", address, value));
+      reads++;
+      if (smp_cycle > 3 * run_cycles() + 2 * GROUP_CYCLES) begin
+        fail("no report during the surface reads");
+        break;
+      end
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status != (STATUS_BUSY | STATUS_SURFACE_VALID)) fail($sformatf("STATUS %h after the first CFAR with RUN held", status));
+    for (int i = 0; i < 12; i++) reg_read(ADDR_SURFACE + 12'(i * 167 % SURFACE_WORDS), words[i]);
+    reg_read(ADDR_STATUS, value);
+    if (value != status) fail($sformatf("STATUS %h at the end of the surface reads after the CFAR, expected %h", value, status));
+    for (int i = 0; i < 12; i++) begin
+      index = i * 167 % SURFACE_WORDS;
+      if (words[i] !== surface_expect[index]) fail($sformatf("surface word %h reads %h after the CFAR, expected %h", ADDR_SURFACE + 12'(index), words[i], surface_expect[index]));
+    end
+
+    // ABORT IN THE FIRST CORRELATION OF THE NEXT RUN
+    while (status[4]) begin
+      reg_read(ADDR_STATUS, status);
+      if (smp_cycle > 4 * run_cycles() + 2 * GROUP_CYCLES) begin
+        fail("SURFACE_VALID stayed set with RUN held");
+        break;
+      end
+    end
+    if (status != STATUS_BUSY) fail($sformatf("STATUS %h when the next run writes the surface, expected BUSY only", status));
+    if (runs_done != 0) fail("reports taken while rpt_ready was low");
+    abort_run("during the correlation of the second run");
+    expect_status('0, "after the abort");
+    expect_register(ADDR_RUN_COUNT, 32'd1, "RUN_COUNT after the abort");
+    ready_mode = READY_RANDOM;
+    wait_runs(1, 2000);
+    reports_allowed = 1'b0;
+    wait_smp(GROUP_CYCLES + 2000);
+    expect_status('0, "long after the abort");
+
+    // NEW RUN
+    config_write(ADDR_CFAR_SCALE, case_register(ADDR_CFAR_SCALE));
+    for (int a = 0; a < 12'h18; a++) begin
+      address = 12'(a);
+      if (is_config(address)) config_write(address, case_register(address));
+    end
+    expect_status('0, "after configuration writes while idle");
+    start_run(CTRL_RUN | CTRL_SINGLE);
+    wait_runs(2, run_cycles() + 3 * GROUP_CYCLES);
+    reports_allowed = 1'b0;
+    wait_idle(4 * GROUP_CYCLES, "after the run that followed the abort");
+    expect_status(STATUS_SURFACE_VALID, "after the run that followed the abort");
+    expect_register(ADDR_RUN_COUNT, 32'd2, "RUN_COUNT after the run that followed the abort");
+    for (int i = 0; i < 12; i++) begin
+      index = (i * 173 + 5) % SURFACE_WORDS;
+      expect_register(ADDR_SURFACE + 12'(index), surface_expect[index], "surface after the run that followed the abort");
+    end
+    if (reads < 50) fail($sformatf("only %0d surface reads during the run", reads));
+
+    // ABORT AROUND THE END OF A CFAR
+    ready_mode = READY_HIGH;
+    foreach (abort_lead[point]) begin
+      reports_allowed = 1'b1;
+      config_write(ADDR_CTRL, CTRL_RUN);
+      wait_runs(runs_done + 1, run_cycles() + 3 * GROUP_CYCLES);
+      runs_before = runs_done;
+      next_first = first_report_cycles[$] + longint'(shadow[ADDR_GROUPS] + 1) * GROUP_CYCLES;
+      while (smp_cycle < next_first - abort_lead[point]) @(posedge clk_reg);
+      config_write(ADDR_CTRL, '0);
+      acked = smp_cycle;
+      issued_at = request_smp_cycle;
+      wait_idle(BUSY_FALL_LIMIT + 400, "after RUN was cleared near the end of a CFAR");
+      wait_smp(200);
+      if (acked < next_first - 100 && runs_done != runs_before) fail($sformatf("reports from a run whose CFAR was aborted %0d cycles before its reports were due", next_first - acked));
+      if (issued_at > next_first && runs_done == runs_before) fail("no reports from a run aborted after its reports were due");
+      if (runs_done != runs_before) aborted_late++;
+      expect_register(ADDR_RUN_COUNT, 32'(expected_run_number), "RUN_COUNT after an abort near the end of a CFAR");
+      expect_status('0, "after an abort near the end of a CFAR");
+    end
+    reports_allowed = 1'b0;
+    if (aborted_late == 0 || aborted_late == $size(abort_lead)) fail("the aborts did not fall on both sides of the end of the CFAR");
+  endtask
+
+  // REPORT DROP
+  task automatic test_drop();
+    logic [31:0] value;
+    longint start;
+    load_case("basic");
+    bench_start(200000);
+    ready_mode = READY_LOW;
+    program_case();
+    start_run(CTRL_RUN);
+    wait (valid_seen);
+    for (int i = 1; i < expect_count; i++) begin
+      ready_pulse = 1'b1;
+      wait (report_index == i);
+    end
+    start = smp_cycle;
+    forever begin
+      reg_read(ADDR_RUN_COUNT, value);
+      if (value >= 3) break;
+      if (smp_cycle - start > 3 * run_cycles() + GROUP_CYCLES) begin
+        fail("RUN_COUNT did not reach 3");
+        break;
+      end
+    end
+    if (value != 3) fail($sformatf("RUN_COUNT %0d, expected 3", value));
+    expect_register(ADDR_DROP_COUNT, 32'd2, "DROP_COUNT after two runs were dropped");
+    reg_read(ADDR_STATUS, value);
+    if ((value & ~STATUS_SURFACE_VALID) != (STATUS_BUSY | STATUS_RPT_DROP)) fail($sformatf("STATUS %h after two runs were dropped, expected BUSY and RPT_DROP", value));
+    if (runs_done != 0 || report_index != expect_count - 1) fail("reports taken while rpt_ready was low");
+    ready_mode = READY_TOGGLE;
+    wait_runs(1, 100);
+    expected_run_number = expected_run_number + 2;
+    ready_mode = READY_RANDOM;
+    reg_write(ADDR_STATUS, STATUS_RPT_DROP);
+    reg_read(ADDR_STATUS, value);
+    if ((value & ~STATUS_SURFACE_VALID) != STATUS_BUSY) fail($sformatf("STATUS %h after clearing RPT_DROP, expected BUSY", value));
+    wait_runs(2, run_cycles() + GROUP_CYCLES);
+    reports_allowed = 1'b0;
+    abort_run("after the drop");
+    expect_register(ADDR_RUN_COUNT, 32'd4, "RUN_COUNT after the drop");
+    expect_register(ADDR_DROP_COUNT, 32'd2, "DROP_COUNT after the drop");
+    expect_status('0, "after the drop");
+  endtask
+
+  // SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    $timeformat(-9, 3, " ns", 0);
+    clear_shadow();
+    case (test_name)
+      "workload": test_workload();
+      "basic": test_basic();
+      "ready": test_ready();
+      "plateau": test_single("plateau");
+      "equal_beams": test_single("equal_beams");
+      "mask": test_mask();
+      "wrap": test_single("wrap");
+      "reset_smp": test_reset_smp();
+      "reset_reg": test_reset_reg();
+      "busy": test_busy();
+      "drop": test_drop();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (report_index != 0) fail($sformatf("run left unfinished after %0d reports", report_index));
+    finish_bench();
+  end
+
+endmodule
