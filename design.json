@@ -42,7 +42,8 @@
       "+test=reset_smp",
       "+test=reset_reg",
       "+test=busy",
-      "+test=drop"
+      "+test=drop",
+      "+test=crowded"
     ]
   },
   "spec": "doc/plan.rst",

@@ -141,8 +141,8 @@ timed with a BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load.
      - scan chain outputs, not defined in operation (0 in the RTL)
 
 Parameters: ``LANES`` (10 to 16, default 10) sets the lanes per beam and is read back in ID. It does not
-change any result. ``SCAN_CHAINS`` is N (default 18). The testbench holds ``scan_en`` and ``test_mode`` at 0
-and does not check ``scan_out``.
+change any result. ``SCAN_CHAINS`` is N (default 18). The testbench holds ``scan_en`` at 0, sets ``test_mode``
+only in one step of one run and does not check ``scan_out``.
 
 
 Samples
@@ -440,6 +440,9 @@ Each reset pin is synchronized to its own clock, on both edges. The internal res
 after each edge of the pin, so outputs take their reset values at the third or fourth rising edge after the
 pin falls, and the logic runs again from the third or fourth rising edge after the pin rises. The minimum
 pulse is four cycles of the domain's clock, which must run. Outputs are not defined before the first reset.
+With ``test_mode`` at 1 each internal reset follows its pin without delay, so outputs take their reset values at
+the first rising edge of the domain's clock after the pin falls, and the logic runs again from the first rising
+edge after the pin rises.
 
 .. list-table::
    :header-rows: 1

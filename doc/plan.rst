@@ -658,6 +658,9 @@ surface word against the cases. Its runs:
      - configuration writes while BUSY, surface reads during accumulation and CFAR, RUN cleared mid-run
    * - ``+test=drop``
      - report drop, DROP_COUNT, RPT_DROP and run numbers
+   * - ``+test=crowded``
+     - far more than eight candidates, with equal powers broken by delay and by beam, and the resets under
+       ``test_mode``
 
 Three checks of our own stand beside the sign-off: ``make sim-odd`` runs the testbench on the RTL at L = 11,
 ``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown after

@@ -36,6 +36,7 @@ class Case:
     antennas: int = 4
     zero_field: int = 0b00
     seed: int = 0
+    noise: float = NOISE_SIGMA
 
 
 CASES = [
@@ -61,6 +62,24 @@ CASES = [
     Case("wrap", "Paths at beam 2, delay 0 and at beam 5, delay 507. Zero chips are written as 10.",
          [Path(2, 0, 4.0, 0.6), Path(5, 1014, 4.0, -2.4)], groups=3, nci_shift=2, cfar_scale=48,
          zero_field=0b10, seed=17),
+    # Twin paths share beam, amplitude and phase and sit alone in their delay residue modulo 4, where no other
+    # path's chips fall. Without noise their correlations are then exactly equal, so their powers tie.
+    Case("crowded", "Fifteen paths without noise, the strongest at beam 7.2, delay 430, and twins at beam 1, "
+         "delays 225 and 240, which tie in power. 65 candidates. Delay 430 places its three candidates in the "
+         "running top eight at once, the third in eighth place.",
+         [Path(7.2, 860, 4.96, -2.95), Path(1, 480, 1.75, 0.72), Path(1, 450, 1.75, 0.72), Path(4, 454, 2.58, -2.85),
+          Path(5.5, 814, 1.73, -0.57), Path(1, 860, 1.28, -2.33), Path(5, 268, 1.07, 2.02), Path(4, 430, 0.67, -2.52),
+          Path(2, 884, 1.01, -2.1), Path(3, 700, 1.54, 2.64), Path(2.5, 500, 1.1, -1.9), Path(0.5, 260, 1.37, -1.59),
+          Path(5, 398, 0.96, 1.86), Path(5, 324, 1.37, 0.52), Path(3, 406, 0.73, 0.63)],
+         groups=1, nci_shift=0, cfar_scale=8, seed=18, noise=0.0),
+    # Real twins at beam 0 give sidelobes at beams 3 and 5 that are complex conjugates, so they tie within a delay.
+    Case("ties", "Ten paths without noise, with real twins at beam 0, delays 300 and 325. The twins tie in power, "
+         "and their sidelobes at beams 3 and 5 tie within each delay and across both. The eighth report falls "
+         "inside that four-way tie, so the sidelobes at delay 325 are left out. 80 candidates.",
+         [Path(0, 600, 2.76, math.pi), Path(0, 650, 2.76, math.pi), Path(1, 428, 3.03, 1.57), Path(2, 228, 0.54, -2.1),
+          Path(5, 580, 0.61, -1.55), Path(1, 204, 0.94, 2.58), Path(4.5, 134, 0.57, 1.14), Path(4.5, 980, 0.61, 0.31),
+          Path(2, 4, 1.29, -1.18), Path(2.5, 252, 0.76, 0.12)],
+         groups=2, nci_shift=0, cfar_scale=8, seed=19, noise=0.0),
 ]
 
 
@@ -99,8 +118,8 @@ def make_trims(antennas):
 
 # SIGNAL
 
-def noise(generator):
-    return (sum(generator.random() for _ in range(4)) - 2.0) * NOISE_SIGMA * math.sqrt(3.0)
+def noise(generator, sigma):
+    return (sum(generator.random() for _ in range(4)) - 2.0) * sigma * math.sqrt(3.0)
 
 
 def quantize(value):
@@ -122,7 +141,8 @@ def make_samples(case, code):
                     angle = path.phase + math.pi * path.beam * a / 4 + channel_phase
                     value_i += chip * gain * path.amplitude * math.cos(angle)
                     value_q += chip * gain * path.amplitude * math.sin(angle)
-            antennas.append((quantize(value_i + noise(generator)), quantize(value_q + noise(generator))))
+            antennas.append((quantize(value_i + noise(generator, case.noise)),
+                             quantize(value_q + noise(generator, case.noise))))
         samples.append(model.pack_sample(antennas))
     return samples
 
@@ -210,8 +230,66 @@ def check_wrap(case, result):
     expect(found(result, 5, 507), "path at delay 507 missed")
 
 
+def running_top(case, result):
+    """Every candidate, the top eight as it stands after each judged delay, and the moves of earlier entries.
+
+    Returns the candidates, for each one that enters its place and the number of candidates of its own delay
+    ahead of it, and the (old place, new place) of every entry that a later delay moves.
+    """
+    everything = model.cfar(result.power, case.beam_mask, case.cfar_scale, limit=None)
+    order = lambda c: (-c.power, c.delay, c.beam)
+    ranking = []
+    entered = {}
+    moves = []
+    for delay in sorted({c.delay for c in everything}):
+        cell = sorted((c for c in everything if c.delay == delay), key=order)
+        before = ranking
+        ranking = sorted(before + cell, key=order)[:model.MAX_REPORTS]
+        for ahead, candidate in enumerate(cell):
+            if candidate in ranking:
+                entered[(candidate.beam, candidate.delay)] = (ranking.index(candidate), ahead)
+        for place, entry in enumerate(before):
+            if entry in ranking and ranking.index(entry) != place:
+                moves.append((place, ranking.index(entry)))
+    return everything, entered, moves
+
+
+def check_crowded_common(case, result, everything):
+    expect(len(everything) >= 4 * model.MAX_REPORTS, f"only {len(everything)} candidates")
+    expect(len(result.reports) == model.MAX_REPORTS, "not eight reports")
+    expect(all(c.power < model.POWER_MAX for c in result.candidates), "saturated")
+    reported = result.candidates
+    expect(any(a.power == b.power and a.delay < b.delay for a in reported for b in reported),
+           "no equal powers at two delays among the reports")
+    for bit in range(9):
+        expect(len({c.delay >> bit & 1 for c in reported}) == 2, f"delay bit {bit} takes one value in every report")
+    for bit in range(1, 9):
+        expect(len({c.power >> bit & 1 for c in reported}) == 2, f"power bit {bit} takes one value in every report")
+
+
+def check_crowded(case, result):
+    everything, entered, moves = running_top(case, result)
+    check_crowded_common(case, result, everything)
+    last = result.candidates[-1]
+    expect(entered[(last.beam, last.delay)] == (7, 2), "last report does not enter eighth behind two of its delay")
+    expect((2, 4) in moves, "no delay moves the third entry down by two")
+
+
+def check_ties(case, result):
+    everything, entered, moves = running_top(case, result)
+    check_crowded_common(case, result, everything)
+    reported = result.candidates
+    expect(any(a.power == b.power and a.delay == b.delay and a.beam < b.beam for a in reported for b in reported),
+           "no equal powers within one delay among the reports")
+    last = reported[-1]
+    left_out = everything[model.MAX_REPORTS]
+    expect(left_out.power == last.power and left_out.delay > last.delay, "the eighth report does not split a tie")
+    expect(entered[(last.beam, last.delay)] == (6, 2), "last report does not enter seventh behind two of its delay")
+
+
 CHECKS = dict(basic=check_basic, multipath=check_multipath, plateau=check_plateau, equal_beams=check_equal_beams,
-              mask_one=check_mask_one, mask_all=check_mask_all, wrap=check_wrap)
+              mask_one=check_mask_one, mask_all=check_mask_all, wrap=check_wrap, crowded=check_crowded,
+              ties=check_ties)
 
 
 # BUILD

@@ -13,6 +13,7 @@ module danube_acq_tb;
   localparam int ACK_LIMIT = 24;
   localparam int BUSY_FALL_LIMIT = 200;
   localparam int RESET_ACTED = 5;
+  localparam int TEST_RESET_ACTED = 2;
   localparam real REG_PERIOD_NS = 8.0128;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -233,6 +234,12 @@ module danube_acq_tb;
     for (int i = 0; i < 64; i++) shadow[i] = '0;
   endfunction
 
+  // Under test_mode the pin is the internal reset, so outputs are reset one edge after the pin falls. The bench
+  // then moves the pin between edges, because a change at an edge races the monitors by one edge.
+  function automatic int reset_acted();
+    return test_mode ? TEST_RESET_ACTED : RESET_ACTED;
+  endfunction
+
   // SAMPLES, REPORTS AND THE CLK_SMP MONITOR
   int smp_low_count = 0;
   int smp_high_count = 0;
@@ -317,7 +324,7 @@ module danube_acq_tb;
     if (smp_started) begin
       if ($isunknown(rpt_valid)) fail("rpt_valid unknown");
       else begin
-        if (smp_low_count >= RESET_ACTED && rpt_valid) fail("rpt_valid high in the clk_smp reset");
+        if (smp_low_count >= reset_acted() && rpt_valid) fail("rpt_valid high in the clk_smp reset");
         if (rpt_valid && $isunknown(rpt_data)) fail("rpt_data unknown while rpt_valid is high");
         if (report_waiting && rst_smp_n && smp_pin_last) begin
           if (!rpt_valid) fail("rpt_valid withdrawn before the report was taken");
@@ -384,7 +391,7 @@ module danube_acq_tb;
       else begin
         if (reg_ack && ack_last) fail("reg_ack high for more than one cycle");
         if (!reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata %h outside reg_ack", reg_rdata));
-        if (reg_ack && reg_low_count >= RESET_ACTED) fail("reg_ack in the clk_reg reset");
+        if (reg_ack && reg_low_count >= reset_acted()) fail("reg_ack in the clk_reg reset");
         if (reg_ack && smp_low_by_reg >= RESET_ACTED) fail("reg_ack while clk_smp is in reset");
         if (reg_ack && !request_open && reg_low_count == 0) fail("reg_ack without a request");
         if (reg_ack && request_open && request_write && reg_rdata != 0) fail($sformatf("reg_rdata %h in the reg_ack cycle of a write", reg_rdata));
@@ -512,8 +519,10 @@ module danube_acq_tb;
     stream_hold = 1'b1;
     @(posedge clk_smp);
     @(posedge clk_smp);
+    if (test_mode) @(negedge clk_smp);
     rst_smp_n <= 1'b0;
     repeat (cycles) @(posedge clk_smp);
+    if (test_mode) @(negedge clk_smp);
     rst_smp_n <= 1'b1;
     sample_index = 0;
     report_index = 0;
@@ -526,9 +535,11 @@ module danube_acq_tb;
 
   task automatic reg_reset(input int cycles);
     @(posedge clk_reg);
+    if (test_mode) @(negedge clk_reg);
     rst_reg_n <= 1'b0;
     host_abort = 1'b1;
     repeat (cycles) @(posedge clk_reg);
+    if (test_mode) @(negedge clk_reg);
     rst_reg_n <= 1'b1;
     host_abort = 1'b0;
   endtask
@@ -1025,6 +1036,55 @@ module danube_acq_tb;
     if (offset < 20) fail($sformatf("only %0d clk_reg resets during traffic", offset));
   endtask
 
+  // CROWDED CANDIDATES
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    bit completed;
+
+    // PINS HIGH
+    test_mode = 1'b1;
+    config_write(ADDR_CFAR_SCALE, 32'h0000_00A5);
+    expect_register(ADDR_CFAR_SCALE, 32'hA5, "CFAR_SCALE with test_mode set");
+    expect_status(STATUS_SURFACE_VALID, "with test_mode set");
+
+    // RUN, LAST REPORT HELD
+    load_case("basic");
+    ready_mode = READY_LOW;
+    program_case();
+    start_run(CTRL_RUN | CTRL_SINGLE);
+    wait_idle(run_cycles() + 3 * GROUP_CYCLES, "in a run with test_mode set");
+    wait_smp(20);
+    for (int i = 1; i < expect_count; i++) begin
+      ready_pulse = 1'b1;
+      wait (report_index == i);
+    end
+    wait_smp(4);
+    if (rpt_valid !== 1'b1) fail("no report shown before the clk_smp reset with test_mode set");
+
+    // CLK_SMP RESET
+    smp_reset(4);
+    reports_allowed = 1'b0;
+    @(posedge clk_reg);
+    expect_status(STATUS_SMP_RESET, "after a clk_smp reset with test_mode set", 1'b1);
+    check_register_file(STATUS_SMP_RESET, '0, '0, "register file after a clk_smp reset with test_mode set");
+
+    // CLK_REG RESET ACROSS A HELD REQUEST
+    host_hold = 1'b1;
+    cut_access(1'b0, ADDR_ID, '0, 2, 4, completed, value, ADDR_ID);
+    host_hold = 1'b0;
+    if (!completed || value != ID_VALUE) fail("request held through a clk_reg reset with test_mode set not answered with ID");
+    expect_status(STATUS_SMP_RESET, "after a clk_reg reset with test_mode set");
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_crowded();
+    bench_start(300000);
+    single_run("crowded", 1'b0, 1);
+    single_run("ties", 1'b0, 1);
+    expect_register(ADDR_RUN_COUNT, 32'd2, "RUN_COUNT after the crowded runs");
+    test_mode_resets();
+  endtask
+
   // BUSY
   task automatic test_busy();
     logic [31:0] value;
@@ -1210,6 +1270,7 @@ module danube_acq_tb;
       "reset_reg": test_reset_reg();
       "busy": test_busy();
       "drop": test_drop();
+      "crowded": test_crowded();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (report_index != 0) fail($sformatf("run left unfinished after %0d reports", report_index));
