@@ -3,6 +3,8 @@ LANES := 10
 SCAN_CHAINS := 18
 PARAMETERS := LANES=$(LANES) SCAN_CHAINS=$(SCAN_CHAINS)
 THREADS := 4
+# Detailed routing dominates the run, so it alone takes more threads.
+ROUTE_THREADS := 8
 PLACE_DENSITY := 0.60
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -19,7 +21,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 UNITS := acq_input acq_fold acq_dft acq_seq acq_beam acq_power acq_cfar
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest trial-route FORCE
+.PHONY: all synth floorplan place cts groute route gds picture check-floorplan check-floorplan-selftest trial-route FORCE
 .PHONY: equiv equiv-selftest sim-odd sim-odd-selftest sim-reset sim-reset-selftest
 
 all: place check-floorplan
@@ -35,6 +37,19 @@ place: $(BUILD)/place.odb $(REPORTS)/place_shift_checks.txt
 	python3 flow/require.py $(REPORTS)/place_checks.txt macros=10 illegal_macros=0 open_supply_pins=0 \
 		broken_supply_grids=0 func_constraint_gaps=0 'slvt_percent<=35'
 	python3 flow/require.py $(REPORTS)/place_shift_checks.txt shift_constraint_gaps=0
+
+cts: $(BUILD)/cts.odb
+
+# Detailed routing starts only from a global route without overflow (the router stops on one) and
+# with timing near its target.
+groute: $(BUILD)/groute.odb
+	python3 flow/require.py $(REPORTS)/groute_checks.txt 'setup_wns_ps>=-30' 'hold_wns_ps>=-10'
+
+route: groute $(BUILD)/final.odb
+
+gds: $(BUILD)/final.gds
+
+picture: doc/layout.png
 
 trial-route: $(REPORTS)/trial_route_congestion.rpt
 
@@ -65,7 +80,8 @@ VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-mo
 define odd_lanes_copy
 	@test "$$(grep -cE '^\s*$(2) = [0-9]+\b' $(1))" -eq 1 || { echo "odd lanes: no single '$(2)' line in $(1)"; exit 1; }
 	@sed -E 's/^(\s*$(2) = )[0-9]+\b/\1$(ODD_LANES)/' $(1) > $(3)/$(notdir $(1))
-	@grep -qE '^\s*$(2) = $(ODD_LANES)\b' $(3)/$(notdir $(1)) || { echo "odd lanes: $(1) not changed"; exit 1; }
+	@grep -qE '^\s*$(2) = $(ODD_LANES)\b' $(3)/$(notdir $(1)) && ! cmp -s $(1) $(3)/$(notdir $(1)) \
+		|| { echo "odd lanes: $(1) not changed to $(ODD_LANES)"; exit 1; }
 endef
 
 # odd_lanes_build DIR BENCH: the RTL with DIR's copy of the top, the memory and clock gate models, and BENCH.
@@ -75,11 +91,13 @@ define odd_lanes_build
 		echo "odd lanes: LANES=$(ODD_LANES) built in $$(( $$(date +%s) - start )) s"
 endef
 
-# odd_lanes_run DIR TEST: one bench run, which passes only with BENCH PASS as its last line and no BENCH FAIL.
+# odd_lanes_run DIR TEST: one bench run, which passes only with BENCH PASS as the bench's last line and no
+# BENCH FAIL. Lines that begin with "- " are Verilator's own closing report.
 define odd_lanes_run
 	start=$$(date +%s); timeout 300 $(1)/obj/sim +test=$(2) +period_ns=$(SMP_PERIOD_NS) > $(1)/$(2).log 2>&1; \
-		status=$$?; echo "odd lanes: test=$(2) exit $$status in $$(( $$(date +%s) - start )) s, last line: $$(tail -n 1 $(1)/$(2).log)"; \
-		test $$status -eq 0 && ! grep -q "BENCH FAIL" $(1)/$(2).log && tail -n 1 $(1)/$(2).log | grep -qx "BENCH PASS"
+		code=$$?; last=$$(grep -v '^- ' $(1)/$(2).log | tail -n 1); \
+		echo "odd lanes: test=$(2) exit $$code in $$(( $$(date +%s) - start )) s, last line: $$last"; \
+		test $$code -eq 0 && ! grep -q "BENCH FAIL" $(1)/$(2).log && test "$$last" = "BENCH PASS"
 endef
 
 sim-odd:
@@ -111,6 +129,130 @@ check-floorplan-selftest: $(BUILD)/place.odb
 		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(BUILD)/selftest/turned_macro.txt
 	grep "orientation" $(BUILD)/selftest/turned_macro.txt
 
+# SIGN-OFF SCRIPTS
+# What the sign-off command does not measure, on the routed layout: the rules report, the clock's skew and
+# insertion delay, the SLVT share and the scan shift through every chain (its recipe is in tools/tools.mk).
+# Each has a self-test that plants one fault in a copy of its input and must see it fail.
+.PHONY: signoff rules-report rules-report-selftest clock-report clock-report-selftest slvt-share slvt-share-selftest
+.PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest
+FINAL_DEF := $(BUILD)/final.def
+FINAL_NETLIST := $(BUILD)/final.v
+SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan
+SCAN_SHIFT := $(CHECKS)/scan_shift
+SCAN_BROKEN_CHAIN := 5
+SLVT_MAX_PERCENT := 35
+CLOCK_ENV := CLOCK_SDC=$(FUNC_SDC) CLOCK_NAME=clk_smp CLOCK_SKEW_LIMIT_PS=80 CLOCK_INSERTION_LIMIT_PS=350 \
+	CLOCK_THREADS=$(THREADS) CLOCK_PARASITICS=extract
+RULES_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x128.lef
+RULES_REPORT := python3 checks/rules_report.py --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(addprefix --lef ,$(RULES_LEFS)) --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC)
+
+rules-report clock-report slvt-share scan-shift: $(BUILD)/final.odb
+rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selftest: $(BUILD)/final.odb
+
+# The whole flow to GDS, the sign-off command's full run and every script of the project's own. The command
+# exits 0 on SIGNOFF OPEN only when every failing item is listed in signoff/pending.
+signoff: $(BUILD)/final.gds
+	@mkdir -p $(CHECKS)
+	@failed=""; start=$$(date +%s); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
+	last=$$(tail -n 1 $(CHECKS)/signoff.log); \
+	echo "sign-off command: exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
+	{ test $$code -eq 0 && echo "$$last" | grep -Eqx 'SIGNOFF (PASS|OPEN)'; } || failed="signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "sign-off failures: $${failed:-none}"; test -z "$$failed"
+
+rules-report:
+	@mkdir -p $(CHECKS)/rules
+	@$(RULES_REPORT) $(FINAL_DEF) > $(CHECKS)/rules/rules_report.txt; code=$$?; \
+		cat $(CHECKS)/rules/rules_report.txt; exit $$code
+
+# rules_fault FAULT FIGURE: the report on a copy with FAULT planted must exit 1 with FIGURE above the
+# original's.
+define rules_fault
+	python3 checks/rules_corrupt.py $(FINAL_DEF) $(CHECKS)/rules_selftest/$(1).def --fault $(1) \
+		--tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef $(addprefix --lef ,$(RULES_LEFS)) --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC)
+	@$(RULES_REPORT) $(CHECKS)/rules_selftest/$(1).def > $(CHECKS)/rules_selftest/$(1).txt; \
+		test $$? -eq 1 || { echo "rules self-test: $(1) did not end with exit 1"; exit 1; }
+	@grep "^$(2) " $(CHECKS)/rules_selftest/$(1).txt
+	@awk '$$1 == "$(2)" { print FILENAME, $$2 }' $(CHECKS)/rules_selftest/original.txt $(CHECKS)/rules_selftest/$(1).txt \
+		| awk 'NR == 1 { before = $$2 } NR == 2 { after = $$2 } END { exit !(NR == 2 && after > before) }' \
+		|| { echo "rules self-test: $(2) did not rise with the $(1) fault"; exit 1; }
+endef
+
+rules-report-selftest:
+	@rm -rf $(CHECKS)/rules_selftest && mkdir -p $(CHECKS)/rules_selftest
+	-@$(RULES_REPORT) $(FINAL_DEF) > $(CHECKS)/rules_selftest/original.txt
+	@grep -q "^rules report: " $(CHECKS)/rules_selftest/original.txt
+	$(call rules_fault,reserved,reserved_track_shapes)
+	$(call rules_fault,trunk,trunk_length_off_M6_M7_um)
+	$(call rules_fault,padding,missing_padding)
+
+clock-report:
+	@mkdir -p $(CHECKS)/clock
+	@env $(CLOCK_ENV) CLOCK_DEF=$(FINAL_DEF) openroad -no_init -exit checks/clock_report.tcl > $(CHECKS)/clock/clock.log 2>&1; \
+		code=$$?; grep -E "^(clock report|sinks|earliest|latest|clk_smp_)" $(CHECKS)/clock/clock.log; \
+		grep -q "^clock report: pass" $(CHECKS)/clock/clock.log && test $$code -eq 0
+
+# One leaf buffer of clk_smp's tree made a hold buffer, which is far slower: skew must fail.
+clock-report-selftest:
+	@mkdir -p $(CHECKS)/clock_selftest
+	sed -E '0,/^( *- clkbuf_leaf_[0-9]+_clk_smp )BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+ /s//\1HB1xp67_ASAP7_75t_L /' \
+		$(FINAL_DEF) > $(CHECKS)/clock_selftest/slow_leaf.def
+	! cmp -s $(FINAL_DEF) $(CHECKS)/clock_selftest/slow_leaf.def
+	@env $(CLOCK_ENV) CLOCK_DEF=$(CHECKS)/clock_selftest/slow_leaf.def openroad -no_init -exit checks/clock_report.tcl \
+		> $(CHECKS)/clock_selftest/clock.log 2>&1; code=$$?; \
+		grep -E "^(clock report|earliest|latest|clk_smp_)" $(CHECKS)/clock_selftest/clock.log; \
+		test $$code -eq 1 && grep -q "^clk_smp_skew_ps .* FAIL" $(CHECKS)/clock_selftest/clock.log
+
+slvt-share:
+	python3 checks/slvt_share.py $(FINAL_NETLIST) --max-percent $(SLVT_MAX_PERCENT)
+
+# Every RVT cell of the final netlist made SLVT: the share must fail.
+slvt-share-selftest:
+	@mkdir -p $(CHECKS)/slvt_selftest
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(FINAL_NETLIST) > $(CHECKS)/slvt_selftest/all_slvt.v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS)/slvt_selftest/all_slvt.v
+	! python3 checks/slvt_share.py $(CHECKS)/slvt_selftest/all_slvt.v --max-percent $(SLVT_MAX_PERCENT) \
+		> $(CHECKS)/slvt_selftest/share.txt
+	cat $(CHECKS)/slvt_selftest/share.txt
+	grep -q "^slvt_percent .* FAIL" $(CHECKS)/slvt_selftest/share.txt
+
+# The floorplan check must refuse an outline whose top quarter of rows is gone: utilization and aspect ratio.
+check-floorplan-outline-selftest: $(BUILD)/place.odb
+	@mkdir -p $(CHECKS)/floorplan_selftest
+	awk '/^DIEAREA/ { top = $$8 } !($$1 == "ROW" && $$5 > top * 3 / 4)' $(BUILD)/floorplan.def \
+		> $(CHECKS)/floorplan_selftest/short_core.def
+	! cmp -s $(BUILD)/floorplan.def $(CHECKS)/floorplan_selftest/short_core.def
+	! python3 checks/floorplan_check.py --floorplan $(CHECKS)/floorplan_selftest/short_core.def --placed $(BUILD)/place.def \
+		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(CHECKS)/floorplan_selftest/check.txt
+	grep -E "utilization .* is outside|aspect ratio .* is outside" $(CHECKS)/floorplan_selftest/check.txt
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
+# stay black boxes with their LEF pins.
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
+	@start=$$(date +%s); $(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final.def --top $(TOP) \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+		$(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,fakeram7_128x64 fakeram_256x128,--lef $(KIT_LEF)/$(macro).lef) \
+		$(foreach vt,L R SL,--gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeram.*' \
+		-o $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
+		tail -3 $(BUILD)/logs/gds.log; echo "gds: took $$(( $$(date +%s) - start )) s"
+
+# LAYOUT PICTURE
+# Drawn by OpenROAD from the routed DEF (generated; committed with this rule and flow/picture.tcl).
+doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ \
+		openroad -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, not their dates: each
 # stamp holds their hashes and is rewritten only when these differ.
@@ -122,10 +264,24 @@ INPUTS_place := $(BUILD)/floorplan.def $(RULES) flow/setup.tcl flow/place.tcl fl
 	$(FUNC_SDC)
 SETTINGS_place := $(PLACE_DENSITY)
 INPUTS_shift := $(BUILD)/place.def flow/setup.tcl flow/report_shift.tcl $(SHIFT_SDC)
+INPUTS_cts := $(BUILD)/place.def $(RULES) flow/setup.tcl flow/clock_nets.tcl flow/cts.tcl flow/stage_cts.tcl \
+	flow/stage_cts_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
+SETTINGS_cts := $(LAYOUT_CTS_OPTIONS)
+INPUTS_groute := $(BUILD)/cts.def $(RULES) flow/setup.tcl flow/clock_nets.tcl flow/groute.tcl flow/stage_groute.tcl \
+	tools/trunk_layers.tcl \
+	$(FUNC_SDC)
+SETTINGS_groute := $(LAYOUT_REPAIR_DESIGN_OPTIONS)
+INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl flow/route.tcl flow/stage_route.tcl \
+	tools/trunk_layers.tcl \
+	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
+SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
 
 $(STAMPS)/floorplan.sha256: $(NETLIST) $(RULES)
 $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb
 $(STAMPS)/shift.sha256: $(BUILD)/place.odb
+$(STAMPS)/cts.sha256: $(BUILD)/place.odb
+$(STAMPS)/groute.sha256: $(BUILD)/cts.odb
+$(STAMPS)/route.sha256: $(BUILD)/groute.odb
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)

@@ -24,7 +24,7 @@ name = "fakeram_256x128"
 model = ["sram/fakeram_256x128.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
