@@ -38,10 +38,10 @@ the fixed plan. Every fix is now part of the specification. Bench runs are named
        525 never enter the window and delays 20 and 21 lose the term of chip 126. L = 15 needs 131 words.
      - serious
      - S(p) = 127 + floor((r + L - 1) / 4) words with r = d0 mod 4, a window of floor((r + L - 1) / 4) + 1
-       words, and lane taps that move with r.
+       words. The RTL applies r by rotating the fold words it reads, so each lane taps a fixed slot.
      - ``model/check_schedule.py`` against a direct correlation for every L from 10 to 16 with c(126) not
-       zero, ``+test=basic`` and ``+test=workload`` at the chosen LANES. The bench keeps the top's
-       parameters, so the RTL at an odd L is not run and the odd cases rest on the model check.
+       zero; the bench at LANES = 10; ``make sim-odd``, the bench's basic, workload and wrap runs on the RTL
+       at L = 11
    * - R4
      - NCI_SHIFT = 0, GROUPS = 31 and a path of 20,000 a group at beam 4, delay 200. The peak and its four
        neighbours all saturate at 65,535. A strict maximum finds no candidate, and a non-strict one fills all

@@ -48,12 +48,8 @@ input_ns = [0.0, 0.42]
 output_ns = [0.0, 0.5]
 
 # CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["rst_smp_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode bypasses the reset synchronisers, so each reset pin drives its domain directly; the tester holds the resets static during shift"
-
+# Scan shift only shifts the chains and is not searched for crossings, so the reset pins, which test_mode
+# hands straight to each domain there, need an entry in the functional mode only.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_smp_n", "rst_reg_n"]
