@@ -247,11 +247,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 		tail -3 $(BUILD)/logs/gds.log; echo "gds: took $$(( $$(date +%s) - start )) s"
 
 # LAYOUT PICTURE
-# Drawn by OpenROAD from the routed DEF (generated; committed with this rule and flow/picture.tcl).
+# Drawn by OpenROAD from the routed DEF and reduced to 16 colours by ImageMagick, to keep the committed
+# file small (generated; committed with this rule and flow/picture.tcl).
 doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/layout_full.png \
 		openroad -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	convert $(BUILD)/layout_full.png -colors 16 $@
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, not their dates: each

@@ -665,3 +665,13 @@ surface word against the cases. Its runs:
 Three checks of our own stand beside the sign-off: ``make sim-odd`` runs the testbench on the RTL at L = 11,
 ``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown after
 reset, and ``make equiv`` proves the netlist of the last placement stage equal to the RTL.
+
+
+RTL freeze
+==========
+
+The RTL froze at commit be2b6df, after the first full pass to routed GDS and a whole sign-off had asked for no
+RTL change. It has LANES = 10 and SCAN_CHAINS = 18 (17 clk_smp chains of 969 or 970 flops and one clk_reg chain
+of 131). The outline is a die of 227.136 x 152.820 um, (0, 0) to (227.136, 152.820), with the core at
+(2.160, 2.160) to (224.964, 150.660), 222.804 x 148.500 um. From here on an RTL change needs a reason from a
+report, a review or a failing test.

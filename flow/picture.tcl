@@ -9,4 +9,4 @@ foreach macro {fakeram7_128x64 fakeram_256x128} {
 read_def $::env(PICTURE_DEF)
 
 # Routing and cells without the supply straps, which would cover the rest at this size.
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

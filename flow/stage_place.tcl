@@ -11,7 +11,7 @@ scan_stitch_chains
 # Then setup by sizing and threshold swaps under ideal clocks; hold waits for the tree. Legalizing
 # the repaired cells cost up to 85 ps, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(FLOW_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement

@@ -1,0 +1,74 @@
+=======================
+Danube-ACQ integration
+=======================
+
+Danube-ACQ is one flat hard block, ``danube_acq``, for the anchor chip's top level. These notes give what
+the chip's integration needs beyond the port and register tables of "Danube-ACQ ports and registers".
+
+Outline and pins
+================
+
+The outline is fixed at RTL freeze. At LANES = 10 it is a die of 227.136 x 152.820 um with a core of
+222.804 x 148.500 um (run "Lane count"). The die width is a whole number of three M7 pitches, so the
+reserved M7 pattern of the chip continues across the block unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``clk_smp``, ``rst_smp_n``, ``smp_valid``, ``smp_data[31:0]``
+     - M4
+   * - east
+     - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``
+     - M4
+   * - north
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - M5
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - M5
+
+The supply pins are the M8 and M9 straps of the block's grid (VDD and VSS). Signals use M1 to M7, and every
+third M7 track counted from the die's west edge (track k with k mod 3 = 0) carries nothing of the block, so
+the chip can route across it there. The abstract leaves those tracks open.
+
+Clocks and resets
+=================
+
+clk_smp (1,001.6 ps) and clk_reg (8,012.8 ps) are asynchronous to each other. The block's budgets count
+from the mean clock arrival at its port registers, so the chip's clock tree must deliver each clock to the
+block's clock pin with the latency that the chip's own budget assumes. The block's clk_smp insertion delay is
+at most 350 ps by target.
+
+Each reset pin is asynchronous and synchronized inside, on assertion and release. It must stay low for at
+least four cycles of its clock while the clock runs. ``smp_valid`` must stay low from the fall of
+``rst_smp_n`` until four clk_smp cycles after its rise, because the block counts valid samples from the
+first one after the reset as its time reference.
+
+Scan
+====
+
+There are 18 chains: 17 on clk_smp (``scan_in[16:0]`` to ``scan_out[16:0]``, 969 or 970 flops each) and one
+on clk_reg (``scan_in[17]`` to ``scan_out[17]``, 131 flops). In shift, ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 100 MHz from their own pins. ``test_mode`` hands both internal resets to their pins.
+The chains invert at every flop, because the kit's scan flop has only an inverted output. The order of each
+chain is written by the flow to its report of the chains.
+
+Power
+=====
+
+The static IR-drop limit of 2.5% per rail is the block's whole budget, since it is one flat level. The
+power analysis adds 2.5 mW for each 128x64 macro and 5 mW for each 256x128 macro to the cells' power from
+the sustained workload.
+
+Hand-off views
+==============
+
+The hand-off is the routed GDS, the final netlist, an abstract LEF with the reserved tracks left open,
+Liberty models at SS and FF, the parasitics and the constraints of each mode. Not all of these are built
+yet; the README lists what exists. Timing figures that rest on the SRAM macros' typical-only Liberty views
+are estimates.

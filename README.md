@@ -6,13 +6,37 @@ symbols, forms eight fixed beams with a zero-padded spatial DFT, correlates ever
 the 508-chip symbol, sums power over up to 32 groups, and reports up to eight beam-delay candidates per
 run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM macros.
 
-LAYOUT_PICTURE
+![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 
-The design is **not signed off**. STATUS_LINE
+The design is **not signed off**. The figures below come from the whole sign-off run on the fourth route, at commit 9aebd4e (run record
+"Sign-off of the routed block"). That run passed every check but `record`, which needs the run table that only
+a run with `--record` writes. The RTL is frozen at commit be2b6df with LANES = 10, 18 scan chains and a die of 227.136 x 152.820 um
+(the plan's section "RTL freeze").
 
 ## Targets and results
 
-RESULTS_TABLE
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +79.7 ps (func), +768.9 ps (shift) | whole sign-off, route 4 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.6 ps worst (shift, FF); +15.4 ps func FF | whole sign-off, route 4 |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns) | met | met; port registers within 24.4 ps of the mean arrival | whole sign-off, route 4 |
+| clk_smp skew | 80 ps | 41.4 ps (sign-off), 52.3 ps (own clock report, SS) | whole sign-off; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 256 ps mean at SS (sign-off), so at most about 298 ps with the 41.4 ps skew; 213.0 ps latest (own clock report, which reads lower than the sign-off for a reason not yet found) | whole sign-off; `make clock-report` |
+| SLVT share of cells | 35% | 9.6% (6,189 of 64,290) | `make slvt-share` |
+| static IR drop per rail | 2.5% | 2.11% | whole sign-off, route 4 |
+| rules report: shapes on reserved M7 tracks | 0 | 0 | `make rules-report` |
+| rules report: clock trunk length off M6/M7 (both clocks) | 0 | 0 um (190 trunk nets) | `make rules-report` |
+| rules report: missing padding | 0 | 0 | `make rules-report` |
+| surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | bench `+test=workload` |
+| starting utilization, aspect | 48%, about 1.5:1 | 48.0%, 1.500 | `make check-floorplan` |
+| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 54,075 synthesized, 64,290 placed with buffers and taps | whole sign-off, route 4 |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | whole sign-off, route 4 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | whole sign-off, route 4 |
+| power on the sustained workload | none | 82.4 mW, of which 58.4 mW in the macros | whole sign-off, route 4 |
+
+Timing through the SRAM macros rests on their typical-only Liberty views with a 10% derate, so those figures
+are estimates. The memories have no layout in the kit and are black boxes in the GDS. The block is one flat
+level, so flat timing across a hierarchy does not apply.
 
 ## Contents
 
