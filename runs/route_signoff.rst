@@ -58,4 +58,31 @@ layout tool's extraction reaches the timer only that way, so the repair of the t
 without wires: its hold buffers were placed for a pessimistic hold and setup was not looked at (the
 reports, which read the extraction, were right). On the fourth route the flow reads setup +67.0 ps,
 hold +16.2 ps (func) and +11.3 ps (shift), with 1,258 hold buffers from that repair, no router
-violation and the rules report clean. Its whole sign-off run is in ``build/signoff/full``.
+violation and the rules report clean.
+
+Its whole sign-off run (40 min 6 s, with other jobs on the machine) passed 28 checks and failed only
+``record``, since the configuration's run table has no row yet:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  crossings    5 of 5 items passed   (the configuration's shift-mode entry was changed meanwhile)
+    figures: setup_slack_ns=0.079749 hold_slack_ns=0.010551 power_mw=82.431
+    SIGNOFF FAIL danube_acq (not signed off): 28 passed; failed: record
+
+=====================================  ==================  ==================
+Figure                                 Sign-off, route 3   Sign-off, route 4
+=====================================  ==================  ==================
+setup slack, func SS                   +63.7 ps            +79.7 ps
+hold slack, worst                      +11.4 ps            +10.6 ps (shift FF)
+hold slack, func FF                    +12.3 ps            +15.4 ps
+clk_smp skew (sign-off)                43.9 ps             41.4 ps
+clk_smp mean latency, SS               255.9 ps            256.4 ps
+port registers from the mean           28.0 ps             24.4 ps
+clock pin slew, TT                     41.3 ps             41.2 ps
+static IR drop                         2.11%               2.11%
+power, workload                        82.3 mW             82.4 mW
+DRC markers, router violations         0, 0                0, 0
+cells placed (without taps and fill)   63,051              64,290
+utilization                            50.6%               51.0%
+=====================================  ==================  ==================

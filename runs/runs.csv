@@ -12,4 +12,4 @@ clock_tree,cts,27.8,0.0,13.0,,,,,regions removed before the tree; SLVT buffers; 
 route_first,route,48.7,0.0,4.5,3,0,16705,66714,first detailed route (0 router violations); sign-off slack pass (setup +55.7 ps hold +6.1 ps); electrical fails: scan_en slew on 9 pins and 21 unbuffered ports
 route_second,route,34.6,0.0,16.2,1,0,16809,68105,port buffers and repair on extracted wires; sign-off placement routing slack clocks pass (setup +38.5 ps hold +9.4 ps skew 41.3 ps); electrical fails on scan_en slew (0.382 ns)
 route_third,route,56.3,0.0,13.1,1,0,16748,66931,scan_en tree sized at global route; flow on OpenROAD commands; whole sign-off FAIL on crossings (configuration) electrical (4 pins 0.3208 ns against 0.32) record; setup +63.7 ps hold +11.4 ps skew 43.9 ps IR 2.11% DRC 0
-route_fourth,route,67.0,0.0,16.2,0,0,16867,68170,scan_en tree sized from its leaves up; repair_design keeps 10% of the slew limit; routed repair reads the extracted SPEF back (it had timed without wires); shift hold +11.3 ps; whole sign-off in build/signoff/full
+route_fourth,route,67.0,0.0,16.2,0,0,16867,68170,scan_en tree sized from its leaves up; 10% slew margin; routed repair reads the extracted SPEF back; whole sign-off 28 passed and only record failed (no runs/signoff.csv row): setup +79.7 ps hold +10.6 ps (shift FF) skew 41.4 ps IR 2.11% DRC 0
