@@ -541,10 +541,13 @@ database counts each of them. Every count must be zero.
 - Clock trunk. For every clock, clk_smp and clk_reg, the trunk is every net from the clock's root pin down to
   the level above the leaf buffers, including the nets after clock gates. A clock net belongs to the trunk
   when it drives at least one clock buffer, inverter or gate. The rule and its report find these nets from
-  every defined clock, and they route on M6 and M7 only, pin access and via stacks aside. The clk_smp trunk
-  enters from the west pin on M6 and branches as an H-tree over the array.
+  every defined clock, and they route on M6 and M7 only, pin access and via stacks aside. The report counts a
+  trunk wire segment below M6 as pin access when it is at most 0.5 um long, and any longer one with its whole
+  length. The clk_smp trunk starts at the west pin, and the tree builder balances it over the core; we did
+  not draw a hand-made H-tree, because the built tree met the skew and insertion targets.
 - Padding. Every master with four or more signal pins, scan flops included, gets one site (0.054 um) of
-  placement padding on each side. The masters are selected by a query of the LEF.
+  placement padding on each side. The masters are selected by a query of the LEF. After routing, only fill
+  and decap cells may stand in that site.
 
 
 Power grid
