@@ -38,6 +38,27 @@ Timing through the SRAM macros rests on their typical-only Liberty views with a 
 are estimates. The memories have no layout in the kit and are black boxes in the GDS. The block is one flat
 level, so flat timing across a hierarchy does not apply.
 
+## Open items and known weaknesses
+
+- The hand-off views (abstract LEF with the reserved tracks open, Liberty at SS and FF, SPEF, the SDC of
+  each mode) are not built yet; the routed GDS, DEF and netlist are.
+- `make signoff` has not yet been run as one command from a clean checkout. Its stages, the whole sign-off
+  and each own check were run one by one on the same database.
+- The own clock report reads a latest arrival of 213 ps, below the sign-off's mean latency of 256 ps. The
+  cause is not found, so the insertion target is judged on the sign-off's figure.
+- One mutant survives: `u_dft0.product_valid` inverted. It only delays a word that feeds delay 508, which is
+  discarded at LANES = 10, so no test at the ports can show it.
+- The RTL's assertions are checked before reset has acted, so an RTL simulation from an all-ones start
+  stops at time 0. Netlists carry no assertions, and the gate-level runs pass.
+- Hold has +10.6 ps of margin at the fast corner in shift. Paths through the memories rest on typical-only
+  views.
+- The placer leaves about 30 x 90 um of the core empty between the array and the power unit (see the
+  picture); the outline is fixed by the 48% rule, so this is area the block does not need.
+- Placed cells stand 14% above the planned 50,000, because the kit's scan flop has only an inverted output
+  and about 12,400 inverters restore the polarity.
+- The locked crossing bound is 1.0 ns, while the plan's text says one clk_smp period (1.0016 ns). The
+  constraints use 1000 ps, which meets both.
+
 ## Contents
 
 | folder | contents |
