@@ -19,11 +19,12 @@ LAYOUT_ENV = FLOW_DIR=flow FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_TOP=
 	FLOW_ROUTE_THREADS=$(ROUTE_THREADS) FLOW_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
 	FLOW_REPAIR_DESIGN_OPTIONS="$(LAYOUT_REPAIR_DESIGN_OPTIONS)" FLOW_ROUTE_HOOK=tools/trunk_layers.tcl
 
-# run_layout SCRIPT LOG: one layout session, then its log held to the rules of tools/check_log.py.
+# run_layout SCRIPT LOG [VARIABLES]: one layout session, with VARIABLES (NAME=VALUE ...) added to its
+# environment, then its log held to the rules of tools/check_log.py.
 define run_layout
 	@mkdir -p $(BUILD)/logs
 	@echo "layout: $(1)"
-	@start=$$(date +%s); env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
+	@start=$$(date +%s); env $(LAYOUT_ENV) $(3) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
 		|| { tail -20 $(2); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
 		echo "layout: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(2)
 	@python3 tools/check_log.py $(2)
