@@ -65,3 +65,14 @@ reason = "request and acknowledge levels of the four-phase register-port handsha
 scheme = "qualified"
 from = ["u_regport.held_*", "u_regs.held_*"]
 reason = "address, write data and read data are held steady from before the request or acknowledge level rises until after it is seen to fall"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models committed under views/ (copied there by make views) must equal
+# the ones that make handoff builds from this layout.
+[[rebuilt]]
+committed = "views/danube_acq.lef"
+built = "build/flow/handoff/danube_acq.lef"
+
+[[rebuilt]]
+committed = "views/danube_acq_*.lib"
+built = "build/flow/handoff/danube_acq_*.lib"
