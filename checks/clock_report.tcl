@@ -41,7 +41,11 @@ switch $::env(CLOCK_PARASITICS) {
             puts "clock report: cannot run: $::env(CLOCK_DEF) holds no routed net to extract"
             exit 2
         }
+        # The extraction reaches the timer only through a SPEF read back; without it, the arrivals
+        # had no wire delay and read about 75 ps early.
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $::env(CLOCK_SPEF)
+        read_spef $::env(CLOCK_SPEF)
     }
     placement {
         # Before routing only, as the flow estimates the tree: its wires mostly on upper metal, like M5.
