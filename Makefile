@@ -153,15 +153,16 @@ RULES_REPORT := python3 checks/rules_report.py --tech-lef $(KIT_LEF)/asap7_tech_
 rules-report clock-report slvt-share scan-shift: $(BUILD)/final.odb
 rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selftest: $(BUILD)/final.odb
 
-# The whole flow to GDS, the sign-off command's full run and every script of the project's own. The command
-# exits 0 on SIGNOFF OPEN only when every failing item is listed in signoff/pending.
+# The whole flow to GDS with the hand-off views, the sign-off command's full run and every script of the
+# project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN, which the command
+# gives with exit 0 when every failing item is listed in signoff/pending, fails here.
 signoff: $(BUILD)/final.gds $(HANDOFF)/stamp
 	@mkdir -p $(CHECKS)
 	@failed=""; start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
 	last=$$(tail -n 1 $(CHECKS)/signoff.log); \
 	echo "sign-off command: exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
-	{ test $$code -eq 0 && echo "$$last" | grep -Eqx 'SIGNOFF (PASS|OPEN)'; } || failed="signoff"; \
+	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
