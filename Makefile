@@ -196,24 +196,21 @@ rules-report-selftest:
 
 clock-report:
 	@mkdir -p $(CHECKS)/clock
-	@env $(CLOCK_ENV) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CHECKS)/clock/final.spef openroad -no_init -exit checks/clock_report.tcl > $(CHECKS)/clock/clock.log 2>&1; \
+	@env $(CLOCK_ENV) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CHECKS)/clock/final.spef $(LAYOUT_TOOL) -exit checks/clock_report.tcl > $(CHECKS)/clock/clock.log 2>&1; \
 		code=$$?; grep -E "^(clock report|sinks|earliest|latest|clk_smp_)" $(CHECKS)/clock/clock.log; \
 		grep -q "^clock report: pass" $(CHECKS)/clock/clock.log && test $$code -eq 0
 
-# One leaf buffer of clk_smp's tree made a hold buffer, which is far slower: skew must fail. The
-# buffer's output net loses its wires, which no longer meet the new cell's pins and would leave the
-# extraction with a net that has no connections.
+# One leaf buffer of clk_smp's tree made a hold buffer, which is far slower: skew must fail. The new
+# cell's pins no longer meet the routed wires, which the extraction refuses as an open net, so this
+# copy is timed with the placement estimate of the wires; the arrivals and limits are the same code.
 CLOCK_SELFTEST_LEAF := 0
 clock-report-selftest:
 	@mkdir -p $(CHECKS)/clock_selftest
 	sed -E 's/^( *- clkbuf_leaf_$(CLOCK_SELFTEST_LEAF)_clk_smp )BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+ /\1HB1xp67_ASAP7_75t_L /' \
-		$(FINAL_DEF) | awk -v net=clknet_leaf_$(CLOCK_SELFTEST_LEAF)_clk_smp \
-		'$$1 == "-" && $$2 == net { inside = 1 } \
-		 inside && /^ *(\+ ROUTED|NEW) / { if (/; *$$/) { print "      ;"; inside = 0 } next } \
-		 inside && /; *$$/ { inside = 0 } { print }' > $(CHECKS)/clock_selftest/slow_leaf.def
+		$(FINAL_DEF) > $(CHECKS)/clock_selftest/slow_leaf.def
 	! cmp -s $(FINAL_DEF) $(CHECKS)/clock_selftest/slow_leaf.def
-	@env $(CLOCK_ENV) CLOCK_DEF=$(CHECKS)/clock_selftest/slow_leaf.def CLOCK_SPEF=$(CHECKS)/clock_selftest/slow_leaf.spef openroad -no_init -exit checks/clock_report.tcl \
-		> $(CHECKS)/clock_selftest/clock.log 2>&1; code=$$?; \
+	@env $(CLOCK_ENV) CLOCK_PARASITICS=placement CLOCK_DEF=$(CHECKS)/clock_selftest/slow_leaf.def \
+		$(LAYOUT_TOOL) -exit checks/clock_report.tcl > $(CHECKS)/clock_selftest/clock.log 2>&1; code=$$?; \
 		grep -E "^(clock report|earliest|latest|clk_smp_)" $(CHECKS)/clock_selftest/clock.log; \
 		test $$code -eq 1 && grep -q "^clk_smp_skew_ps .* FAIL" $(CHECKS)/clock_selftest/clock.log
 
