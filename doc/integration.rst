@@ -68,7 +68,41 @@ the sustained workload.
 Hand-off views
 ==============
 
-The hand-off is the routed GDS, the final netlist, an abstract LEF with the reserved tracks left open,
-Liberty models at SS and FF, the parasitics and the constraints of each mode. Not all of these are built
-yet; the README lists what exists. Timing figures that rest on the SRAM macros' typical-only Liberty views
-are estimates.
+``make handoff`` builds the views from the routed block into ``build/flow/handoff/``, and the sign-off's
+``rebuilt`` check holds the abstract and the two timing models committed under ``views/`` equal to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``danube_acq.gds``
+     - the routed DEF merged with the cells' layouts; the memories are black boxes with their LEF pins
+   * - netlist
+     - ``danube_acq.v``
+     - the final netlist, with the scan chains, tree, repair buffers and tap cells
+   * - parasitics
+     - ``danube_acq.spef``
+     - one extraction of the routed block with the kit's typical RC rules
+   * - abstract
+     - ``danube_acq.lef`` (also ``views/``)
+     - size and pins of the block; M1 to M6 obstructed over the die but for a window one track wider than
+       each pin; on M7 only the two free tracks of each three obstructed, so the reserved tracks are open;
+       nothing on M8 and M9 but the VDD and VSS straps, which are the supply pins
+   * - timing models
+     - ``danube_acq_ss.lib``, ``danube_acq_ff.lib`` (also ``views/``)
+     - each corner in a session of its own, with the routed parasitics, from the functional constraints
+       without the ports' driving cell
+   * - constraints
+     - ``danube_acq_func.sdc``, ``danube_acq_shift.sdc``
+     - each mode's constraints as the timer holds them once the tree is built
+
+``make check-abstract`` holds the abstract to the routed DEF (size, every pin and its shapes) and to the
+track rule (nothing within spacing of a reserved M7 track, every free track obstructed), and fails on the
+raw abstract, which covers every layer (``make check-abstract-selftest``). The timing models leave out the
+exceptions that name ``-through`` or ``-to`` points, such as the bounds on the reset inputs, so a path under
+one of them is modelled without it; the chip's own timing of those paths should read the block's
+constraints. Both models use the one typical extraction, and timing figures that rest on the SRAM macros'
+typical-only Liberty views are estimates.

@@ -86,3 +86,7 @@ DRC markers, router violations         0, 0                0, 0
 cells placed (without taps and fill)   63,051              64,290
 utilization                            50.6%               51.0%
 =====================================  ==================  ==================
+
+A run with ``--record`` on the same layout (``-j 8``) then wrote ``runs/signoff.csv`` with these
+figures. The sign-off from a clean checkout, which repeats them exactly, is recorded in "Sign-off from a
+clean checkout".

@@ -6,10 +6,12 @@ first_placement_outline,placement,-32.3,-160.7,-3.5,0,,16834,60143,tap estimate 
 placement_rtl_update,placement,14.1,0.0,-3.4,0,,16828,60037,netlist of 56938 cells after RTL updates; die 231.552 x 155.790 um; utilization 0.4801; shift met
 placement_rtl_power,placement,-68.9,-4926.7,-4.7,,,,,RTL with more power and CFAR registers (57703 cells); one setup repair; legalization moved a cell 96.9 um
 placement_second_repair,placement,20.5,0.0,-4.7,0,,17027,61130,setup repaired again after legalization; 17725 flops in chains of 1034-1035 and 131
-lanes_10,placement,22.5,0.0,-2.9,0,,16199,61033,LANES=10 chosen: 54085 cells at synthesis, 57153 placed without 3870 taps; 16476+131 flops in 17 chains of 969-970 and one of 131; die 227.136 x 152.820 um; utilization 0.4800; shift met
+lanes_10,placement,22.5,0.0,-2.9,0,,16199,61033,LANES=10 chosen: 54085 cells at synthesis; 57153 placed without 3870 taps; 16476+131 flops in 17 chains of 969-970 and one of 131; die 227.136 x 152.820 um; utilization 0.4800; shift met
 clock_tree_first,cts,14.0,0.0,13.2,,,,,LVT tree with the beam regions in place: latency 358-521 ps and skew 163 ps by the builder; clock buffers fenced out of the array; 9323 hold buffers
 clock_tree,cts,27.8,0.0,13.0,,,,,regions removed before the tree; SLVT buffers; registers 294-330 ps and memories 303-327 ps late at SS on estimates; 4193 hold buffers
 route_first,route,48.7,0.0,4.5,3,0,16705,66714,first detailed route (0 router violations); sign-off slack pass (setup +55.7 ps hold +6.1 ps); electrical fails: scan_en slew on 9 pins and 21 unbuffered ports
 route_second,route,34.6,0.0,16.2,1,0,16809,68105,port buffers and repair on extracted wires; sign-off placement routing slack clocks pass (setup +38.5 ps hold +9.4 ps skew 41.3 ps); electrical fails on scan_en slew (0.382 ns)
 route_third,route,56.3,0.0,13.1,1,0,16748,66931,scan_en tree sized at global route; flow on OpenROAD commands; whole sign-off FAIL on crossings (configuration) electrical (4 pins 0.3208 ns against 0.32) record; setup +63.7 ps hold +11.4 ps skew 43.9 ps IR 2.11% DRC 0
 route_fourth,route,67.0,0.0,16.2,0,0,16867,68170,scan_en tree sized from its leaves up; 10% slew margin; routed repair reads the extracted SPEF back; whole sign-off 28 passed and only record failed (no runs/signoff.csv row): setup +79.7 ps hold +10.6 ps (shift FF) skew 41.4 ps IR 2.11% DRC 0
+clean_checkout_1,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at 2e0b8f1: SIGNOFF PASS (29 passed) in 2790 s and every own script passed; figures equal to route_fourth's; the target's verdict match refused the PASS line (fixed); area and cells are the sign-off's cell area and placed cells
+clean_checkout_2,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at 6716731 with the hand-off views: SIGNOFF PASS (30 passed with rebuilt) in 2647 s; sign-off failures: none; clock report 47.9 ps skew and 306.6 ps insertion; abstract check pass; area and cells are the sign-off's cell area and placed cells

@@ -1,0 +1,84 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` was run twice from a fresh clone, each with an empty build folder: once at commit
+2e0b8f1 (the fourth route's flow, with ``runs/signoff.csv`` from the recorded run), and once at commit
+6716731, which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
+abstract's check and the clock report's read-back of the extraction.
+
+First run (commit 2e0b8f1)
+--------------------------
+
+The flow took about four minutes to GDS (synthesis 10 s, floorplan 3 s, placement 35 s, tree 66 + 11 s,
+global route 22 s, detailed route 27 s, shift report 6 s, GDS merge 11 s). The sign-off command took
+2,790 s with ``-j 4``::
+
+    sign-off command: exit 0 in 2790 s, SIGNOFF PASS danube_acq: 29 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed
+    figures: bench_surface_cycles=8128 synth_cells=54075 die_area_um2=34711 core_area_um2=33086
+    cell_area_um2=11056 wire_length_um=4.8487e+05 power_mw=82.431 period_ns=1.0016
+    setup_slack_ns=0.079749 hold_slack_ns=0.010551 timed_endpoints=68490 exceptions=20
+
+Every figure equals the recorded run's on the fourth route, so the flow repeats exactly from a clean
+checkout. The project's scripts passed: rules report 0 / 0 um / 0, SLVT 9.63%, 18 chains shifted,
+no unknown control output after reset, floorplan and scan targets met. Two faults of the project's
+own showed up:
+
+- ``make signoff`` ended with "sign-off failures: signoff", because it matched the command's last line
+  whole against ``SIGNOFF (PASS|OPEN)``, while the line goes on with the counts. It now accepts only a
+  line that starts with ``SIGNOFF PASS``; the expression was tried on a PASS, an OPEN and a PARTIAL line
+  and took only the first.
+- The clock report read 52.3 ps of skew and 213.0 ps of insertion, below the sign-off's mean latency of
+  256.4 ps. The cause: the extraction reached the timer only through a SPEF read back, so the report
+  timed the tree without wires. With the read-back the same OpenROAD session read 40.2 ps and 290.0 ps.
+  The report now runs in the layout tool, which serves it (8 s against 105 s), and reads 47.9 ps and
+  306.6 ps from its own extraction. Its self-test (a leaf buffer made a hold buffer) fails with a skew
+  of 513.6 ps.
+
+Second run (commit 6716731)
+------------------------
+
+The flow took about four minutes to GDS again, and ``make handoff`` 25 s. The sign-off command took
+2,647 s with ``-j 4``, and every script of the project's own passed::
+
+    sign-off command: exit 0 in 2647 s, SIGNOFF PASS danube_acq: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+    PASS  rebuilt      3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    rules report: pass          (reserved_track_shapes 0, trunk_length_off_M6_M7_um 0.000, missing_padding 0)
+    clk_smp_skew_ps 47.9 limit 80 pass
+    clk_smp_insertion_ps 306.6 limit 350 pass
+    slvt_percent 9.63 limit 35 pass
+    SCAN PASS 18 chains
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    floorplan check: pass
+    abstract check: PASS
+    sign-off failures: none
+
+Every figure of the report equals the first run's but the simulation time of the RTL. This is the run
+behind the README's figures: setup +79.7 ps (func SS), hold +10.6 ps (shift FF) and +15.4 ps (func FF),
+skew 41.4 ps, mean clk_smp latency 256.4 ps, port registers within 24.4 ps of the mean, clock slew
+41.2 ps, IR drop 2.11%, DRC 0, LVS pass, 82.4 mW on the workload, 64,290 placed cells at 51.0%.
+
+Hand-off views
+--------------
+
+``make handoff`` takes about 25 s on the routed block. The abstract has 220 signal pins, VDD and VSS with
+35 M8 and M9 straps each, obstructions on M1 to M6 with a window at each pin, and 1,183 strips on M7 that
+leave the 1,183 reserved tracks open (the M7 straps of the grid, 168 shapes, stay under the strips). The
+abstract check passes on it::
+
+    abstract check: 222 pins, 1429 obstructions, 3549 tracks of M7 (k mod 3 = 0 reserved)
+    abstract check: PASS
+
+and fails on the raw abstract of the layout tool, which covers every layer over the whole die::
+
+    abstract check: MISS 1183 reserved tracks of M7 have a shape within spacing, the first track 0
+    abstract check: MISS pin clk_reg on M5 lies under an obstruction
+    abstract check: MISS obstruction on M8 at (0.0, 0.0, 227.136, 152.82), where only the supply pins stand
+    abstract check: FAIL, 224 misses
+
+In the second run the sign-off's ``rebuilt`` check compared the built views with the committed copies:
+the abstract equals ``views/danube_acq.lef``, and ``views/danube_acq_ss.lib`` and
+``views/danube_acq_ff.lib`` (about 580 kB each) differ from the built models in 0 entries.

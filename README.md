@@ -8,44 +8,49 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 
-The design is **not signed off**. The figures below come from the whole sign-off run on the fourth route, at commit 9aebd4e (run record
-"Sign-off of the routed block"). That run passed every check but `record`, which needs the run table that only
-a run with `--record` writes. The RTL is frozen at commit be2b6df with LANES = 10, 18 scan chains and a die of 227.136 x 152.820 um
-(the plan's section "RTL freeze").
+The design is **signed off**: `make signoff`, run from a clean checkout of commit 6716731, rebuilt it to GDS
+with the hand-off views, and the sign-off command gave `SIGNOFF PASS` (30 checks passed; frozen, antenna,
+levels and faults not applicable) with every script of the project's own passing (run record
+"Sign-off from a clean checkout"). The figures below come from that run. The RTL is frozen at commit be2b6df
+with LANES = 10, 18 scan chains and a die of 227.136 x 152.820 um (the plan's section "RTL freeze").
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +79.7 ps (func), +768.9 ps (shift) | whole sign-off, route 4 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.6 ps worst (shift, FF); +15.4 ps func FF | whole sign-off, route 4 |
-| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns) | met | met; port registers within 24.4 ps of the mean arrival | whole sign-off, route 4 |
-| clk_smp skew | 80 ps | 41.4 ps (sign-off), 52.3 ps (own clock report, SS) | whole sign-off; `make clock-report` |
-| clk_smp insertion delay | 350 ps | 256 ps mean at SS (sign-off), so at most about 298 ps with the 41.4 ps skew; 213.0 ps latest (own clock report, which reads lower than the sign-off for a reason not yet found) | whole sign-off; `make clock-report` |
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +79.7 ps (func), +768.9 ps (shift) | clean sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.6 ps worst (shift, FF); +15.4 ps func FF | clean sign-off |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns) | met | met; port registers within 24.4 ps of the mean arrival | clean sign-off |
+| clk_smp skew | 80 ps | 41.4 ps (sign-off), 47.9 ps (own clock report, SS) | clean sign-off; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 306.6 ps latest at SS (own clock report); 256.4 ps mean (sign-off) | `make clock-report`; clean sign-off |
 | SLVT share of cells | 35% | 9.6% (6,189 of 64,290) | `make slvt-share` |
-| static IR drop per rail | 2.5% | 2.11% | whole sign-off, route 4 |
+| static IR drop per rail | 2.5% | 2.11% | clean sign-off |
 | rules report: shapes on reserved M7 tracks | 0 | 0 | `make rules-report` |
 | rules report: clock trunk length off M6/M7 (both clocks) | 0 | 0 um (190 trunk nets) | `make rules-report` |
 | rules report: missing padding | 0 | 0 | `make rules-report` |
+| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 2,366 free tracks obstructed, 222 pins equal | `make check-abstract` |
 | surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | bench `+test=workload` |
 | starting utilization, aspect | 48%, about 1.5:1 | 48.0%, 1.500 | `make check-floorplan` |
-| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 54,075 synthesized, 64,290 placed with buffers and taps | whole sign-off, route 4 |
-| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | whole sign-off, route 4 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | whole sign-off, route 4 |
-| power on the sustained workload | none | 82.4 mW, of which 58.4 mW in the macros | whole sign-off, route 4 |
+| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 54,075 synthesized, 64,290 placed with buffers and taps | clean sign-off |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | clean sign-off |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | clean sign-off |
+| power on the sustained workload | none | 82.4 mW, of which 58.4 mW in the macros | clean sign-off |
 
-Timing through the SRAM macros rests on their typical-only Liberty views with a 10% derate, so those figures
+The figures of the whole sign-off equal those of the recorded run on the same layout (`runs/signoff.csv`);
+the run is repeatable, since every stage pins its thread count. Timing through the SRAM macros rests on their typical-only Liberty views with a 10% derate, so those figures
 are estimates. The memories have no layout in the kit and are black boxes in the GDS. The block is one flat
 level, so flat timing across a hierarchy does not apply.
 
 ## Open items and known weaknesses
 
-- The hand-off views (abstract LEF with the reserved tracks open, Liberty at SS and FF, SPEF, the SDC of
-  each mode) are not built yet; the routed GDS, DEF and netlist are.
-- `make signoff` has not yet been run as one command from a clean checkout. Its stages, the whole sign-off
-  and each own check were run one by one on the same database.
-- The own clock report reads a latest arrival of 213 ps, below the sign-off's mean latency of 256 ps. The
-  cause is not found, so the insertion target is judged on the sign-off's figure.
+- The timing models leave out the exceptions that name `-through` or `-to` points (the layout tool
+  warns that they may then be too tight), and both models rest on one extraction with the kit's typical
+  RC rules. Which arcs that changes was not looked into.
+- Until this release the project's clock report timed the tree without its wires (the extraction
+  reached the timer only through a SPEF read back) and read 213.0 ps of insertion. It now reads the
+  SPEF back: 306.6 ps in the layout tool's extraction, 290.0 ps in OpenROAD's, against a mean of
+  256.4 ps and a skew of 41.4 ps at the sign-off. The self-test of this report times its slowed copy by
+  placement estimates, since the extraction refuses the swapped cell's net.
 - One mutant survives: `u_dft0.product_valid` inverted. It only delays a word that feeds delay 508, which is
   discarded at LANES = 10, so no test at the ports can show it.
 - The RTL's assertions are checked before reset has acted, so an RTL simulation from an all-ones start
@@ -58,6 +63,7 @@ level, so flat timing across a hierarchy does not apply.
   and about 12,400 inverters restore the polarity.
 - The locked crossing bound is 1.0 ns, while the plan's text says one clk_smp period (1.0016 ns). The
   constraints use 1000 ps, which meets both.
+- The sign-off's antenna check is not applicable, since the kit has no antenna rules.
 
 ## Contents
 
@@ -70,7 +76,8 @@ level, so flat timing across a hierarchy does not apply.
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
 | `flow/` | the layout scripts, in OpenROAD commands, and the generator of the product rules |
 | `checks/` | the project's own checks: floorplan and scan targets, rules report, clock and cell-mix figures |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `views/` | the committed hand-off abstract and timing models (generated by `make handoff`, copied by `make views`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -83,6 +90,7 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 |---|---|
 | `bash .ci/run` | the CI: model checks, the function checks of the sign-off, the flow through global placement, equivalence, the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
-| `make signoff` | every stage to GDS, the whole sign-off and the project's own checks |
+| `make handoff` | the hand-off views from the routed block into `build/flow/handoff/`, and the abstract's check |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off and the project's own checks; passes only on `SIGNOFF PASS` |
 
 `build/` holds every generated file and is never committed.
