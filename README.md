@@ -16,6 +16,9 @@ with LANES = 10, 18 scan chains and a die of 227.136 x 152.820 um (the plan's se
 
 ## Targets and results
 
+"Clean sign-off" is `make signoff` from a clean checkout of commit 6716731 (run record "Sign-off from a
+clean checkout"); the `make` targets named in the last column ran within it, on the same database.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +79.7 ps (func), +768.9 ps (shift) | clean sign-off |
