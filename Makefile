@@ -23,7 +23,7 @@ UNITS := acq_input acq_fold acq_dft acq_seq acq_beam acq_power acq_cfar
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds picture check-floorplan check-floorplan-selftest trial-route FORCE
-.PHONY: handoff views check-abstract check-abstract-selftest
+.PHONY: handoff views check-abstract check-abstract-selftest eco eco-selftest
 .PHONY: equiv equiv-selftest sim-odd sim-odd-selftest sim-reset sim-reset-selftest
 
 all: place check-floorplan
@@ -236,6 +236,29 @@ check-floorplan-outline-selftest: $(BUILD)/place.odb
 	! python3 checks/floorplan_check.py --floorplan $(CHECKS)/floorplan_selftest/short_core.def --placed $(BUILD)/place.def \
 		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(CHECKS)/floorplan_selftest/check.txt
 	grep -E "utilization .* is outside|aspect ratio .* is outside" $(CHECKS)/floorplan_selftest/check.txt
+
+# ECO
+# The scripted ECO stage on the routed database (flow/stage_eco.tcl), for violations that the sign-off or
+# the reports leave: make eco repairs the final database with the functional constraints into
+# build/flow/eco.*, and reports setup and hold before and after on extracted wires. The final database
+# of this release has nothing to repair, so the sign-off reads it directly.
+ECO_MARGIN_PS := 3
+ECO_ENV = ECO_FROM=final ECO_REPORT=$(REPORTS)/$(1)_figures.txt ECO_NAME=$(1) ECO_SDC=$(2) ECO_MARGIN_PS=$(ECO_MARGIN_PS)
+
+eco: $(BUILD)/final.odb
+	$(call run_layout,flow/stage_eco.tcl,$(BUILD)/logs/eco.log,$(call ECO_ENV,eco,$(FUNC_SDC)))
+	@cat $(REPORTS)/eco_figures.txt
+	python3 flow/require.py $(REPORTS)/eco_figures.txt 'setup_after_ps>=0' 'hold_after_ps>=0' router_violations=0
+
+# The same stage on constraints with 26 ps of hold uncertainty in place of 8, which leave hold misses
+# of a few ps on the final database: it must see them, repair them and route clean.
+eco-selftest: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/selftest
+	{ cat $(FUNC_SDC); echo 'set_clock_uncertainty -hold 26 [all_clocks]'; } > $(BUILD)/selftest/eco_hold.sdc
+	$(call run_layout,flow/stage_eco.tcl,$(BUILD)/logs/eco_selftest.log,$(call ECO_ENV,eco_selftest,$(BUILD)/selftest/eco_hold.sdc))
+	@cat $(REPORTS)/eco_selftest_figures.txt
+	python3 flow/require.py $(REPORTS)/eco_selftest_figures.txt 'hold_before_ps<=-0.1' repaired=1 'hold_after_ps>=0' \
+		'setup_after_ps>=0' router_violations=0
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which

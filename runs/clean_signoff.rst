@@ -82,3 +82,25 @@ and fails on the raw abstract of the layout tool, which covers every layer over 
 In the second run the sign-off's ``rebuilt`` check compared the built views with the committed copies:
 the abstract equals ``views/danube_acq.lef``, and ``views/danube_acq_ss.lib`` and
 ``views/danube_acq_ff.lib`` (about 580 kB each) differ from the built models in 0 entries.
+
+ECO stage
+---------
+
+``make eco`` repairs the final database on its extracted wires (slew, then setup and hold to a margin of
+3 ps), with every placed cell locked but the new and resized ones, routes the changed nets again and
+puts the fill back. On the released database it has nothing to repair (setup +67.0 ps, hold +16.2 ps in
+the flow's functional timing), and the sign-off reads the final database. ``make eco-selftest`` gives it
+constraints with 26 ps of hold uncertainty in place of 8::
+
+    setup_before_ps 67.0
+    hold_before_ps -1.8
+    router_violations 0
+    repaired 1
+    setup_after_ps 67.1
+    hold_after_ps 3.3
+    cells_added 1998
+
+It found 609 endpoints below the margin, inserted 1,998 hold buffers and routed them without a violation
+in 18 s. A first try with 30 ps of uncertainty and a margin of 15 ps stopped at the repair's buffer limit
+(13,634 buffers for 19,954 endpoints) and ended at -0.03 ps, which the stage's check refused; the margin
+is now small, since the stage is meant for the last few violations.

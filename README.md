@@ -93,6 +93,7 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 |---|---|
 | `bash .ci/run` | the CI: model checks, the function checks of the sign-off, the flow through global placement, equivalence, the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
+| `make eco` | the scripted ECO stage on the routed database (nothing to repair on this release's database) |
 | `make handoff` | the hand-off views from the routed block into `build/flow/handoff/`, and the abstract's check |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off and the project's own checks; passes only on `SIGNOFF PASS` |
 
