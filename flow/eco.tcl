@@ -1,7 +1,9 @@
 # ECO ON THE ROUTED DATABASE
 # What is left after routing is repaired on extracted wires: slew, then setup and hold to a margin of
-# ECO_MARGIN_PS, small since only the last violations are meant. Only new and resized cells may move: every other placed cell is locked around the
-# legalization and released after it. Their nets are routed again incrementally, and the fill put back.
+# ECO_MARGIN_PS, small since only the last violations are meant. Every placed cell is locked around the
+# legalization and released after it, so that only the new cells move (a resized cell keeps its place),
+# and the placement must then be legal. The changed nets are routed again incrementally, and the fill
+# put back.
 # Expects the database, the constraints and the extracted parasitics loaded; ECO_REPORT names the file
 # of figures before and after.
 
@@ -54,6 +56,7 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    check_placement -verbose -report_file_name $::report_dir/$::env(ECO_NAME)_placement.txt
     global_route -end_incremental
     set_thread_count $::env(FLOW_ROUTE_THREADS)
     detailed_route -output_drc $::report_dir/$::env(ECO_NAME)_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -87,7 +87,7 @@ ECO stage
 ---------
 
 ``make eco`` repairs the final database on its extracted wires (slew, then setup and hold to a margin of
-3 ps), with every placed cell locked but the new and resized ones, routes the changed nets again and
+3 ps), with every placed cell locked so that only new cells move, checks that the placement is legal, routes the changed nets again and
 puts the fill back. On the released database it has nothing to repair (setup +67.0 ps, hold +16.2 ps in
 the flow's functional timing), and the sign-off reads the final database. ``make eco-selftest`` gives it
 constraints with 26 ps of hold uncertainty in place of 8::
