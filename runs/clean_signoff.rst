@@ -1,10 +1,11 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run twice from a fresh clone, each with an empty build folder: once at commit
-2e0b8f1 (the fourth route's flow, with ``runs/signoff.csv`` from the recorded run), and once at commit
-6716731, which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
-abstract's check and the clock report's read-back of the extraction.
+``make signoff`` was run three times from a fresh clone, each with an empty build folder: at commit
+2e0b8f1 (the fourth route's flow, with ``runs/signoff.csv`` from the recorded run); at commit 6716731,
+which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
+abstract's check and the clock report's read-back of the extraction; and at commit bf50a31, which adds
+the ECO stage (not on the sign-off's path) and documents.
 
 First run (commit 2e0b8f1)
 --------------------------
@@ -56,10 +57,18 @@ The flow took about four minutes to GDS again, and ``make handoff`` 25 s. The si
     abstract check: PASS
     sign-off failures: none
 
-Every figure of the report equals the first run's but the simulation time of the RTL. This is the run
-behind the README's figures: setup +79.7 ps (func SS), hold +10.6 ps (shift FF) and +15.4 ps (func FF),
+Every figure of the report equals the first run's but the simulation time of the RTL. Its figures,
+which the third run repeats: setup +79.7 ps (func SS), hold +10.6 ps (shift FF) and +15.4 ps (func FF),
 skew 41.4 ps, mean clk_smp latency 256.4 ps, port registers within 24.4 ps of the mean, clock slew
 41.2 ps, IR drop 2.11%, DRC 0, LVS pass, 82.4 mW on the workload, 64,290 placed cells at 51.0%.
+
+Third run (commit bf50a31)
+--------------------------
+
+The sign-off command took 2,054 s with ``-j 4`` and gave ``SIGNOFF PASS danube_acq: 30 passed; not
+applicable: frozen, antenna, levels, faults``; every script of the project's own passed with the same
+figures as in the second run, and ``make signoff`` ended with "sign-off failures: none". Every figure of
+the report equals the second run's but the RTL simulation time. This is the run that the README cites.
 
 Hand-off views
 --------------

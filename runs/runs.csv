@@ -15,3 +15,4 @@ route_third,route,56.3,0.0,13.1,1,0,16748,66931,scan_en tree sized at global rou
 route_fourth,route,67.0,0.0,16.2,0,0,16867,68170,scan_en tree sized from its leaves up; 10% slew margin; routed repair reads the extracted SPEF back; whole sign-off 28 passed and only record failed (no runs/signoff.csv row): setup +79.7 ps hold +10.6 ps (shift FF) skew 41.4 ps IR 2.11% DRC 0
 clean_checkout_1,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at 2e0b8f1: SIGNOFF PASS (29 passed) in 2790 s and every own script passed; figures equal to route_fourth's; the target's verdict match refused the PASS line (fixed); area and cells are the sign-off's cell area and placed cells
 clean_checkout_2,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at 6716731 with the hand-off views: SIGNOFF PASS (30 passed with rebuilt) in 2647 s; sign-off failures: none; clock report 47.9 ps skew and 306.6 ps insertion; abstract check pass; area and cells are the sign-off's cell area and placed cells
+clean_checkout_3,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at bf50a31: SIGNOFF PASS (30 passed) in 2054 s; sign-off failures: none; figures equal to clean_checkout_2's; area and cells are the sign-off's cell area and placed cells

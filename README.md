@@ -8,7 +8,7 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 
-The design is **signed off**: `make signoff`, run from a clean checkout of commit 6716731, rebuilt it to GDS
+The design is **signed off**: `make signoff`, run from a clean checkout of commit bf50a31, rebuilt it to GDS
 with the hand-off views, and the sign-off command gave `SIGNOFF PASS` (30 checks passed; frozen, antenna,
 levels and faults not applicable) with every script of the project's own passing (run record
 "Sign-off from a clean checkout"). The figures below come from that run. The RTL is frozen at commit be2b6df
@@ -16,7 +16,7 @@ with LANES = 10, 18 scan chains and a die of 227.136 x 152.820 um (the plan's se
 
 ## Targets and results
 
-"Clean sign-off" is `make signoff` from a clean checkout of commit 6716731 (run record "Sign-off from a
+"Clean sign-off" is `make signoff` from a clean checkout of commit bf50a31 (run record "Sign-off from a
 clean checkout"); the `make` targets named in the last column ran within it, on the same database.
 
 | target (specification) | limit | measured | run |
