@@ -60,3 +60,7 @@ macro_mw.fakeram_256x128 = 5.0
 [[goal]]
 figure = "bench_surface_cycles"     # FIGURE surface_cycles from the sustained workload
 max = 8128
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 227.136 x 152.820 um, 48% starting utilization at 1.5:1
+max = 34711
