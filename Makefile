@@ -136,7 +136,7 @@ check-floorplan-selftest: $(BUILD)/place.odb
 # insertion delay, the SLVT share and the scan shift through every chain (its recipe is in tools/tools.mk).
 # Each has a self-test that plants one fault in a copy of its input and must see it fail.
 .PHONY: signoff rules-report rules-report-selftest clock-report clock-report-selftest slvt-share slvt-share-selftest
-.PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest
+.PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest check-floorplan-die-selftest
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
 SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract
@@ -236,6 +236,17 @@ check-floorplan-outline-selftest: $(BUILD)/place.odb
 	! python3 checks/floorplan_check.py --floorplan $(CHECKS)/floorplan_selftest/short_core.def --placed $(BUILD)/place.def \
 		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(CHECKS)/floorplan_selftest/check.txt
 	grep -E "utilization .* is outside|aspect ratio .* is outside" $(CHECKS)/floorplan_selftest/check.txt
+
+# The floorplan check must refuse a die that has moved off the frozen outline: one M7 pitch wider.
+check-floorplan-die-selftest: $(BUILD)/place.odb
+	@mkdir -p $(CHECKS)/floorplan_selftest
+	sed -E 's/^DIEAREA \( 0 0 \) \( 227136 152820 \)/DIEAREA ( 0 0 ) ( 227200 152820 )/' $(BUILD)/floorplan.def \
+		> $(CHECKS)/floorplan_selftest/wide_die.def
+	! cmp -s $(BUILD)/floorplan.def $(CHECKS)/floorplan_selftest/wide_die.def
+	! python3 checks/floorplan_check.py --floorplan $(CHECKS)/floorplan_selftest/wide_die.def --placed $(BUILD)/place.def \
+		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(CHECKS)/floorplan_selftest/die.txt
+	grep -E "is not the frozen die" $(CHECKS)/floorplan_selftest/die.txt
+	grep -E "die area .* is above 34711" $(CHECKS)/floorplan_selftest/die.txt
 
 # ECO
 # The scripted ECO stage on the routed database (flow/stage_eco.tcl), for violations that the sign-off or

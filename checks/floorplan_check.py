@@ -10,6 +10,11 @@ import sys
 UTILIZATION = (0.47, 0.49)
 ASPECT = (1.45, 1.55)
 DIE_WIDTH_GRID = 192  # database units, three M7 pitches
+# The outline frozen at the RTL freeze, in microns (the plan's section "RTL freeze"): die, core, and the
+# specification's bound on the die's area.
+FROZEN_DIE = (0.0, 0.0, 227.136, 152.820)
+FROZEN_CORE = (2.160, 2.160, 224.964, 150.660)
+DIE_AREA_MAX_UM2 = 34711
 MIN_ROW_WIDTH = 14000
 MIN_HALO = 2000
 MAX_CHAIN = 1050  # "at most about 1,000" flops
@@ -137,6 +142,25 @@ FACING = {("west", "N"): "west", ("west", "FN"): "east", ("west", "S"): "east", 
           ("east", "N"): "east", ("east", "FN"): "west", ("east", "S"): "west", ("east", "FS"): "east"}
 
 
+def check_frozen_outline(layout, label):
+    units = layout["units"]
+    die = tuple(v / units for v in layout["die"])
+    if any(abs(a - b) > 0.5 / units for a, b in zip(die, FROZEN_DIE)):
+        fault("%s: die (%.3f, %.3f) to (%.3f, %.3f) is not the frozen die (%.3f, %.3f) to (%.3f, %.3f)"
+              % ((label,) + die + FROZEN_DIE))
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    print("%s: die %.3f x %.3f um, %.1f um2 (at most %d)" % (label, die[2] - die[0], die[3] - die[1], area, DIE_AREA_MAX_UM2))
+    if area > DIE_AREA_MAX_UM2:
+        fault("%s: die area %.1f um2 is above %d" % (label, area, DIE_AREA_MAX_UM2))
+    if not layout["rows"]:
+        return
+    core = (min(r[0] for r in layout["rows"]) / units, min(r[1] for r in layout["rows"]) / units,
+            max(r[0] + r[2] for r in layout["rows"]) / units, (max(r[1] for r in layout["rows"]) + 270) / units)
+    if any(abs(a - b) > 0.5 / units for a, b in zip(core, FROZEN_CORE)):
+        fault("%s: core (%.3f, %.3f) to (%.3f, %.3f) is not the frozen core (%.3f, %.3f) to (%.3f, %.3f)"
+              % ((label,) + core + FROZEN_CORE))
+
+
 def check_outline(layout, masters, label):
     die = layout["die"]
     if (die[2] - die[0]) % DIE_WIDTH_GRID:
@@ -156,7 +180,7 @@ def check_outline(layout, masters, label):
         master = masters[component["master"]]
         area += master[0] * master[1]
     utilization = area / (width * height / layout["units"] ** 2)
-    print("%s: core %.3f x %.3f um, aspect %.3f, utilization %.4f" % (label, width / layout["units"], height / layout["units"], aspect, utilization))
+    print("%s: core %.3f x %.3f um, aspect %.3f, starting utilization %.4f" % (label, width / layout["units"], height / layout["units"], aspect, utilization))
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         fault("%s: utilization %.4f is outside %s" % (label, utilization, UTILIZATION))
     if not ASPECT[0] <= aspect <= ASPECT[1]:
@@ -358,6 +382,8 @@ def main():
     rules = read_rules(args.rules)
     floorplan = read_def(args.floorplan, False)
     placed = read_def(args.placed, True)
+    check_frozen_outline(floorplan, "floorplan")
+    check_frozen_outline(placed, "placed")
     check_outline(floorplan, masters, "floorplan")
     macros = check_macros(placed, masters)
     if macros:

@@ -480,13 +480,18 @@ flops give 17 chains of 969 or 970 flops, and the clk_reg chain holds 131, so N 
 Floorplan
 =========
 
-The core is sized by script from the first synthesis at the chosen L, for 48% utilization (standard cells
-after scan, taps and macros over the core area) at about 1.5:1 wide. The die width is a multiple of 0.192 um,
-three M7 pitches, so the reserved pattern stays in phase with the chip's grid at both edges. The height is a
-whole number of 0.27 um rows. Padding takes about another 10% of the row area, which the 48% does not count,
-so the density budget states it separately. At LANES = 10 the script gives a core of 222.804 x 148.500 um and a
-die of 227.136 x 152.820 um (1,183 x 0.192 um wide), from 10,070 um2 of cells after scan, 113 um2 of taps and
-5,698 um2 of macros, at 48.0% (run "Lane count").
+The core was sized from the synthesis at the chosen L, for 48% utilization (standard cells after scan, taps
+and macros over the core area) at about 1.5:1 wide. The die width is a multiple of 0.192 um, three M7
+pitches, so the reserved pattern stays in phase with the chip's grid at both edges. The height is a whole
+number of 0.27 um rows. Padding takes about another 10% of the row area, which the 48% does not count, so the
+density budget states it separately. At LANES = 10 this gives a core of 222.804 x 148.500 um and a die of
+227.136 x 152.820 um (1,183 x 0.192 um wide, 34,710.9 um2), from 10,070 um2 of cells after scan, 113 um2 of
+taps and 5,698 um2 of macros, at 48.0% (run "Lane count"; the derivation is in "Sizes and margins").
+
+Since the RTL freeze this outline is fixed: the floorplan script sets the frozen die and core rather than
+deriving them from the netlist, so that an ECO or an area recovery cannot move them, and the die's area is a
+goal of the specification (at most 34,711 um2). The floorplan check holds the die and core to the frozen
+figures and reports the netlist's starting utilization against the fixed core.
 
 - West. The input and trim logic sits just inside the west pins. The eight fold macros stand in two columns
   of four with their pin edges facing a shared channel, the west column mirrored (MY) and the east column
@@ -613,8 +618,15 @@ Sizes and margins
    * - outline estimate
      - core = (cells + 5,698 um2 of macros) / 0.48 at 1.5:1. The macros are 8 x 16.72 x 21.6 and
        2 x 16.72 x 84 um. Cells of 8,600 to 10,900 um2 for L = 10 to 16 give about 211 x 141 to
-       228 x 152 um. At L = 10 synthesis gives 10,070 um2 after scan, so the core is 222.804 x 148.500 um.
-     - die 227.136 x 152.820 um
+       228 x 152 um.
+     - about 211 x 141 to 228 x 152 um
+   * - frozen outline
+     - At the frozen netlist (L = 10): 10,070.4 um2 of cells after scan, 112.8 um2 of taps and 5,698.2 um2
+       of macros give (10,070.4 + 112.8 + 5,698.2) / 0.48 = 33,086 um2 of core. At 1.5:1 with a margin of
+       2.16 um (8 rows, 40 sites, 45 M4 pitches) a side, the die width rounds up to 1,183 M7 triplets of
+       0.192 um, 227.136 um; the core width then rounds down to 4,126 sites of 0.054 um, 222.804 um, and
+       the core height to 550 rows of 0.27 um, 148.500 um. Fixed in the floorplan script since the freeze.
+     - die 227.136 x 152.820 um (34,710.9 um2), core 222.804 x 148.500 um at (2.160, 2.160)
    * - scan chain length
      - 16,476 clk_smp flops over ceil(16,476 / 1,000) = 17 chains, one load of 970 cycles at 100 MHz takes 9.7 us
      - N = 18, at most 970 flops

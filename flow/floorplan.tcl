@@ -5,7 +5,21 @@ proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 proc master_area {master} { expr {[$master getWidth] * [$master getHeight] / 1e6} }
 
 # OUTLINE
-# Standard cells count as they will be after scan (each flop as its scan twin), plus taps and macros.
+# The die and core are frozen at the RTL freeze (the plan's sections "Sizes and margins" and "RTL freeze"),
+# so that a later netlist change, such as an ECO or an area recovery, cannot move them. They were derived
+# once from the frozen netlist: cells as they are after scan (each flop as its scan twin), taps and macros
+# at 48% of the core, 1.5:1, a margin of 8 rows (40 sites, 45 M4 pitches) and a die width on three M7
+# pitches. The outline report gives the netlist's utilization against this fixed core.
+set die_width 227.136
+set die_height 152.820
+set margin 2.16
+set core_width 222.804
+set core_height 148.500
+set row_height 0.27
+set site_width 0.054
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
+set tap_distance 25
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,29 +34,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set utilization 0.48
-set aspect 1.5
-set margin 2.16 ;# 8 rows, 40 sites and 45 M4 pitches, so rows and tracks keep in step
-set row_height 0.27
-set site_width 0.054
-set die_width_grid 0.192 ;# three M7 pitches
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
-set tap_distance 25
-
-# Taps depend on the core, so the core is found in a few rounds. A row gets a tap every two tap
-# distances (the rows alternate) and one at each end.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set round 0} {$round < 4} {incr round} {
-    set core_height [expr {sqrt($core_area / $aspect)}]
-    set core_width [expr {$core_height * $aspect}]
-    set taps [expr {ceil($core_height / $row_height) * (ceil($core_width / (2 * $tap_distance)) + 2)}]
-    set tap_area [expr {$taps * [master_area $tap_master]}]
-    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-}
-set die_width [snap_up [expr {sqrt($core_area * $aspect) + 2 * $margin}] $die_width_grid]
-set core_width [snap_down [expr {$die_width - 2 * $margin}] $site_width]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
 set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 
