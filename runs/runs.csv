@@ -13,6 +13,6 @@ route_first,route,48.7,0.0,4.5,3,0,16705,66714,first detailed route (0 router vi
 route_second,route,34.6,0.0,16.2,1,0,16809,68105,port buffers and repair on extracted wires; sign-off placement routing slack clocks pass (setup +38.5 ps hold +9.4 ps skew 41.3 ps); electrical fails on scan_en slew (0.382 ns)
 route_third,route,56.3,0.0,13.1,1,0,16748,66931,scan_en tree sized at global route; flow on OpenROAD commands; whole sign-off FAIL on crossings (configuration) electrical (4 pins 0.3208 ns against 0.32) record; setup +63.7 ps hold +11.4 ps skew 43.9 ps IR 2.11% DRC 0
 route_fourth,route,67.0,0.0,16.2,0,0,16867,68170,scan_en tree sized from its leaves up; 10% slew margin; routed repair reads the extracted SPEF back; whole sign-off 28 passed and only record failed (no runs/signoff.csv row): setup +79.7 ps hold +10.6 ps (shift FF) skew 41.4 ps IR 2.11% DRC 0
-clean_checkout_1,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at 2e0b8f1: SIGNOFF PASS (29 passed) in 2790 s and every own script passed; figures equal to route_fourth's; the target's verdict match refused the PASS line (fixed); area and cells are the sign-off's cell area and placed cells
-clean_checkout_2,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at 6716731 with the hand-off views: SIGNOFF PASS (30 passed with rebuilt) in 2647 s; sign-off failures: none; clock report 47.9 ps skew and 306.6 ps insertion; abstract check pass; area and cells are the sign-off's cell area and placed cells
-clean_checkout_3,signoff,79.7,0.0,10.6,0,0,11056,64290,make signoff from a clean clone at bf50a31: SIGNOFF PASS (30 passed) in 2054 s; sign-off failures: none; figures equal to clean_checkout_2's; area and cells are the sign-off's cell area and placed cells
+clean_checkout_1,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at 2e0b8f1: SIGNOFF PASS (29 passed) in 2790 s and every own script passed; figures equal to route_fourth's; the target's verdict match refused the PASS line (fixed); area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
+clean_checkout_2,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at 6716731 with the hand-off views: SIGNOFF PASS (30 passed with rebuilt) in 2647 s; sign-off failures: none; clock report 47.9 ps skew and 306.6 ps insertion; abstract check pass; area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
+clean_checkout_3,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at bf50a31: SIGNOFF PASS (30 passed) in 2054 s; sign-off failures: none; figures equal to clean_checkout_2's; area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
