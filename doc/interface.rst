@@ -461,7 +461,8 @@ edge after the pin rises.
      - ``rpt_valid`` low, staged reports lost
      - go on
    * - register port
-     - no request is acknowledged. A waiting request is performed after the reset ends.
+     - no request is acknowledged from the fourth clk_reg edge after the pin falls. An acknowledge already
+       under way may come before that. A waiting request is performed after the reset ends.
      - ``reg_ack`` and ``reg_rdata`` are 0 and no request is taken
    * - memories
      - keep their contents
