@@ -49,7 +49,7 @@ sends the reports east.
      - folds into one buffer, reads the other four positions a cycle
      - 4 positions x 4 antennas x 8-bit I/Q
    * - ``acq_dft``
-     - ``u_dft[0]`` to ``u_dft[3]``
+     - ``u_dft0`` to ``u_dft3``
      - 8-point spatial DFT of one position, antennas zero-padded
      - 8 beams x 10-bit I/Q each
    * - ``acq_seq``
@@ -61,7 +61,7 @@ sends the reports east.
      - window of one beam, drain chain of its lanes
      - one delay a cycle after each pass
    * - ``acq_lane``
-     - ``u_lane[0]`` to ``u_lane[LANES-1]`` in each tile
+     - ``u_lane[0].u_lane`` to ``u_lane[LANES-1].u_lane`` in each tile
      - one delay per pass, a 17-bit add or subtract per cycle
      - 17-bit I/Q
    * - ``acq_power``
@@ -130,7 +130,7 @@ bit, and each rounding is stated here once.
      - 17 bits
    * - magnitude
      - m = max(abs(I), abs(Q)) + floor(3 min(abs(I), abs(Q)) / 8). A masked beam has m = 0.
-     - 17 bits unsigned
+     - 16 bits unsigned, at most 52,911
    * - noncoherent sum
      - P = min(65535, P_prev + (m >> NCI_SHIFT)). The first group of a run takes P_prev = 0.
      - 16 bits unsigned
@@ -240,23 +240,23 @@ cycles after the last correlation started. The table charges the CFAR to every g
      - 10
      - 2
      - 4
-   * - readout cycles, sum of S(p)
+   * - readout cycles, passes x (126 + ceil(L/4))
      - 6,579
-     - 6,087
+     - 6,063
      - 5,547
      - 5,200
      - 4,810
-     - 4,437
+     - 4,420
      - 4,160
    * - correlation cycles with about 20 of pipeline
      - 6,600
-     - 6,110
+     - 6,090
      - 5,570
      - 5,220
      - 4,830
-     - 4,460
+     - 4,440
      - 4,180
-   * - CFAR, 544 reads plus sorting, about
+   * - CFAR, 553 steps plus sorting, about
      - 560
      - 560
      - 560
@@ -266,11 +266,11 @@ cycles after the last correlation started. The table charges the CFAR to every g
      - 560
    * - slack in 8,128 cycles, about
      - 970
-     - 1,460
+     - 1,480
      - 2,000
      - 2,350
      - 2,740
-     - 3,110
+     - 3,130
      - 3,390
 
 The pipeline and CFAR figures are estimates. The smallest slack, about 970 cycles at L = 10, covers any error
@@ -299,7 +299,8 @@ Memories
      - power sums
      - one delay, eight beams, 16 bits each
      - bank = d mod 2, address = d div 2 (254 of 256 words)
-     - one read-modify-write per delay, 544 CFAR reads per run, surface reads in free cycles
+     - one read-modify-write per delay. Per run, the CFAR reads 544 scan words and 510 cell words in 553
+       steps, the two words of a step from different banks. Surface reads go ahead of the CFAR.
 
 Groups alternate between the two fold buffers. The filling buffer and the read buffer are different macros,
 so no bank serves two units at once. The buffers swap when the eighth symbol of a group is folded. The
@@ -310,8 +311,10 @@ would add the previous group's sums.
 The power update takes up to L delays in consecutive cycles. Consecutive delays alternate banks, so each
 single-port bank sees one read and one write every two cycles and keeps up exactly. ``acq_power`` cannot stall
 the array, so it buffers at least 16 beats, one pass at L = 16. The first group of a run writes the power sums
-without reading them. The CFAR reads through ``acq_power``'s read port while ``acq_power`` is otherwise idle,
-and a surface read from the register port waits at most 64 clk_smp cycles for a free cycle.
+without reading them. The CFAR reads through ``acq_power`` once the run's last update is written, and an
+assertion checks that no update is then pending. A surface read from the register port goes ahead of the
+CFAR and of the next update of its bank. It waits only for a write of its bank already under way, at most
+two clk_smp cycles, and the CFAR waits while it is pending.
 
 Read data are valid in the cycle after a read with ``ce_in`` high, a write returns the old data, and
 ``rd_out`` holds while ``ce_in`` is low. The project has its own model of each macro, because
@@ -355,8 +358,10 @@ Detection
 
 ``acq_cfar`` runs once per run, after the last group's last power update. It reads 544 power words in delay
 order, delays 490 to 507, then 0 to 507, then 0 to 17, so that every cell sees its whole reference window
-across the wrap, and it judges each cell (b, d), d = 0 to 507, once. All delay arithmetic is modulo 508 and all
-beam arithmetic modulo 8.
+across the wrap, and it judges each cell (b, d), d = 0 to 507, once. From step 42 it also reads, in the same
+step and from the other bank, the word 25 steps behind the scan (delays 507, 0 to 507 and 0), which gives the
+cell and its delay neighbours for the local maximum. The CFAR thus takes 553 steps. All delay arithmetic is
+modulo 508 and all beam arithmetic modulo 8.
 
 - Beam sum T(d) is the sum of P(b,d) over the unmasked beams. Masked beams read 0, so they add nothing.
 - Noise total N(d) is the sum of T over the 32 reference delays d - 18 to d - 3 and d + 3 to d + 18. Delays
@@ -394,12 +399,12 @@ Clocks, resets and test
      - 1,001.6 ps (998.4 MHz)
      - ADC sample clock
      - west
-     - everything but ``acq_regport``
+     - everything but ``acq_regport`` and ``u_rst_reg``
    * - clk_reg
      - 8,012.8 ps (124.8 MHz)
      - separate source, asynchronous to clk_smp
      - north
-     - ``acq_regport``
+     - ``acq_regport`` and ``u_rst_reg``
 
 .. list-table::
    :header-rows: 1
@@ -453,18 +458,28 @@ Gating never changes function.
 
    * - gated group
      - enable
-   * - each beam tile
-     - a pass runs and the beam is unmasked
-   * - window shift registers
-     - the fold buffer is read
-   * - fold and DFT pipelines
-     - a fold or a readout runs
-   * - power unit
-     - the correlation stream, the CFAR or a surface read uses it
-   * - CFAR unit
-     - the CFAR runs or reports wait
-   * - register file
-     - a write is performed
+   * - each beam tile (code chip copies, window and lanes)
+     - a group is correlated and the beam is unmasked
+   * - fold chip capture, fold write stage
+     - a chip is folded, one cycle later for the write stage
+   * - fold read word
+     - a fold buffer read returns
+   * - each DFT pipeline
+     - a read word is in it
+   * - power magnitude stages
+     - a correlation beat is in the stage
+   * - each of the 16 power beat buffer entries
+     - a beat is written to it
+   * - power write data
+     - an update is written
+   * - CFAR sums, threshold and cell comparisons
+     - a power word returns to the CFAR
+   * - CFAR sort and candidate list
+     - a judged cell moves on
+   * - report buffer
+     - a CFAR ends and its reports are staged
+   * - each configuration register
+     - its write is performed
 
 Scan
 ----
@@ -653,7 +668,8 @@ surface word against the cases. Its runs:
      - sustained input, RUN held, every report against the model, the surface period (``FIGURE surface_cycles``)
        and the activity for the power analysis
    * - ``+test=basic``
-     - one SINGLE run, reports, the whole surface window and SURFACE_VALID
+     - one SINGLE run with gaps in ``smp_valid``, RUN cleared by SINGLE and a RUN = 0 write after that which
+       is no abort, reports, the whole surface window and SURFACE_VALID
    * - ``+test=ready``
      - ``rpt_ready`` held high, toggling every cycle, and registered from ``rpt_valid``
    * - ``+test=plateau``
@@ -665,21 +681,25 @@ surface word against the cases. Its runs:
    * - ``+test=wrap``
      - paths at delays 0 and 507
    * - ``+test=reset_smp``
-     - clk_smp reset alone in mid-traffic and across the lifetime of a request, between each pair of writes of
-       the programming sequence, and an access in the first cycle after release
+     - clk_smp reset alone in mid-traffic, across the lifetime of a request, between each pair of writes of
+       the programming sequence and with every register set, the register file read back after these resets,
+       an access in the first cycle after release, and a run after the resets
    * - ``+test=reset_reg``
-     - clk_reg reset alone in mid-traffic, a request cut off by it, and an access in the first cycle after release
+     - clk_reg reset alone in mid-traffic, a request cut off by it, a request held through it and one held after
+       ``reg_ack``, and an access in the first cycle after release
    * - ``+test=busy``
-     - configuration writes while BUSY, surface reads during accumulation and CFAR, RUN cleared mid-run
+     - configuration writes while BUSY, writes to read-only and undefined addresses, surface reads during
+       accumulation and CFAR, RUN cleared mid-run and at points across the end of a CFAR
    * - ``+test=drop``
      - report drop, DROP_COUNT, RPT_DROP and run numbers
    * - ``+test=crowded``
      - far more than eight candidates, with equal powers broken by delay and by beam, and the resets under
        ``test_mode``
 
-Three checks of our own stand beside the sign-off: ``make sim-odd`` runs the testbench on the RTL at L = 11,
-``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown after
-reset, and ``make equiv`` proves the netlist of the last placement stage equal to the RTL.
+Three checks of our own stand beside the sign-off: ``make sim-odd`` runs the testbench's ``basic``,
+``workload`` and ``wrap`` runs on the RTL at L = 11, ``make sim-reset`` runs a four-state simulation of the
+synthesized netlist in which no output is unknown after reset, and ``make equiv`` proves the netlist of the
+last placement stage equal to the RTL.
 
 
 RTL freeze
