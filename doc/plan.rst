@@ -224,13 +224,13 @@ cycles after the last correlation started. The table charges the CFAR to every g
      - 130
      - 130, 131
      - 130
-   * - window words, largest
+   * - window words per tile, ceil(L/4)
+     - 3
+     - 3
      - 3
      - 4
-     - 3
      - 4
      - 4
-     - 5
      - 4
    * - delays dropped, ceil(508/L) L - 508
      - 2
