@@ -520,6 +520,16 @@ figures and reports the netlist's starting utilization against the fixed core.
 - North middle. ``acq_regport`` and ``acq_regs``. Configuration fans out west (trims), to the sequencer (code)
   and east (CFAR and NCI).
 
+The routed layout leaves a strip about 36 um wide, at x = 125 to 162 um over nearly the core's height, empty
+between the array and the west power macro (the density picture beside the layout picture; about 5,300 um2,
+16% of the core). The beam tiles hold 21,890 of the 64,290 placed cells and lie at x = 64 to 123 um, the west
+60% of their stripes. Each tile takes the 80-bit window and the chip code from the west and sends only its two
+17-bit sums east, so wire length pulls the tiles west until the placer's target density of 0.60 stops it.
+The power and CFAR logic sits against the pin edges between the two power macros. The area that the 48%
+starting utilization leaves beyond the cells' needs therefore gathers in one strip instead of lowering the
+density everywhere. Only the beams' sums cross it. The outline is frozen, so the strip stays. A smaller die
+would be the place to recover it.
+
 Every macro has a halo wide enough for pin escape and hold buffers, wider on its pin edge. Rows narrower
 than 14 um beside a macro are blocked. Both macro types have their signal pins on M4 along one edge, the west
 edge in R0, so the orientations above turn every macro's pins toward its logic.
@@ -611,7 +621,7 @@ Sizes and margins
      - 17 bits
    * - magnitude
      - 38,481 + floor(3 x 38,481 / 8) = 52,911
-     - 17-bit field
+     - 16 bits
    * - power word and depth
      - 8 beams x 16 bits, 508 delays over 2 banks
      - 128 bits, 254 words
@@ -620,10 +630,11 @@ Sizes and margins
      - full use during a drain
    * - CFAR sums
      - T <= 8 x 65,535 = 524,280, N <= 32 T = 16,776,960, mean <= 524,280
-     - 20, 24 and 19 bits
-   * - threshold products
-     - 512 x 65,535 and 255 x 16,776,960
-     - 25 and 32 bits
+     - 19, 24 and 19 bits
+   * - threshold
+     - P x 512 > CFAR_SCALE x N is compared as P > floor(CFAR_SCALE x N / 512). CFAR_SCALE x N is at most
+       255 x 16,776,960, and the quotient at most 8,355,712.
+     - 32 and 23 bits
    * - report buffer
      - one run's eight reports
      - 8 entries
