@@ -51,7 +51,7 @@ route: groute $(BUILD)/final.odb
 
 gds: $(BUILD)/final.gds
 
-picture: doc/layout.png
+picture: doc/layout.png doc/density.png
 
 trial-route: $(REPORTS)/trial_route_congestion.rpt
 
@@ -345,6 +345,12 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 		openroad -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	convert $(BUILD)/layout_full.png -colors 16 $@
+
+# Standard-cell density of the routed layout in bins of 8 rows, macros in grey (generated; committed with
+# this rule and flow/density_picture.py).
+doc/density.png: $(BUILD)/final.odb flow/density_picture.py
+	python3 flow/density_picture.py $(FINAL_DEF) --lef-dir $(KIT_LEF) -o $(BUILD)/density.ppm
+	convert $(BUILD)/density.ppm -scale 600% -colors 64 $@
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, not their dates: each
