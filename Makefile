@@ -248,6 +248,19 @@ check-floorplan-die-selftest: $(BUILD)/place.odb
 	grep -E "is not the frozen die" $(CHECKS)/floorplan_selftest/die.txt
 	grep -E "die area .* is above 34711" $(CHECKS)/floorplan_selftest/die.txt
 
+# WORST PATHS
+# The worst path of each group (the array, each memory kind both ways, each port group) on the routed
+# database, timed with the extraction and effective constraints of a whole sign-off run: setup in func at
+# SS, hold in func and shift at FF. Run after make signoff; the run records quote these reports.
+SIGNOFF_RUN := build/signoff/$(TOP)
+.PHONY: worst-paths
+worst-paths: $(BUILD)/final.odb
+	@test -s $(SIGNOFF_RUN)/timing/func/SS/effective.sdc || { echo "worst paths: no sign-off run in $(SIGNOFF_RUN)"; exit 1; }
+	$(call run_layout,flow/report_paths.tcl,$(BUILD)/logs/paths_func_SS.log,PATHS_SIGNOFF=$(SIGNOFF_RUN) PATHS_MODE=func PATHS_CORNER=SS PATHS_DELAY=max PATHS_REPORT=$(REPORTS)/worst_paths_func_SS_setup.txt)
+	$(call run_layout,flow/report_paths.tcl,$(BUILD)/logs/paths_func_FF.log,PATHS_SIGNOFF=$(SIGNOFF_RUN) PATHS_MODE=func PATHS_CORNER=FF PATHS_DELAY=min PATHS_REPORT=$(REPORTS)/worst_paths_func_FF_hold.txt)
+	$(call run_layout,flow/report_paths.tcl,$(BUILD)/logs/paths_shift_FF.log,PATHS_SIGNOFF=$(SIGNOFF_RUN) PATHS_MODE=shift PATHS_CORNER=FF PATHS_DELAY=min PATHS_REPORT=$(REPORTS)/worst_paths_shift_FF_hold.txt)
+	@grep -h "^GROUP" $(REPORTS)/worst_paths_func_SS_setup.txt $(REPORTS)/worst_paths_func_FF_hold.txt $(REPORTS)/worst_paths_shift_FF_hold.txt
+
 # ECO
 # The scripted ECO stage on the routed database (flow/stage_eco.tcl), for violations that the sign-off or
 # the reports leave: make eco repairs the final database with the functional constraints into
