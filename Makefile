@@ -139,7 +139,7 @@ check-floorplan-selftest: $(BUILD)/place.odb
 .PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest check-floorplan-die-selftest
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
-SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract
+SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract worst-paths
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_BROKEN_CHAIN := 5
 SLVT_MAX_PERCENT := 35
@@ -153,13 +153,13 @@ RULES_REPORT := python3 checks/rules_report.py --tech-lef $(KIT_LEF)/asap7_tech_
 rules-report clock-report slvt-share scan-shift: $(BUILD)/final.odb
 rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selftest: $(BUILD)/final.odb
 
-# The whole flow to GDS with the hand-off views, the sign-off command's full run and every script of the
-# project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN, which the command
-# gives with exit 0 when every failing item is listed in signoff/pending, fails here.
+# The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
+# every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
+# which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
 signoff: $(BUILD)/final.gds $(HANDOFF)/stamp
 	@mkdir -p $(CHECKS)
 	@failed=""; start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
+	signoff run signoff/$(TOP).toml --release -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
 	last=$$(tail -n 1 $(CHECKS)/signoff.log); \
 	echo "sign-off command: exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
 	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="signoff"; \
