@@ -542,19 +542,20 @@ edge in R0, so the orientations above turn every macro's pins toward its logic.
      - layer
    * - west
      - ``clk_smp``, ``rst_smp_n``, ``smp_valid``, ``smp_data[31:0]``
-     - M4, ``clk_smp`` on M6
+     - M4
    * - east
      - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``
      - M4
    * - north
      - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``
-     - M5, ``clk_reg`` on M7 on a free track
+     - M5
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
      - M5
 
-The clock pins sit on trunk layers so that each trunk starts on M6 or M7 at its pin.
+The clock pins stand on their edges' layers like the other pins (``clk_smp`` on M4 at y = 117.132 um,
+``clk_reg`` on M5 at x = 150.732 um), and each clock's trunk rises to M6 or M7 by a via stack at its pin.
 
 
 Product rules
