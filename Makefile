@@ -23,7 +23,7 @@ UNITS := acq_input acq_fold acq_dft acq_seq acq_beam acq_power acq_cfar
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds picture check-floorplan check-floorplan-selftest trial-route FORCE
-.PHONY: handoff views check-abstract check-abstract-selftest eco eco-selftest
+.PHONY: handoff views check-abstract check-abstract-selftest check-models check-models-selftest eco eco-selftest
 .PHONY: equiv equiv-selftest sim-odd sim-odd-selftest sim-reset sim-reset-selftest
 
 all: place check-floorplan
@@ -139,7 +139,7 @@ check-floorplan-selftest: $(BUILD)/place.odb
 .PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest check-floorplan-die-selftest
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
-SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract
+SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract check-models
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_BROKEN_CHAIN := 5
 SLVT_MAX_PERCENT := 35
@@ -337,6 +337,69 @@ check-abstract-selftest: $(HANDOFF)/stamp
 		> $(HANDOFF)/abstract_check_selftest.txt
 	grep "reserved track" $(HANDOFF)/abstract_check_selftest.txt
 
+# TIMING MODEL CHECK
+# Each model against the routed block's own timing at its corner, with the block's constraints as the
+# model was written from them, timed once with the path exceptions and once without, so that the figures
+# that an exception changes are known. The model is read as Liberty, and then timed in a top of its
+# ports with the chip's constraints that the comparison derives (model_SS.txt, model_SS_top.txt).
+MODEL_CHECK := $(CHECKS)/models
+MODEL_BLOCK_FIGURES := $(foreach corner,SS FF,$(foreach exceptions,keep drop,$(MODEL_CHECK)/block_$(corner)_$(exceptions).txt))
+
+$(MODEL_BLOCK_FIGURES): $(BUILD)/final.odb $(FUNC_SDC) checks/model_compare.tcl flow/handoff_libraries.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,checks/model_compare.tcl,$(@:.txt=.log),MODEL_DESIGN=block MODEL_FIGURES=$@ \
+		MODEL_CORNER=$(word 2,$(subst _, ,$(basename $(@F)))) MODEL_EXCEPTIONS=$(word 3,$(subst _, ,$(basename $(@F)))))
+
+# model_check CORNER LIB: LIB against the block's figures at CORNER, as Liberty and in a top; a miss is
+# noted in the list of failures, so that the other corner is still compared.
+define model_check
+	python3 checks/model_compare.py --lib $(2) --block $(MODEL_CHECK)/block_$(1)_keep.txt \
+		--raw $(MODEL_CHECK)/block_$(1)_drop.txt --sdc $(MODEL_CHECK)/block_$(1)_keep.sdc \
+		--wrapper-dir $(MODEL_CHECK)/top_$(1) --report $(MODEL_CHECK)/model_$(1).txt \
+		|| echo "$(1) model" >> $(MODEL_CHECK)/failures
+	$(call run_layout,checks/model_compare.tcl,$(MODEL_CHECK)/top_$(1).log,MODEL_DESIGN=wrapper MODEL_LIB=$(2) \
+		MODEL_WRAPPER=$(MODEL_CHECK)/top_$(1)/wrapper.v MODEL_WRAPPER_TOP=$(TOP)_wrapper \
+		MODEL_WRAPPER_SDC=$(MODEL_CHECK)/top_$(1)/chip.sdc MODEL_FIGURES=$(MODEL_CHECK)/top_$(1).txt)
+	python3 checks/model_compare.py --wrapper $(MODEL_CHECK)/top_$(1).txt --block $(MODEL_CHECK)/block_$(1)_keep.txt \
+		--raw $(MODEL_CHECK)/block_$(1)_drop.txt --report $(MODEL_CHECK)/model_$(1)_top.txt \
+		|| echo "$(1) top" >> $(MODEL_CHECK)/failures
+endef
+
+check-models: $(MODEL_BLOCK_FIGURES) $(HANDOFF)/stamp
+	@rm -f $(MODEL_CHECK)/failures
+	$(call model_check,SS,$(HANDOFF)/$(TOP)_ss.lib)
+	$(call model_check,FF,$(HANDOFF)/$(TOP)_ff.lib)
+	@test ! -s $(MODEL_CHECK)/failures || { echo "model check: FAIL:" $$(cat $(MODEL_CHECK)/failures); exit 1; }
+	@echo "model check: PASS at SS and FF, as Liberty and in a top"
+
+# Copies of the SS model with one fault each must fail: the setup arc of smp_data[0] taken out, the late
+# clock-to-output delays of rpt_valid 2% short, and the file cut in half.
+MODEL_SELFTEST := $(CHECKS)/models_selftest
+
+check-models-selftest: $(MODEL_BLOCK_FIGURES) $(HANDOFF)/stamp
+	@rm -rf $(MODEL_SELFTEST) && mkdir -p $(MODEL_SELFTEST)
+	python3 checks/model_fault.py $(HANDOFF)/$(TOP)_ss.lib $(MODEL_SELFTEST)/no_setup.lib \
+		--remove setup_rising --pin 'smp_data[0]'
+	python3 checks/model_fault.py $(HANDOFF)/$(TOP)_ss.lib $(MODEL_SELFTEST)/short.lib \
+		--scale 0.98 --late rising_edge --pin rpt_valid
+	python3 checks/model_fault.py $(HANDOFF)/$(TOP)_ss.lib $(MODEL_SELFTEST)/cut.lib --cut 0.5
+	@for fault in no_setup short cut; do \
+		python3 checks/model_compare.py --lib $(MODEL_SELFTEST)/$$fault.lib --block $(MODEL_CHECK)/block_SS_keep.txt \
+			--raw $(MODEL_CHECK)/block_SS_drop.txt --sdc $(MODEL_CHECK)/block_SS_keep.sdc \
+			> $(MODEL_SELFTEST)/$$fault.txt; echo $$? > $(MODEL_SELFTEST)/$$fault.status; \
+		echo "$$fault: exit $$(cat $(MODEL_SELFTEST)/$$fault.status)"; grep -E "^MISS|cannot run|: FAIL" $(MODEL_SELFTEST)/$$fault.txt; \
+	done
+	test "$$(cat $(MODEL_SELFTEST)/no_setup.status)" -eq 1
+	grep -q '^MISS smp_data\[0\] setup rise: no arc in the model' $(MODEL_SELFTEST)/no_setup.txt
+	grep -q '^MISS smp_data\[0\] setup fall: no arc in the model' $(MODEL_SELFTEST)/no_setup.txt
+	test "$$(grep -c '^MISS smp_data\[0\] ' $(MODEL_SELFTEST)/no_setup.txt)" -eq 2
+	test "$$(cat $(MODEL_SELFTEST)/short.status)" -eq 1
+	grep -q '^MISS rpt_valid co_max rise: .* looser than the block, beyond 1.0 ps' $(MODEL_SELFTEST)/short.txt
+	test "$$(grep -c '^MISS rpt_valid ' $(MODEL_SELFTEST)/short.txt)" -eq 2
+	test "$$(cat $(MODEL_SELFTEST)/cut.status)" -eq 1
+	grep -q '^model compare: cannot run: ' $(MODEL_SELFTEST)/cut.txt
+	@echo "model check self-test: every planted fault was found"
+
 # LAYOUT PICTURE
 # Drawn by OpenROAD from the routed DEF and reduced to 16 colours by ImageMagick, to keep the committed
 # file small (generated; committed with this rule and flow/picture.tcl).
@@ -369,7 +432,7 @@ INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl 
 	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
 INPUTS_handoff := $(BUILD)/final.def $(BUILD)/final.gds $(RULES) flow/setup.tcl flow/handoff_abstract.tcl \
-	flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/abstract.py $(FUNC_SDC) $(SHIFT_SDC)
+	flow/handoff_libraries.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/abstract.py $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/floorplan.sha256: $(NETLIST) $(RULES)
 $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb
