@@ -373,11 +373,13 @@ check-models: $(MODEL_BLOCK_FIGURES) $(HANDOFF)/stamp
 	@echo "model check: PASS at SS and FF, as Liberty and in a top"
 
 # Copies of the SS model with one fault each must fail: the setup arc of smp_data[0] taken out, the late
-# clock-to-output delays of rpt_valid 2% short, and the file cut in half.
+# clock-to-output delays of rpt_valid 2% short, and the file cut in half. The model's generator must also
+# refuse to write an exception from rpt_ready alone, whose bound names only one of the 72 registers that
+# the port reaches.
 MODEL_SELFTEST := $(CHECKS)/models_selftest
 
 check-models-selftest: $(MODEL_BLOCK_FIGURES) $(HANDOFF)/stamp
-	@rm -rf $(MODEL_SELFTEST) && mkdir -p $(MODEL_SELFTEST)
+	@rm -rf $(MODEL_SELFTEST) && mkdir -p $(MODEL_SELFTEST)/generator
 	python3 checks/model_fault.py $(HANDOFF)/$(TOP)_ss.lib $(MODEL_SELFTEST)/no_setup.lib \
 		--remove setup_rising --pin 'smp_data[0]'
 	python3 checks/model_fault.py $(HANDOFF)/$(TOP)_ss.lib $(MODEL_SELFTEST)/short.lib \
@@ -398,6 +400,11 @@ check-models-selftest: $(MODEL_BLOCK_FIGURES) $(HANDOFF)/stamp
 	test "$$(grep -c '^MISS rpt_valid ' $(MODEL_SELFTEST)/short.txt)" -eq 2
 	test "$$(cat $(MODEL_SELFTEST)/cut.status)" -eq 1
 	grep -q '^model compare: cannot run: ' $(MODEL_SELFTEST)/cut.txt
+	{ cat $(FUNC_SDC); echo 'set_false_path -hold -from [get_ports rpt_ready] -to [get_pins {u_cfar.rpt_valid*/D}]'; } \
+		> $(MODEL_SELFTEST)/generator/func.sdc
+	! env $(LAYOUT_ENV) FLOW_SDC=$(MODEL_SELFTEST)/generator/func.sdc HANDOFF_DIR=$(MODEL_SELFTEST)/generator \
+		HANDOFF_CORNER=SS $(LAYOUT_TOOL) -exit flow/handoff_timing.tcl > $(MODEL_SELFTEST)/generator/handoff.log 2>&1
+	grep -m 1 'handoff: rpt_ready reaches .*, outside ' $(MODEL_SELFTEST)/generator/handoff.log
 	@echo "model check self-test: every planted fault was found"
 
 # LAYOUT PICTURE
