@@ -94,15 +94,65 @@ Hand-off views
    * - timing models
      - ``danube_acq_ss.lib``, ``danube_acq_ff.lib`` (also ``views/``)
      - each corner in a session of its own, with the routed parasitics, from the functional constraints
-       without the ports' driving cell
+       without the ports' driving cell and with each exception from one port to pins written from the
+       port alone
    * - constraints
      - ``danube_acq_func.sdc``, ``danube_acq_shift.sdc``
      - each mode's constraints as the timer holds them once the tree is built
 
 ``make check-abstract`` holds the abstract to the routed DEF (size, every pin and its shapes) and to the
 track rule (nothing within spacing of a reserved M7 track, every free track obstructed), and fails on the
-raw abstract, which covers every layer (``make check-abstract-selftest``). The timing models leave out the
-exceptions that name ``-through`` or ``-to`` points, such as the bounds on the reset inputs, so a path under
-one of them is modelled without it; the chip's own timing of those paths should read the block's
-constraints. Both models use the one typical extraction, and timing figures that rest on the SRAM macros'
-typical-only Liberty views are estimates.
+raw abstract, which covers every layer (``make check-abstract-selftest``).
+
+Timing models
+=============
+
+Each model holds the functional mode at one corner. ``scan_en`` and ``test_mode`` have no arcs, since the
+mode holds them at 0, and the shift mode has no model. Both models use the one typical extraction, and
+timing figures that rest on the SRAM macros' typical-only Liberty views are estimates.
+
+``make check-models`` compares every setup, hold and clock-to-output figure of every port, and each
+clock's insertion delay and minimum period, with the routed block's own timing at the same corner, and
+then times each model in a top of its ports with the constraints below. At commit 63ea5ee every figure
+of both models lies within 1 ps of the block's where the model is looser and 2 ps where it is stricter
+(run record "Timing models against the routed block"). ``make check-models-selftest`` plants faults in
+copies of a model and must see each found.
+
+The models' clock-to-output and clock insertion delays are nominal, while their setup and hold checks
+already hold the block's derates. The chip's timer must therefore derate the model's delays as it derates
+any cell's, by 0.95 early and 1.05 late at both corners, and must not derate its checks. Without the
+derate the clock-to-output delays are 5% optimistic both ways (``rpt_valid`` at SS: 402.4 ps latest
+against the block's 422.3 ps, 370.3 ps earliest against 351.9 ps).
+
+The bounds on the synchronizers' first stages and on the ``held_*`` registers reach no port, so the chip
+needs nothing for them: ``reg_req`` is first registered on clk_reg, and ``reg_ack`` and ``reg_rdata`` come
+from clk_reg registers. The reset pins are bounded to the first stage of their synchronizer by 1,000 ps
+with clock latency ignored and have no hold check. A Liberty arc cannot hold a bound that counts from no
+clock, so the model gives each reset pin the clocked setup check to its first stage and no hold arc, and
+the chip must add the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - exception in the block
+     - what the model shows
+     - constraint the chip must apply
+   * - ``rst_smp_n``
+     - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` to ``u_rst_smp.stage1*/D``
+     - setup to clk_smp of -100.6 ps at SS and -80.2 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 785.1 ps at SS and 858.0 ps at FF, and
+       ``set_false_path -hold``, both to the pin
+   * - ``rst_reg_n``
+     - the same to ``u_rst_reg.stage1*/D``
+     - setup to clk_reg of 57.6 ps at SS and 16.3 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 938.4 ps at SS and 957.0 ps at FF, and
+       ``set_false_path -hold``, both to the pin
+
+Setup and hold figures are for a rising pin. The timer subtracts the model's setup arc from a
+``set_max_delay`` to the pin, so each value is the latest arrival that the block's bound allows at the
+pin, counted from the reset's source with clock latency ignored, plus that arc. The latest arrivals are
+885.7 ps on ``rst_smp_n`` and 880.8 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
+path from the pin to the first stage with its setup time (114.3 ps and 119.2 ps). A chip with one set of
+constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
+prints these values for the current layout.
