@@ -14,6 +14,7 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
+PACKAGE := build/handoff
 RULES := $(BUILD)/rules.tcl
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -308,7 +309,20 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 # these ([[rebuilt]]). The models' first line is replaced by one that names their generator.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
-handoff: $(HANDOFF)/stamp check-abstract
+handoff: $(PACKAGE)/MANIFEST check-abstract
+
+# The package that chip integration receives: the views, the clock arrivals at the port registers at SS
+# and FF, and the rules report on the routed database, with a manifest of each file's size and SHA-256.
+PACKAGE_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/clock_arrival_SS.txt $(HANDOFF)/clock_arrival_FF.txt
+
+$(PACKAGE)/MANIFEST: $(HANDOFF)/stamp
+	@rm -rf $(PACKAGE) && mkdir -p $(PACKAGE)
+	cp $(PACKAGE_FILES) $(PACKAGE)/
+	$(RULES_REPORT) $(FINAL_DEF) > $(PACKAGE)/rules_report.txt
+	@cd $(PACKAGE) && files=$$(ls | sort) && for file in $$files; do \
+		printf '%s  %12d  %s\n' "$$(sha256sum $$file | cut -d ' ' -f 1)" "$$(stat -c %s $$file)" "$$file"; \
+	done > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
+	@cat $@
 
 # model_header CORNER: the first line of a timing model, which must be the generator's comment.
 define model_header
@@ -329,6 +343,8 @@ $(HANDOFF)/stamp: $(STAMPS)/handoff.sha256
 	$(call model_header,FF)
 	$(call run_layout,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_func.log,HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func HANDOFF_SDC=$(FUNC_SDC))
 	$(call run_layout,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_shift.log,HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC))
+	$(call run_layout,flow/handoff_clock.tcl,$(BUILD)/logs/handoff_clock_SS.log,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS)
+	$(call run_layout,flow/handoff_clock.tcl,$(BUILD)/logs/handoff_clock_FF.log,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
 	cp $(BUILD)/final.v $(HANDOFF)/$(TOP).v
 	cp $(BUILD)/final.spef $(HANDOFF)/$(TOP).spef
@@ -459,7 +475,8 @@ INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl 
 	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
 INPUTS_handoff := $(BUILD)/final.def $(BUILD)/final.gds $(RULES) flow/setup.tcl flow/handoff_abstract.tcl \
-	flow/handoff_libraries.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/abstract.py $(FUNC_SDC) $(SHIFT_SDC)
+	flow/handoff_libraries.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/handoff_clock.tcl flow/abstract.py \
+	$(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/floorplan.sha256: $(NETLIST) $(RULES)
 $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb
