@@ -8,9 +8,9 @@ the chip's integration needs beyond the port and register tables of "Danube-ACQ 
 Outline and pins
 ================
 
-The outline is fixed at RTL freeze. At LANES = 10 it is a die of 227.136 x 152.820 um with a core of
-222.804 x 148.500 um (run "Lane count"). The die width is a whole number of three M7 pitches, so the
-reserved M7 pattern of the chip continues across the block unchanged.
+The outline is fixed at RTL freeze: a die of 227.136 x 152.820 um, (0, 0) to (227.136, 152.820), with the
+core at (2.160, 2.160) to (224.964, 150.660). Every signal pin is a 0.024 x 0.084 um rectangle on the die's
+edge. Exact positions are in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -18,58 +18,197 @@ reserved M7 pattern of the chip continues across the block unchanged.
    * - edge
      - pins
      - layer
+     - clock
    * - west
      - ``clk_smp``, ``rst_smp_n``, ``smp_valid``, ``smp_data[31:0]``
      - M4
+     - clk_smp (``rst_smp_n`` asynchronous)
    * - east
      - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``
      - M4
+     - clk_smp
    * - north
      - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``
      - M5
+     - clk_reg (``rst_reg_n`` asynchronous)
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - M5
+     - in shift, chains 0 to 16 on clk_smp and chain 17 on clk_reg; static in the functional mode
 
-The supply pins are the M8 and M9 straps of the block's grid (VDD and VSS). Signals use M1 to M7, and every
-third M7 track counted from the die's west edge (track k with k mod 3 = 0) carries nothing of the block, so
-the chip can route across it there. The abstract leaves those tracks open.
+Routing over the block
+======================
 
-Clocks and resets
-=================
+Signals of the block use M1 to M7, and its supply straps M8 and M9. Every third M7 track is left to the chip.
 
-clk_smp (1,001.6 ps) and clk_reg (8,012.8 ps) are asynchronous to each other. The block's budgets count
-from the mean clock arrival at its port registers, so the chip's clock tree must deliver each clock to the
-block's clock pin with the latency that the chip's own budget assumes. The block's clk_smp insertion delay is
-at most 350 ps by target.
+.. list-table::
+   :header-rows: 1
 
-Each reset pin is asynchronous and synchronized inside, on assertion and release. It must stay low for at
-least four cycles of its clock while the clock runs. ``smp_valid`` must stay low from the fall of
-``rst_smp_n`` until four clk_smp cycles after its rise, because the block counts valid samples from the
-first one after the reset as its time reference.
+   * - layer
+     - what the chip may use over the block
+   * - M7
+     - the reserved tracks: pitch 0.192 um (three M7 tracks of 0.064 um), the first at x = 0.032 um from the
+       die's west edge, 1,183 tracks over the full height, each for a wire of 0.032 um; the other two tracks
+       of each three are obstructed in the abstract
+   * - M8
+     - the space between the block's horizontal supply straps, at the kit's spacing from them
+   * - M9
+     - the space between the block's vertical supply straps, at the kit's spacing from them
+   * - M1 to M6
+     - nothing; the abstract obstructs them over the die but for a window at each pin
+
+The rules report in the hand-off package shows no block shape on a reserved track (0 of 14,670 M7 shapes),
+and ``make check-abstract`` shows every reserved track open in the abstract.
+
+Supply
+======
+
+The supply pins are the block's own M8 and M9 straps, VDD and VSS in pairs, which the chip's grid joins from
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a pair
+     - offset from the core edge
+     - straps per net
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um, 2.0 um apart
+     - 3.8 um (first VDD at y = 5.96 um)
+     - 14
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um, 2.0 um apart
+     - 3.8 um (first VDD at x = 5.96 um)
+     - 21
+
+The static IR-drop limit is 2.5% per rail, and the block, being one flat level, takes the whole budget. The
+sign-off reads 2.11% with every strap of the top layer fed, at the sustained workload's power (82.4 mW,
+run record "Sign-off from a clean checkout"). That leaves 0.39% of the budget for the drop in the chip's
+grid down to the block's straps. The power
+analysis counts 2.5 mW for each 128x64 macro and 5 mW for each 256x128 macro.
+
+Clocks
+======
+
+clk_smp (1,001.6 ps) and clk_reg (8,012.8 ps) are asynchronous to each other. The block's port budgets count
+from the clock's arrival at its port registers, the registers that take an input or drive an output, so the
+chip should balance each clock pin against these arrivals. ``make handoff`` writes them at both corners
+(``clock_arrival_SS.txt``, ``clock_arrival_FF.txt``), nominal, with the routed parasitics and without the
+constraints' on-chip-variation derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - port registers
+     - earliest (ps)
+     - latest (ps)
+     - mean (ps)
+     - sign-off's mean (ps)
+   * - clk_smp
+     - SS
+     - 140
+     - 232.4
+     - 270.1
+     - 262.8
+     - 256.4
+   * - clk_smp
+     - FF
+     - 140
+     - 149.9
+     - 179.3
+     - 169.6
+     - 168.0
+   * - clk_reg
+     - SS
+     - 80
+     - 105.6
+     - 112.1
+     - 111.4
+     - 110.6
+   * - clk_reg
+     - FF
+     - 80
+     - 63.6
+     - 67.4
+     - 66.9
+     - 67.1
+
+The last column is the mean arrival at the port registers in the sign-off's own timing, with its own
+extraction. The two readings differ by up to 6.4 ps. The clk_smp insertion delay over every register is
+at most 350 ps by target: 306.6 ps at SS in the project's clock report.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - assertion and release
+     - pulse
+     - other rules
+   * - ``rst_smp_n``
+     - clk_smp
+     - sampled by two plain flops of the domain (``u_rst_smp``), so both act on the domain's clock, two to
+       three cycles after the pin's edge
+     - low for at least 4 clk_smp cycles while the clock runs
+     - ``smp_valid`` low from the fall of the pin until 4 clk_smp cycles after its rise, because the block
+       counts valid samples from the first one after the reset
+   * - ``rst_reg_n``
+     - clk_reg
+     - sampled by two plain flops of the domain (``u_rst_reg``), as above
+     - low for at least 4 clk_reg cycles while the clock runs
+     - a request still held on ``reg_req`` when the reset ends is taken as a new request
+
+Either reset may come alone. What each does to the other domain's side of the register port is in
+"Danube-ACQ ports and registers", section "Resets". With ``test_mode`` at 1 each domain's reset comes
+straight from its pin. The timing constraint that the chip must add on each reset pin is in "Timing
+models" below.
 
 Scan
 ====
 
-There are 18 chains: 17 on clk_smp (``scan_in[16:0]`` to ``scan_out[16:0]``, 969 or 970 flops each) and one
-on clk_reg (``scan_in[17]`` to ``scan_out[17]``, 131 flops). In shift, ``scan_en`` and ``test_mode`` are 1
-and both clocks run at 100 MHz from their own pins. ``test_mode`` hands both internal resets to their pins.
-The chains invert at every flop, because the kit's scan flop has only an inverted output. The order of each
-chain is written by the flow to its report of the chains.
+.. list-table::
+   :header-rows: 1
 
-Power
-=====
+   * - chains
+     - ports
+     - domain
+     - length (flops)
+   * - 0 to 16
+     - ``scan_in[16:0]`` to ``scan_out[16:0]``
+     - clk_smp
+     - 969 (14 chains) or 970 (3 chains), 16,476 in all
+   * - 17
+     - ``scan_in[17]`` to ``scan_out[17]``
+     - clk_reg
+     - 131
 
-The static IR-drop limit of 2.5% per rail is the block's whole budget, since it is one flat level. The
-power analysis adds 2.5 mW for each 128x64 macro and 5 mW for each 256x128 macro to the cells' power from
-the sustained workload.
+In shift, ``scan_en`` and ``test_mode`` are 1, and both clocks run at 100 MHz (10 ns) from their own pins.
+The shift mode's constraints (``danube_acq_shift.sdc``) give every port at least the functional sample-side
+budgets, 420 ps in and 500 ps out. ``test_mode`` hands both internal resets to their pins. The chains invert
+at every flop, because the kit's scan flop has only an inverted output, and each chain's order is in the
+flow's report of the chains. Every chain is shifted through end to end on the final netlist by
+``make scan-shift``.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block into ``build/flow/handoff/``, and the sign-off's
-``rebuilt`` check holds the abstract and the two timing models committed under ``views/`` equal to them.
+``make handoff`` builds the views from the routed block and packs them into ``build/handoff/``, with the
+clock arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists
+each file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
+timing models committed under ``views/`` equal to the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +238,12 @@ Hand-off views
    * - constraints
      - ``danube_acq_func.sdc``, ``danube_acq_shift.sdc``
      - each mode's constraints as the timer holds them once the tree is built
+   * - clock arrivals
+     - ``clock_arrival_SS.txt``, ``clock_arrival_FF.txt``
+     - each corner in a session of its own, as in "Clocks" above
+   * - rules report
+     - ``rules_report.txt``
+     - reserved-track shapes, clock trunk length off M6 and M7, and missing padding on the routed DEF, each 0
 
 ``make check-abstract`` holds the abstract to the routed DEF (size, every pin and its shapes) and to the
 track rule (nothing within spacing of a reserved M7 track, every free track obstructed), and fails on the
@@ -156,3 +301,16 @@ pin, counted from the reset's source with clock latency ignored, plus that arc. 
 path from the pin to the first stage with its setup time (114.3 ps and 119.2 ps). A chip with one set of
 constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
 prints these values for the current layout.
+
+Figures on typical-only memory views
+====================================
+
+The kit gives the two memory macros a typical Liberty view only, which the flow, the sign-off and the models
+use at every corner with a 10% derate on the macros' delays. These figures rest on it and are estimates:
+
+- the setup and hold slack of every path into or out of a memory (worst +189.7 ps setup out of a fold
+  memory, +22.4 ps hold into a fold or power memory; run record "Worst paths"), and the memories' minimum
+  period;
+- none of the models' arcs, since every path from or to a port ends at a register;
+- the memories' power, which is the specification's fixed 2.5 or 5 mW a macro rather than the views', and
+  therefore the IR drop that it feeds.
