@@ -158,7 +158,7 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
-signoff: $(BUILD)/final.gds $(HANDOFF)/stamp
+signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST
 	@mkdir -p $(CHECKS)
 	@failed=""; start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml --release -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
