@@ -175,9 +175,23 @@ module acq_cfar (
     end
   end
 
+  // The check waits for the first reset, because a simulation can start the registers in any state. The flag
+  // starts in an initial block, which runs after that start, and only the check reads it, so synthesis removes it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A surface is only handed over once the previous CFAR has ended.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(surface_done && state != IDLE));
     end
   end

@@ -458,9 +458,23 @@ module acq_power (
   assign cfar_cell_word = cfar_data_bank ? ram_data[0] : ram_data[1];
 
   // CHECKS
+  // The checks wait for the first reset, because a simulation can start the registers in any state. The flag
+  // starts in an initial block, which runs after that start, and only the checks read it, so synthesis removes it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The schedule never fills the buffer, and the CFAR only reads once the updates have ended.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(magnitude_valid && occupancy == 5'(DEPTH)));
       assert (!(cfar_step && head_valid));
     end

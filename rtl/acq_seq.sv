@@ -139,9 +139,23 @@ module acq_seq #(
     end
   end
 
+  // The check waits for the first reset, because a simulation can start the registers in any state. The flag
+  // starts in an initial block, which runs after that start, and only the check reads it, so synthesis removes it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Correlation of the previous group must have ended when the next one is handed over.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(group_folded && corr_active));
     end
   end
