@@ -24,7 +24,7 @@ UNITS := acq_input acq_fold acq_dft acq_seq acq_beam acq_power acq_cfar
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds picture check-floorplan check-floorplan-selftest trial-route FORCE
 .PHONY: handoff views check-abstract check-abstract-selftest eco eco-selftest
-.PHONY: equiv equiv-selftest sim-odd sim-odd-selftest sim-reset sim-reset-selftest
+.PHONY: equiv equiv-selftest sim-odd sim-odd-selftest sim-reset sim-reset-selftest sim-start sim-start-selftest
 
 all: place check-floorplan
 
@@ -116,6 +116,98 @@ sim-odd-selftest:
 	$(call odd_lanes_build,$(ODD)_selftest,tb/$(TOP)_tb.sv)
 	@! { $(call odd_lanes_run,$(ODD)_selftest,basic); }
 	@grep -m 1 "BENCH FAIL ID" $(ODD)_selftest/basic.log
+
+# The RTL from every register and memory bit at 1, then at 0, in both clock domains. Verilator's --x-initial unique
+# sets them at run time (+verilator+rand+reset+1 or +0), and tests/start_state_tb.sv, which wraps the bench, prints
+# some of them before the first clock edge and fails if one differs. The RTL's checks wait for the clk_smp reset.
+START := $(CHECKS)/start_state
+START_RUNS := $(START)/runs
+START_SELFTEST := $(START)/selftest
+START_OLD := $(START)_old_guard
+START_TESTS := basic reset_smp reset_reg
+START_VALUE_ones := 1
+START_VALUE_zeros := 0
+START_SOURCES := $(SIM_MODELS) tb/$(TOP)_tb.sv tests/start_state_tb.sv
+VERILATOR_START := verilator --binary --timing -Wno-fatal -j $(THREADS) --x-initial unique --top-module start_state_tb
+
+# start_build DIR RTL: the wrapped bench on RTL, built into DIR/obj.
+define start_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	@start=$$(date +%s); $(VERILATOR_START) $(2) $(START_SOURCES) --Mdir $(1)/obj -o sim > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }; echo "start state: $(1) built in $$(( $$(date +%s) - start )) s"
+endef
+
+# start_run SIM LOG VALUE PLUSARGS: one run from every bit at VALUE, with its log in LOG.log and its exit status
+# in LOG.status. Lines that begin with "- " are Verilator's own closing report.
+define start_run
+	start=$$(date +%s); timeout 300 $(1) +verilator+rand+reset+$(3) $(4) +period_ns=$(SMP_PERIOD_NS) > $(2).log 2>&1; \
+		echo $$? > $(2).status; last=$$(grep -v '^- ' $(2).log | tail -n 1); \
+		echo "start state: $(notdir $(2)) exit $$(cat $(2).status) in $$(( $$(date +%s) - start )) s, last line: $$last"
+endef
+
+# start_pass LOG: exit 0, BENCH PASS as the bench's last line, and no BENCH FAIL, failed assertion or other error.
+define start_pass
+	test "$$(cat $(1).status)" -eq 0 && test "$$(grep -v '^- ' $(1).log | tail -n 1)" = "BENCH PASS" \
+		&& ! grep -Eq "BENCH FAIL|Assertion failed|START STATE FAIL|%Error" $(1).log
+endef
+
+# start_fails LOG TEXT: a run that failed with TEXT in its log, whose first line with TEXT is shown.
+define start_fails
+	test "$$(cat $(1).status)" -ne 0 && grep -m 1 "$(2)" $(1).log
+endef
+
+$(START)/obj/sim: $(RTL) $(START_SOURCES)
+	$(call start_build,$(START),$(RTL))
+
+sim-start: $(START)/obj/sim
+	@rm -rf $(START_RUNS) && mkdir -p $(START_RUNS)
+	@status=0; $(foreach fill,ones zeros,$(foreach test,$(START_TESTS),\
+		{ $(call start_run,$(START)/obj/sim,$(START_RUNS)/$(fill)_$(test),$(START_VALUE_$(fill)),\
+			+start=$(START_VALUE_$(fill)) +test=$(test)); $(call start_pass,$(START_RUNS)/$(fill)_$(test)); } \
+		|| status=1;)) \
+		$(foreach fill,ones zeros,sed -n 's/^START /start state: $(fill) at 0.1 ns: /p' $(START_RUNS)/$(fill)_basic.log;) \
+		exit $$status
+
+# start_fault NAME FILE TEXT INSTANCE: the condition of the check on the line of FILE that holds TEXT forced after
+# the reset must fail the run with that check's message. Forced from before the first clock edge until the reset
+# is asserted, over at least one clk_smp edge, the check must stay silent and the run must pass.
+define start_fault
+	@$(call start_run,$(START)/obj/sim,$(START_SELFTEST)/after_$(1),1,+start=1 +test=basic +fault=$(1))
+	@line=$$(grep -n -F '$(3)' rtl/$(2) | cut -d: -f1); test "$$(echo $$line | wc -w)" -eq 1 \
+		|| { echo "start state self-test: no single '$(3)' line in rtl/$(2)"; exit 1; }; \
+		log=$(START_SELFTEST)/after_$(1).log; forced=$$(grep -n -m 1 "^FAULT $(1) forced" $$log | cut -d: -f1); \
+		failed=$$(grep -n -m 1 "Assertion failed" $$log | cut -d: -f1); \
+		test "$$(cat $(START_SELFTEST)/after_$(1).status)" -ne 0 && test -n "$$forced" && test -n "$$failed" \
+		&& test "$$failed" -gt "$$forced" && grep -m 1 "^FAULT $(1) forced" $$log && grep -m 1 "Assertion failed" $$log \
+		| grep -F "%Error: $(2):$$line: Assertion failed in start_state_tb.bench.dut.$(4):" \
+		|| { echo "start state self-test: the check at rtl/$(2):$$line did not fail the run after the reset"; exit 1; }
+	@$(call start_run,$(START)/obj/sim,$(START_SELFTEST)/before_$(1),1,+start=1 +test=basic +fault=$(1) +fault_early=1)
+	@$(call start_pass,$(START_SELFTEST)/before_$(1)) \
+		|| { echo "start state self-test: the check of fault $(1) was not silent before the reset"; exit 1; }
+	@grep -E "^FAULT $(1) released .* after [1-9][0-9]* clk_smp edges before the reset" $(START_SELFTEST)/before_$(1).log
+endef
+
+# Each of the four checks is forced once; a start of zeros that the wrapper expects as ones must fail; and a copy
+# of the RTL with the checks' former guard (the domain's reset alone) must fire before the reset from all ones.
+START_GUARDED := acq_seq.sv acq_power.sv acq_cfar.sv
+
+sim-start-selftest: $(START)/obj/sim
+	@rm -rf $(START_SELFTEST) $(START_OLD) && mkdir -p $(START_SELFTEST) $(START_OLD)
+	$(call start_fault,seq,acq_seq.sv,group_folded && corr_active,u_seq)
+	$(call start_fault,power_full,acq_power.sv,magnitude_valid && occupancy ==,u_power)
+	$(call start_fault,power_order,acq_power.sv,cfar_step && head_valid,u_power)
+	$(call start_fault,cfar,acq_cfar.sv,surface_done && state != IDLE,u_cfar)
+	@$(call start_run,$(START)/obj/sim,$(START_SELFTEST)/wrong_start,0,+start=1 +test=basic)
+	@$(call start_fails,$(START_SELFTEST)/wrong_start,START STATE FAIL)
+	@for file in $(START_GUARDED); do \
+		sed 's/if (reset_seen && !rst) begin/if (!rst) begin/' rtl/$$file > $(START_OLD)/$$file; \
+		test "$$(diff rtl/$$file $(START_OLD)/$$file | grep -c '^>')" -eq 1 \
+			|| { echo "start state self-test: no single guard changed in rtl/$$file"; exit 1; }; \
+	done
+	$(call start_build,$(START_OLD),$(filter-out $(addprefix rtl/,$(START_GUARDED)),$(RTL)) \
+		$(addprefix $(START_OLD)/,$(START_GUARDED)))
+	@$(call start_run,$(START_OLD)/obj/sim,$(START_OLD)/ones_basic,1,+start=1 +test=basic)
+	@$(call start_fails,$(START_OLD)/ones_basic,Assertion failed)
 
 check-floorplan: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
