@@ -677,9 +677,19 @@ surface word against the cases. Its runs:
      - far more than eight candidates, with equal powers broken by delay and by beam, and the resets under
        ``test_mode``
 
-Three checks of our own stand beside the sign-off: ``make sim-odd`` runs the testbench on the RTL at L = 11,
-``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown after
-reset, and ``make equiv`` proves the netlist of the last placement stage equal to the RTL.
+Four checks of our own stand beside the sign-off:
+
+- ``make sim-odd`` runs the testbench on the RTL at L = 11.
+- ``make sim-start`` runs the testbench's basic, reset_smp and reset_reg runs on the RTL with every register
+  and memory bit of both clock domains at 1 from the start, then at 0. ``tests/start_state_tb.sv`` wraps the
+  testbench and checks a dozen registers and memory words before the first clock edge. The RTL's four
+  assertions wait for the first clk_smp reset, because a simulation can start the registers in any state.
+  ``make sim-start-selftest`` forces the condition of each assertion 20 cycles after reset and requires its
+  message, requires silence when the condition is forced before reset, and runs a copy of the RTL with the
+  former guard, which fails at the first clk_smp edge from all ones.
+- ``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown
+  after reset.
+- ``make equiv`` proves the netlist of the last placement stage equal to the RTL.
 
 
 RTL freeze
@@ -690,3 +700,7 @@ RTL change. It has LANES = 10 and SCAN_CHAINS = 18 (17 clk_smp chains of 969 or 
 of 131). The outline is a die of 227.136 x 152.820 um, (0, 0) to (227.136, 152.820), with the core at
 (2.160, 2.160) to (224.964, 150.660), 222.804 x 148.500 um. From here on an RTL change needs a reason from a
 report, a review or a failing test.
+
+Since the freeze only the guards of the four assertions have changed, because an RTL simulation from an
+all-ones start failed at the first clk_smp edge. ``make synth`` gave the same netlist byte for byte before and
+after the change (md5 4bb3105a50a267661190a3f7c015bc24).

@@ -56,8 +56,15 @@ level, so flat timing across a hierarchy does not apply.
   placement estimates, since the extraction refuses the swapped cell's net.
 - One mutant survives: `u_dft0.product_valid` inverted. It only delays a word that feeds delay 508, which is
   discarded at LANES = 10, so no test at the ports can show it.
-- The RTL's assertions are checked before reset has acted, so an RTL simulation from an all-ones start
-  stops at time 0. Netlists carry no assertions, and the gate-level runs pass.
+- The RTL's four assertions used to be checked before reset had acted, so an RTL simulation from an all-ones
+  start stopped at its first clock edge. They now wait for the first clk_smp reset, through a flag that starts
+  clear in an initial block. Synthesis warns of the flag's start value and removes it, since only the
+  assertions read it, and the synthesized netlist stayed byte for byte the same, so the stages after synthesis
+  have the same input. `make sim-start` (in CI) runs the testbench from all-ones and all-zeros starts of both
+  clock domains, and `make sim-start-selftest` forces each assertion's condition after reset and sees it fire,
+  and before reset and sees it stay silent. On the changed RTL the sign-off's design, bench, coverage and
+  mutants checks (`signoff run --only`) passed with the figures above. Random starts are run on the netlists
+  by the sign-off, not on the RTL.
 - Hold has +10.6 ps of margin at the fast corner in shift. Paths through the memories rest on typical-only
   views.
 - The placer leaves about 30 x 90 um of the core empty between the array and the power unit (see the
