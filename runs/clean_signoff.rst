@@ -1,11 +1,52 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run three times from a fresh clone, each with an empty build folder: at commit
+``make signoff`` was run four times from a fresh clone, each with an empty build folder: at commit
 2e0b8f1 (the fourth route's flow, with ``runs/signoff.csv`` from the recorded run); at commit 6716731,
 which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
-abstract's check and the clock report's read-back of the extraction; and at commit bf50a31, which adds
-the ECO stage (not on the sign-off's path) and documents.
+abstract's check and the clock report's read-back of the extraction; at commit bf50a31, which adds
+the ECO stage (not on the sign-off's path) and documents; and at commit 09c20be, release 1.0, at the
+release bars.
+
+Release run (commit 09c20be)
+----------------------------
+
+Commit 09c20be adds, since the third run, the fixed outline in the floorplan script and the locked die
+goal, the RTL checks that wait for the first reset (the synthesized netlist is byte for byte the same),
+the reset pins' fix in the timing models and their check against the block (``make check-models``),
+the clock arrivals at the port registers and the hand-off package with its manifest, and the
+worst-path reports. ``make signoff`` now runs the command with ``--release``, so that nothing may be
+open. The clone's build folder was empty, and the run took 2,586 s: about three minutes of flow to GDS,
+the hand-off package, the sign-off command (2,365 s with ``-j 4``) and the project's own scripts::
+
+    sign-off command: exit 0 in 2365 s, SIGNOFF PASS danube_acq: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+    PASS  rebuilt      3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_surface_cycles=8128 synth_cells=54075 die_area_um2=34711 core_area_um2=33086
+    cell_area_um2=11056 wire_length_um=4.8487e+05 power_mw=82.431 period_ns=1.0016
+    setup_slack_ns=0.079749 hold_slack_ns=0.010551 timed_endpoints=68490 exceptions=20
+    rules report: pass
+    clk_smp_skew_ps 47.9 limit 80 pass
+    clk_smp_insertion_ps 306.6 limit 350 pass
+    slvt_percent 9.63 limit 35 pass
+    SCAN PASS 18 chains
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    floorplan: die 227.136 x 152.820 um, 34710.9 um2 (at most 34711)
+    floorplan: core 222.804 x 148.500 um, aspect 1.500, starting utilization 0.4800
+    abstract check: PASS
+    model check: PASS at SS and FF, as Liberty and in a top
+    sign-off failures: none
+
+The report's release flag is set and its verdict PASS. Every figure equals the three earlier runs':
+setup +79.7 ps (func SS), hold +10.6 ps (shift FF) and +15.4 ps (func FF), skew 41.4 ps, port registers
+within 24.4 ps of the mean, IR drop 2.11% (VDD) and 1.20% (VSS), DRC 0 over 258 rules, LVS pass,
+82.4 mW, 64,290 placed cells, 100% line and branch coverage, 29 of 30 and 20 of 20 mutants. The
+worst-path reports (run record "Worst paths") equal those written beside the earlier partial run, line
+for line. The hand-off package's manifest equals the one built in the working tree in every file but
+the GDS. The two GDS files have the same size (117,400,384 bytes), and a walk over their records finds
+differing bytes only in the BGNLIB and BGNSTR records (254 of them), which hold the time of writing.
 
 First run (commit 2e0b8f1)
 --------------------------

@@ -16,3 +16,4 @@ route_fourth,route,67.0,0.0,16.2,0,0,16867,68170,scan_en tree sized from its lea
 clean_checkout_1,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at 2e0b8f1: SIGNOFF PASS (29 passed) in 2790 s and every own script passed; figures equal to route_fourth's; the target's verdict match refused the PASS line (fixed); area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
 clean_checkout_2,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at 6716731 with the hand-off views: SIGNOFF PASS (30 passed with rebuilt) in 2647 s; sign-off failures: none; clock report 47.9 ps skew and 306.6 ps insertion; abstract check pass; area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
 clean_checkout_3,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at bf50a31: SIGNOFF PASS (30 passed) in 2054 s; sign-off failures: none; figures equal to clean_checkout_2's; area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
+release_1_0,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff at the release bars from a clean clone at 09c20be (release 1.0): SIGNOFF PASS (30 passed) in 2365 s of 2586 s; sign-off failures: none; model check pass; figures equal to clean_checkout_3; hold +10.6 ps in shift at FF

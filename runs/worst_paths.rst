@@ -7,8 +7,9 @@ own extraction and effective constraints. ``make worst-paths`` runs the layout t
 routed database with the ``parasitics/CORNER.spef`` and ``timing/MODE/CORNER/effective.sdc`` of a whole
 sign-off run (``flow/report_paths.tcl``), in three sessions: setup in func at SS, hold in func and in
 shift at FF. The figures below come from the sign-off's timing of commit 97cc36e's database
-(``signoff run --only corners,parasitics,slack``, the same layout as the run record "Sign-off from a
-clean checkout"), whose own reports (``setup.rpt``, ``hold.rpt``) give the same worst paths.
+(``signoff run --only corners,parasitics,slack``), whose own reports (``setup.rpt``, ``hold.rpt``) give the
+same worst paths. ``make signoff`` of release 1.0 (commit 09c20be, run record "Sign-off from a clean
+checkout") wrote the same reports from its whole run, equal line for line in every group.
 
 The timer reads the worst setup path 1.3 ps worse than the sign-off (+78.4 against +79.7 ps, the same
 path): the clock port's edge reads about 1 ps slower, and the difference adds up along the path. Every
