@@ -378,6 +378,27 @@ eco-selftest: $(BUILD)/final.odb
 	python3 flow/require.py $(REPORTS)/eco_selftest_figures.txt 'hold_before_ps<=-0.1' repaired=1 'hold_after_ps>=0' \
 		'setup_after_ps>=0' router_violations=0
 
+# RELEASE 1.1: CFAR POWER FLOOR BY ECO
+# The frozen sources stay as they are. Their patches in eco/ are applied to a copy in build/eco/src, which the
+# floor level's bench, synthesis and sign-off read; the copy is remade when a patch or a source changes.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/stamp
+
+$(ECO_SRC)/stamp: $(STAMPS)/eco_src.sha256
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+		patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$file || { echo "eco: $$file does not apply"; exit 1; }; \
+	done
+	@test -z "$$(find $(ECO_SRC) -name '*.rej' -o -name '*.orig')" || { echo "eco: rejected hunks"; exit 1; }
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	@touch $@
+
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
 # stay black boxes with their LEF pins.
@@ -566,6 +587,7 @@ INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl 
 	tools/trunk_layers.tcl \
 	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
+INPUTS_eco_src := $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 INPUTS_handoff := $(BUILD)/final.def $(BUILD)/final.gds $(RULES) flow/setup.tcl flow/handoff_abstract.tcl \
 	flow/handoff_libraries.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/handoff_clock.tcl flow/abstract.py \
 	$(FUNC_SDC) $(SHIFT_SDC)
