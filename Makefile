@@ -399,20 +399,59 @@ $(ECO_SRC)/stamp: $(STAMPS)/eco_src.sha256
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 	@touch $@
 
+# The patched RTL synthesized with the 1.0 script and settings: the reference of the equivalence check and of
+# the sign-off's netlist checks. Its count does not measure the patch, since the new paths move the timing-driven
+# choices across the whole block; the ECO logic's own synthesis does.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(RTL)))
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_DELTA_RTL := eco/floor_delta.sv
+ECO_DELTA_SDC := eco/floor_delta.sdc
+ECO_DELTA_NETLIST := $(ECO_DIR)/delta/acq_floor_eco.v
+ECO_FINAL := $(ECO_DIR)/final.odb
+.PHONY: eco-floor eco-synth
+
+eco-synth: $(ECO_NETLIST) $(ECO_DELTA_NETLIST)
+
+$(ECO_DIR)/delta/delta.tcl: $(ECO_DELTA_NETLIST) flow/eco_delta.py
+	python3 flow/eco_delta.py $< -o $@
+
+$(ECO_DIR)/upper_nets.txt: $(BUILD)/final.odb flow/eco_upper_nets.py
+	@mkdir -p $(@D)
+	python3 flow/eco_upper_nets.py $(FINAL_DEF) -o $@
+
+# The ECO stage on the 1.0 routed database: netlist edit, placement with every 1.0 cell locked, scan stitch,
+# incremental route, repair of the new paths, fill and extraction (flow/stage_eco_floor.tcl).
+eco-floor: $(ECO_DIR)/final.gds
+
+$(ECO_FINAL): $(STAMPS)/eco_floor.sha256
+	$(call run_layout,flow/stage_eco_floor.tcl,$(ECO_DIR)/logs/eco_floor.log,FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(BUILD) \
+		ECO_DELTA=$(ECO_DIR)/delta/delta.tcl ECO_UPPER=$(ECO_DIR)/upper_nets.txt)
+	@cat $(ECO_DIR)/reports/eco_floor_figures.txt $(ECO_DIR)/reports/final_func_timing.txt
+	python3 flow/require.py $(ECO_DIR)/reports/eco_floor_figures.txt cells_moved=0 router_violations=0 \
+		trunk_nets_changed=1 flops_added=16
+
+$(ECO_DIR)/final.gds: $(ECO_FINAL) flow/gds_merge.py
+	$(call gds_merge,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/gds.log)
+
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
 # stay black boxes with their LEF pins.
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 PYTHON_EXE ?= python3
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
-	@start=$$(date +%s); $(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final.def --top $(TOP) \
+# gds_merge DEF GDS LOG
+define gds_merge
+	@start=$$(date +%s); $(PYTHON_EXE) flow/gds_merge.py --def $(1) --top $(TOP) \
 		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 		$(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeram7_128x64 fakeram_256x128,--lef $(KIT_LEF)/$(macro).lef) \
 		$(foreach vt,L R SL,--gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeram.*' \
-		-o $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
-		tail -3 $(BUILD)/logs/gds.log; echo "gds: took $$(( $$(date +%s) - start )) s"
+		-o $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }; \
+		tail -3 $(3); echo "gds: took $$(( $$(date +%s) - start )) s"
+endef
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
+	$(call gds_merge,$(BUILD)/final.def,$@,$(BUILD)/logs/gds.log)
 
 # HAND-OFF VIEWS
 # What chip integration takes: the GDS, the final netlist, its parasitics (one extraction with the
@@ -588,6 +627,13 @@ INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl 
 	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
 INPUTS_eco_src := $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+INPUTS_eco_synth := $(ECO_SRC)/stamp $(ECO_RTL) tools/synth.tcl $(FUNC_SDC)
+SETTINGS_eco_synth := $(SETTINGS_synth)
+INPUTS_eco_delta := $(ECO_DELTA_RTL) $(ECO_DELTA_SDC) tools/synth.tcl
+SETTINGS_eco_delta := $(SYNTH_VT) $(SYNTH_EFFORT)
+INPUTS_eco_floor := $(BUILD)/final.def $(ECO_DIR)/delta/delta.tcl $(ECO_DIR)/upper_nets.txt $(RULES) flow/setup.tcl \
+	flow/clock_nets.tcl flow/eco_floor.tcl flow/stage_eco_floor.tcl tools/trunk_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
+SETTINGS_eco_floor := $(ROUTE_THREADS)
 INPUTS_handoff := $(BUILD)/final.def $(BUILD)/final.gds $(RULES) flow/setup.tcl flow/handoff_abstract.tcl \
 	flow/handoff_libraries.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/handoff_clock.tcl flow/abstract.py \
 	$(FUNC_SDC) $(SHIFT_SDC)
@@ -599,6 +645,8 @@ $(STAMPS)/cts.sha256: $(BUILD)/place.odb
 $(STAMPS)/groute.sha256: $(BUILD)/cts.odb
 $(STAMPS)/route.sha256: $(BUILD)/groute.odb
 $(STAMPS)/handoff.sha256: $(BUILD)/final.gds
+$(STAMPS)/eco_synth.sha256: $(ECO_SRC)/stamp
+$(STAMPS)/eco_floor.sha256: $(BUILD)/final.odb $(ECO_DIR)/delta/delta.tcl $(ECO_DIR)/upper_nets.txt
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
