@@ -109,19 +109,20 @@ EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SIMPLE INVBUF AO OA SEQ,\
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(foreach macro,$(SYNTH_MACROS),$(KIT_LIB)/$(macro).lib)
 comma := ,
 
-# run_equiv DIR NETLIST: the reference written from the RTL, a copy of NETLIST without the scan outputs and the
-# synthesis stages go into DIR/in, and the proof runs in DIR, with its exit status left in DIR/status.
+# run_equiv DIR NETLIST [RTL STAGES]: the reference written from the RTL (default the frozen one), a copy of NETLIST
+# without the scan outputs and the synthesis stages (default those of the 1.0 synthesis) go into DIR/in, and the
+# proof runs in DIR, with its exit status left in DIR/status.
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so DIR is resolved first.
 define run_equiv
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@test $(words $(EQUIV_LIBS)) -eq $$(( 5 * $(words $(SYNTH_VT)) + $(words $(SYNTH_MACROS)) )) \
 		|| { echo "equivalence: libraries missing in $(KIT_LIB)"; exit 1; }
 	@$(SYNTH_TOOL) ref --top $(TOP) $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS)) \
-		--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v --findings $(1)/in/ref_findings.txt $(RTL) \
+		--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v --findings $(1)/in/ref_findings.txt $(or $(3),$(RTL)) \
 		> $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@python3 checks/remove_outputs.py $(2) $(1)/in/net.v --port scan_out
-	@test -f $(dir $(NETLIST))stages/hints.lec || { echo "equivalence: no synthesis stages"; exit 1; }
-	@cp -r $(dir $(NETLIST))stages $(1)/in/stages
+	@test -f $(or $(4),$(dir $(NETLIST))stages)/hints.lec || { echo "equivalence: no synthesis stages"; exit 1; }
+	@cp -r $(or $(4),$(dir $(NETLIST))stages) $(1)/in/stages
 	@{ cat tools/equiv.yaml; echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; \
 		echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; } > $(1)/job.yaml
 	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
@@ -133,6 +134,12 @@ endef
 equiv:
 	$(call run_equiv,$(CHECKS)/equiv,$(BUILD)/place.v)
 	@test "$$(cat $(CHECKS)/equiv/status)" -eq 0
+
+# The ECO netlist against the patched RTL, with the stages of the patched RTL's synthesis.
+.PHONY: equiv-floor
+equiv-floor: $(ECO_FINAL) $(ECO_NETLIST)
+	$(call run_equiv,$(ECO_DIR)/checks/equiv,$(ECO_DIR)/final.v,$(ECO_RTL),$(ECO_DIR)/synth/stages)
+	@test "$$(cat $(ECO_DIR)/checks/equiv/status)" -eq 0
 
 # An inverter added behind the driver of reg_ack must be found as a difference (exit 1). A fault deep in the
 # report path is not a fair test: mode replace lets the reference power up in whatever state serves, so a
