@@ -107,8 +107,9 @@ save_stage eco_floor_place
 # ROUTING
 # Only the 1.0 nets that lost a pin lose their wires, since a wire left on a pin that another net took would
 # short the two. The nets that only gained a pin keep their wires, and the router goes on from them: the changed
-# trunk net gets one branch to the new gate and keeps its trunk, held to the trunk layers. The new nets and the
-# other changed nets are kept below M6, so that no new wire of theirs takes a track of the frozen M6 and M7 wiring.
+# trunk net gets one branch to the new gate and keeps its trunk, held to the trunk layers. The new nets and those
+# that lost their wires are kept below M6, so that no new wire of theirs takes a track of the frozen M6 and M7
+# wiring.
 proc eco_route {destroyed drc_report} {
     foreach net $destroyed {
         set wire [$net getWire]
@@ -133,7 +134,7 @@ proc eco_extract {spef} {
     read_spef $spef
 }
 
-set low_nets [lmap net $changed { if {[$net getName] in $start_trunks || [$net isSpecial]} { continue } else { $net getName } }]
+set low_nets [lmap net $lost { if {[$net isSpecial]} { continue } else { $net getName } }]
 foreach net [$block getNets] {
     if {[string match eco_floor_* [$net getName]]} {
         lappend low_nets [$net getName]
