@@ -430,6 +430,12 @@ $(ECO_FINAL): $(STAMPS)/eco_floor.sha256
 	python3 flow/require.py $(ECO_DIR)/reports/eco_floor_figures.txt cells_moved=0 router_violations=0 \
 		trunk_nets_changed=1 flops_added=16
 
+# The rewired nets that the floor level's [frozen] table excepts, written from the ECO run's list; make signoff
+# checks that the committed list is the run's.
+.PHONY: eco-except
+eco-except: $(ECO_FINAL)
+	python3 flow/eco_except.py signoff/danube_acq_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt
+
 $(ECO_DIR)/final.gds: $(ECO_FINAL) flow/gds_merge.py
 	$(call gds_merge,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/gds.log)
 

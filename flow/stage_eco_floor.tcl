@@ -102,6 +102,13 @@ puts "eco: [llength $changed] 1.0 nets changed pins, [llength $lost] of them los
 if {$trunks ne $start_trunks} {
     error "eco: the set of trunk nets changed"
 }
+set rewired [open $report_dir/eco_floor_rewired.txt w]
+foreach net $changed {
+    if {![$net isSpecial] && [$net getName] ni $start_trunks} {
+        puts $rewired [$net getName]
+    }
+}
+close $rewired
 save_stage eco_floor_place
 
 # ROUTING
