@@ -14,13 +14,24 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
-PACKAGE := build/handoff
+PACKAGE := build/handoff/1.0
+VIEWS_DIR := views
 RULES := $(BUILD)/rules.tcl
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Modules kept whole in synthesis, so that cells count by unit; the units whose registers the
 # constraints name are flattened.
 UNITS := acq_input acq_fold acq_dft acq_seq acq_beam acq_power acq_cfar
+
+# Release 1.1: the patched copy of the sources, its synthesis, the ECO logic and the ECO database.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(RTL)))
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_DELTA_RTL := eco/floor_delta.sv
+ECO_DELTA_SDC := eco/floor_delta.sdc
+ECO_DELTA_NETLIST := $(ECO_DIR)/delta/acq_floor_eco.v
+ECO_FINAL := $(ECO_DIR)/final.odb
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds picture check-floorplan check-floorplan-selftest trial-route FORCE
@@ -210,8 +221,13 @@ sim-start-selftest: $(START)/obj/sim
 	@$(call start_run,$(START_OLD)/obj/sim,$(START_OLD)/ones_basic,1,+start=1 +test=basic)
 	@$(call start_fails,$(START_OLD)/ones_basic,Assertion failed)
 
-check-floorplan: $(BUILD)/place.odb
-	python3 checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
+# The floor level is held to the same targets on its routed DEF (PLACED_DEF) against the 1.0 floorplan.
+FLOORPLAN_DEF := $(BUILD)/floorplan.def
+PLACED_DEF := $(BUILD)/place.def
+PLACED_DB := $(BUILD)/place.odb
+
+check-floorplan: $(PLACED_DB) $(RULES)
+	python3 checks/floorplan_check.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS)
 
 # The check must refuse a layout whose fold macro faces away from its channel.
@@ -250,17 +266,39 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
-signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST
-	@mkdir -p $(CHECKS)
-	@failed=""; start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml --release -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
-	last=$$(tail -n 1 $(CHECKS)/signoff.log); \
-	echo "sign-off command: exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
-	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="signoff"; \
-	for check in $(SIGNOFF_CHECKS); do \
+# Release 1.1 is signed off on the ECO database by the same scripts: FLOOR_MAKE runs them with the ECO build
+# folder in place of the 1.0 one, and never remakes the ECO database, the patched synthesis or the 1.0 files that
+# they take (-o), which the ECO rules above make. The floor level adds its own checks.
+FLOOR_MAKE := $(MAKE) --no-print-directory FLOOR_LEVEL=1 BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/checks PACKAGE=build/handoff/1.1 \
+	VIEWS_DIR=views/floor SIGNOFF_RUN=build/signoff/$(TOP)_floor FLOORPLAN_DEF=$(BUILD)/floorplan.def \
+	PLACED_DEF=$(ECO_DIR)/final.def PLACED_DB=$(ECO_FINAL) -o $(ECO_FINAL) -o $(ECO_DIR)/final.gds -o $(ECO_NETLIST)
+FLOOR_CHECKS := eco-except-check equiv-floor eco-sim-start eco-floor-mutant
+
+# floor-TARGET: TARGET on the floor level, such as make floor-rules-report.
+floor-%: $(ECO_FINAL)
+	@$(FLOOR_MAKE) $*
+
+# signoff_level CONFIG LOG MAKE CHECKS: the sign-off command at the release bars on CONFIG, then each script of
+# CHECKS through MAKE; failures are added to the shell variable failed.
+define signoff_level
+	start=$$(date +%s); signoff run $(1) --release -j $(THREADS) > $(2) 2>&1; code=$$?; last=$$(tail -n 1 $(2)); \
+	echo "sign-off command: $(1): exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
+	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="$$failed $(1)"; \
+	for check in $(4); do \
+		$(3) $$check || failed="$$failed $(notdir $(basename $(1))):$$check"; \
+	done
+endef
+
+signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_SRC)/stamp
+	@$(FLOOR_MAKE) package
+	@mkdir -p $(CHECKS) $(ECO_DIR)/checks
+	@failed=""; \
+	$(call signoff_level,signoff/$(TOP).toml,$(CHECKS)/signoff.log,$(MAKE) --no-print-directory,$(SIGNOFF_CHECKS)); \
+	$(call signoff_level,signoff/$(TOP)_floor.toml,$(ECO_DIR)/checks/signoff.log,$(FLOOR_MAKE),$(SIGNOFF_CHECKS)); \
+	for check in $(FLOOR_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "sign-off failures: $${failed:-none}"; test -z "$$failed"
+	echo "sign-off failures: $${failed:- none}"; test -z "$$failed"
 
 rules-report:
 	@mkdir -p $(CHECKS)/rules
@@ -381,8 +419,6 @@ eco-selftest: $(BUILD)/final.odb
 # RELEASE 1.1: CFAR POWER FLOOR BY ECO
 # The frozen sources stay as they are. Their patches in eco/ are applied to a copy in build/eco/src, which the
 # floor level's bench, synthesis and sign-off read; the copy is remade when a patch or a source changes.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests design.json
 .PHONY: eco-src
@@ -402,15 +438,13 @@ $(ECO_SRC)/stamp: $(STAMPS)/eco_src.sha256
 # The patched RTL synthesized with the 1.0 script and settings: the reference of the equivalence check and of
 # the sign-off's netlist checks. Its count does not measure the patch, since the new paths move the timing-driven
 # choices across the whole block; the ECO logic's own synthesis does.
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(RTL)))
-ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
-ECO_DELTA_RTL := eco/floor_delta.sv
-ECO_DELTA_SDC := eco/floor_delta.sdc
-ECO_DELTA_NETLIST := $(ECO_DIR)/delta/acq_floor_eco.v
-ECO_FINAL := $(ECO_DIR)/final.odb
 .PHONY: eco-floor eco-synth
 
 eco-synth: $(ECO_NETLIST) $(ECO_DELTA_NETLIST)
+
+# The rules that make the ECO's files are left out of the floor level's own make (FLOOR_MAKE), where the 1.0
+# rules would name the same files.
+ifndef FLOOR_LEVEL
 
 $(ECO_DIR)/delta/delta.tcl: $(ECO_DELTA_NETLIST) flow/eco_delta.py
 	python3 flow/eco_delta.py $< -o $@
@@ -432,12 +466,22 @@ $(ECO_FINAL): $(STAMPS)/eco_floor.sha256
 
 # The rewired nets that the floor level's [frozen] table excepts, written from the ECO run's list; make signoff
 # checks that the committed list is the run's.
-.PHONY: eco-except
+.PHONY: eco-except eco-except-check eco-except-selftest
 eco-except: $(ECO_FINAL)
-	python3 flow/eco_except.py signoff/danube_acq_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt
+	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt
+
+eco-except-check: $(ECO_FINAL)
+	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt --check
+
+# A list with one more net than the configuration names must fail the check.
+eco-except-selftest: $(ECO_FINAL)
+	@mkdir -p $(ECO_DIR)/selftest
+	{ cat $(ECO_DIR)/reports/eco_floor_rewired.txt; echo eco_selftest_net; } > $(ECO_DIR)/selftest/rewired_plus_one.txt
+	! python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/selftest/rewired_plus_one.txt --check
 
 $(ECO_DIR)/final.gds: $(ECO_FINAL) flow/gds_merge.py
 	$(call gds_merge,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/gds.log)
+endif
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
@@ -467,7 +511,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 # these ([[rebuilt]]). The models' first line is replaced by one that names their generator.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
-handoff: $(PACKAGE)/MANIFEST check-abstract
+# Both releases' packages: 1.0 from the 1.0 database and 1.1 from the ECO database (build/handoff/1.0, 1.1).
+.PHONY: package
+handoff: package
+	$(FLOOR_MAKE) package
+
+package: $(PACKAGE)/MANIFEST check-abstract
 
 # The package that chip integration receives: the views, the clock arrivals at the port registers at SS
 # and FF, and the rules report on the routed database, with a manifest of each file's size and SHA-256.
@@ -512,8 +561,8 @@ $(HANDOFF)/stamp: $(STAMPS)/handoff.sha256
 
 # The committed copies under views/, renewed by hand after a change that moves them.
 views: $(HANDOFF)/stamp
-	@mkdir -p views
-	cp $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib $(VIEWS_DIR)/
 
 # The abstract against the routed DEF and the reserved tracks; its self-test gives it the raw abstract,
 # which covers the reserved tracks and lacks the pin windows, and must see it fail.
