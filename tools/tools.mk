@@ -45,19 +45,21 @@ $(NETLIST): $(STAMPS)/synth.sha256
 define run_synth
 	@mkdir -p $(1) $(ECO_DIR)/logs
 	@echo "synthesis: $(2) into $(1)"
-	@start=$$$$(date +%s); env SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
+	@start=$$(date +%s); env SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
 		SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_PARAMETERS="$(4)" SYNTH_SOURCES="$(3)" SYNTH_UNITS="$(5)" \
 		SYNTH_SDC=$(6) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 		$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
-		echo "synthesis took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/synth.log
+		echo "synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(1)/synth.log
 	@grep -E "FLOW-040|^(cells|registers|area|worst slack)" $(1)/synth.log
 endef
 
+ifndef FLOOR_LEVEL
 $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
 	$(call run_synth,$(@D),$(TOP),$(ECO_RTL),$(PARAMETERS),$(UNITS),$(FUNC_SDC))
 
 $(ECO_DELTA_NETLIST): $(STAMPS)/eco_delta.sha256
 	$(call run_synth,$(@D),acq_floor_eco,$(ECO_DELTA_RTL),,,$(ECO_DELTA_SDC))
+endif
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call run_layout,flow/stage_floorplan.tcl,$(BUILD)/logs/floorplan.log)
