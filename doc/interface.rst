@@ -7,6 +7,9 @@ programs and reads it through a request and acknowledge register port on clk_reg
 clocks are asynchronous, and each has its own reset. Results are bit exact to the number formats of
 "Danube-ACQ design plan", section "Number formats", and the CFAR rules of its section "Detection".
 
+This is release 1.1. It adds the CFAR power floor with its register CFAR_FLOOR at 0x007. Every other
+behaviour at the ports and registers is that of release 1.0.
+
 
 Ports
 =====
@@ -239,10 +242,10 @@ a request raised in the first cycle after either reset ends. No read has a side 
 Registers
 =========
 
-Addresses are word addresses. Reads of undefined addresses (0x007, 0x00C to 0x00F, 0x018 to 0x01F, 0x022 to
-0x7FF, 0xFF0 to 0xFFF) return 0. Writes to undefined addresses and to read-only registers are ignored and are
-never an error. Unused bits read 0. The configuration registers are GROUPS, NCI_SHIFT, CFAR_SCALE, BEAM_MASK,
-TRIM0 to TRIM3 and CODE0 to CODE7.
+Addresses are word addresses. Reads of undefined addresses (0x00C to 0x00F, 0x018 to 0x01F, 0x022 to 0x7FF,
+0xFF0 to 0xFFF) return 0. Writes to undefined addresses and to read-only registers are ignored and are never
+an error. Unused bits read 0. The configuration registers are GROUPS, NCI_SHIFT, CFAR_SCALE, BEAM_MASK,
+CFAR_FLOOR, TRIM0 to TRIM3 and CODE0 to CODE7.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +291,11 @@ TRIM0 to TRIM3 and CODE0 to CODE7.
      - RW
      - [7:0] bit b = 1 takes beam b
      - 0
+   * - 0x007
+     - CFAR_FLOOR
+     - RW
+     - [15:0] floor F, unsigned, in the units of P(b,d). New in release 1.1.
+     - 0x0001
    * - 0x008 to 0x00B
      - TRIM0 to TRIM3
      - RW
@@ -320,6 +328,18 @@ WRITE_ERR is set by a refused write. SMP_RESET is set by every clk_smp reset and
 after it. SURFACE_VALID is 1 from the end of a run's CFAR until the next run first writes the surface, an abort
 or a clk_smp reset. A masked beam's surface field reads 0 once a run has written it.
 
+CFAR_FLOOR sets an absolute floor on the reported power. A cell (b, d) is a candidate only when
+P(b,d) >= F, in addition to every rule of "Danube-ACQ design plan", section "Detection". The floor acts on the
+cell's own power alone. It changes neither the noise sums nor the neighbour comparisons, and the eight strongest
+candidates that reach it are reported, ranked from 0. A run in which no cell reaches F sends the none report.
+The threshold already requires P(b,d) >= 1, so F = 0 and F = 1 give exactly the reports of release 1.0. F = 1
+is the reset value, and F = 65,535 admits only saturated cells.
+
+The floor is new in release 1.1. Release 1.0 has no register at 0x007. It reads 0 there and ignores writes,
+as at every undefined address, and applies no floor. A write to 0x007 while BUSY = 1, which release 1.0
+ignored without an error, is now refused and sets WRITE_ERR like any configuration write. ID reads the same in
+both releases.
+
 A configuration write while BUSY = 1 is acknowledged, not performed, and sets WRITE_ERR. CTRL and STATUS writes
 are always performed, with one exception. A CTRL write with RUN = 1 while SMP_RESET = 1 is ignored whole (RUN
 and SINGLE keep their values) and sets WRITE_ERR. This refuses a RUN write that was performed before a clk_smp
@@ -331,7 +351,7 @@ Programming
 
 #. If BUSY = 1, write CTRL = 0 and wait for BUSY = 0.
 #. Write STATUS = 0x0000000A to clear SMP_RESET and WRITE_ERR.
-#. Write the configuration registers.
+#. Write the configuration registers. CFAR_FLOOR = 0 or 1 applies no floor.
 #. Write CTRL = 0x1 for repeated runs, or CTRL = 0x3 for one run.
 #. Read STATUS. If WRITE_ERR or SMP_RESET is 1, a write was refused or the clk_smp domain was reset during the
    sequence, and the sequence starts again.
@@ -452,7 +472,8 @@ edge after the pin rises.
      - clk_smp reset alone
      - clk_reg reset alone
    * - registers
-     - every clk_smp register that has a reset. Configuration and CTRL are 0, counters 0, STATUS 0x008.
+     - every clk_smp register that has a reset. CFAR_FLOOR is 1, the other configuration registers and CTRL
+       are 0, counters 0, STATUS 0x008.
      - the register port only
    * - acquisition
      - stops. The sample count restarts at the first valid sample after the reset.
