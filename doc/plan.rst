@@ -369,6 +369,11 @@ modulo 508 and all beam arithmetic modulo 8.
 - Threshold. The cell passes when P(b,d) >= 1 and 512 P(b,d) > CFAR_SCALE N(d), in integers without
   division. CFAR_SCALE has 4 fraction bits, so this is P above CFAR_SCALE / 16 times the mean beam sum. With
   n unmasked beams of equal noise the threshold lies at n CFAR_SCALE / 16 times one beam's noise level.
+- Floor. From release 1.1 the cell must also reach the floor F in CFAR_FLOOR, P(b,d) >= F, compared as 16-bit
+  unsigned numbers. With few groups and a low CFAR_SCALE, a run over a quiet channel passes cells only just
+  above a local mean near zero, and the floor lets the host require an absolute power as well. The threshold
+  already implies P(b,d) >= 1, so F = 0 and F = 1, the reset value, give exactly release 1.0's reports. The
+  floor changes neither the noise sums nor the neighbour comparisons.
 - Local maximum. The cell must satisfy P(b,d) > P(b-1,d), P(b,d) >= P(b+1,d), P(b,d) > P(b,d-1) and
   P(b,d) >= P(b,d+1). A saturated plateau then gives exactly one candidate. When P(0,d) to P(7,d) are all
   equal, beam 0 passes the beam comparison and beams 1 to 7 fail it, while the delay comparison still
@@ -636,6 +641,9 @@ Sizes and margins
      - P x 512 > CFAR_SCALE x N is compared as P > floor(CFAR_SCALE x N / 512). CFAR_SCALE x N is at most
        255 x 16,776,960, and the quotient at most 8,355,712.
      - 32 and 23 bits
+   * - floor
+     - P(b,d) >= F with both unsigned, one compare per beam in the judge stage
+     - 16 bits, 8 compares
    * - report buffer
      - one run's eight reports
      - 8 entries
@@ -734,4 +742,75 @@ report, a review or a failing test.
 
 Since the freeze only the guards of the four assertions have changed, because an RTL simulation from an
 all-ones start failed at the first clk_smp edge. ``make synth`` gave the same netlist byte for byte before and
-after the change (md5 4bb3105a50a267661190a3f7c015bc24).
+after the change (md5 4bb3105a50a267661190a3f7c015bc24). Release 1.1 also leaves the frozen sources as they
+are.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the CFAR floor of section "Detection" and its register CFAR_FLOOR at 0x007, which
+"Danube-ACQ ports and registers", section "Registers", specifies. Release 1.0 is signed off and its abstract
+sits in the chip floorplan, so we make the change as an ECO on the 1.0 routed database. The ports, pins,
+outline, the place of every 1.0 cell, the clock trunks and the reserved M7 pattern stay as they are.
+
+The frozen RTL, testbench, model and cases are not edited, so make still rebuilds release 1.0. Their changes
+are patches in ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``. The RTL patch adds
+the register to ``acq_regs`` with its own clock gate, write decode and read leg, like the other
+configuration registers. In ``acq_cfar`` a 16-bit compare per beam joins that beam's candidate term in the
+judge stage, and ``danube_acq`` connects the two. No port changes.
+
+The ECO is a script stage on the 1.0 routed database:
+
+- The patched copy is synthesized with the 1.0 script and settings. This gives the patch's cell count and
+  the reference for equivalence.
+- The logic change is a small edit of the 1.0 netlist in the database. Every 1.0 net whose function is
+  unchanged is kept. Only the register's 16 scan flops, its clock gate, the write decode term, the read leg,
+  the floor compares and the extra candidate input are added, and the few 1.0 pins they take over are
+  reconnected. A 1.0 cell that must go is listed by name with its reason. We do not copy whole fan-in cones
+  from the new synthesis, because its gate names do not match the database and the copy would remove and
+  add back hundreds of 1.0 cells.
+- The new flops join the nearest clk_smp chain, which grows by 16 to at most 986 flops. The scan ports and
+  the chain count stay.
+- Every 1.0 cell is locked while the new cells are placed with their padding, so no 1.0 cell moves.
+- The new clock gate takes its clock from the net that feeds the register file's other configuration gates.
+  That net drives clock gates, so it is a trunk net (section "Product rules"), and it is the one trunk net
+  that changes. Its new wiring keeps to M6 and M7 like the rest of the trunk.
+- Routing is incremental and keeps the 1.0 layer and track rules. Only the new paths are repaired for
+  timing, and the rules report runs on the ECO database.
+
+The ECO has its own sign-off configuration, ``danube_acq_floor``, with the limits of ``danube_acq``. Its
+frozen table starts from the 1.0 final database and keeps the ports, pins, pin order, outline, placement and
+clock tree, and layers M6 and M7 with their vias, so that no trunk wire or reserved track moves. Its
+exceptions name the new sinks and gate, the changed trunk net and the nets that the patch rewires, each with
+its reason. Its own goals are cells_moved = 0 and cells_added at most twice the patch's synthesized count.
+``make signoff`` builds and signs off both levels, and release 1.0 stays buildable and unchanged.
+
+The testbench patch gives 0x007 its field mask (0xFFFF) and reset value (1) in the bench's register model,
+and the busy run no longer writes 0x007 as an undefined address. The twelve runs above are otherwise
+unchanged. They and the start-state runs run on the patched RTL and on the ECO netlist, and six new runs
+cover the floor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it shows
+   * - ``+test=floor_none``
+     - F above every candidate's power gives the none report
+   * - ``+test=floor_between``
+     - F between candidates' powers keeps only the stronger ones, with their ranks renumbered
+   * - ``+test=floor_tied``
+     - the crowded case with F = 9,330 keeps both tied reports of power 9,330 (five reports), and with
+       F = 9,331 drops them (three)
+   * - ``+test=floor_plateau``
+     - the plateau case with F = 65,535 keeps its saturated report
+   * - ``+test=floor_unity``
+     - F = 0 and F = 1 give release 1.0's reports bit for bit
+   * - ``+test=floor_register``
+     - read back and reset value, a write while BUSY refused with WRITE_ERR, F back to 1 after a clk_smp
+       reset in mid-run, and an access in the first cycle after each reset
+
+Equivalence compares the ECO netlist with the patched RTL. ``make eco-floor-mutant`` runs mutants of the
+patch, and a floor compare turned from >= into > must be caught. The ECO has not been run yet, so this
+section gives no cell counts or timing. They go into the ECO's run records.
