@@ -4,7 +4,8 @@ Design review
 
 This table keeps the faults found by reading the plan before any design work. Each fault was shown with a
 concrete failing case. Rows R1 to R10 come from the first reading and rows S1 to S6 from a second reading of
-the fixed plan. Every fix is now part of the specification. Bench runs are named by their plusargs.
+the fixed plan. Rows E1 to E4 come from a reading of the release 1.1 change, the CFAR floor made as an ECO on
+the 1.0 routed database. Every fix is now part of the specification. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,41 @@ the fixed plan. Every fix is now part of the specification. Bench runs are named
      - The rule and the rules report take the trunk nets of every defined clock, including those after clock
        gates.
      - rules report on the routed database
+   * - E1
+     - The bench's register model has no entry for 0x007, so it expects 0 there, while the patched block
+       reads 1 after each clk_smp reset. The busy run writes all ones to 0x007 while BUSY = 1 and expects
+       BUSY alone in STATUS, but release 1.1 refuses that write and sets WRITE_ERR. ``+test=busy``,
+       ``+test=reset_smp``, ``+test=reset_reg`` and ``+test=crowded`` fail on the patched RTL, and so do the
+       start-state runs.
+     - moderate
+     - The bench patch gives 0x007 its field mask (0xFFFF) and reset value (1) in the register model and
+       drops it from the undefined-address writes. The 1.0 runs are otherwise unchanged.
+     - all twelve bench runs and the start-state runs on the patched RTL and on the ECO netlist
+   * - E2
+     - The floor term feeds the candidate slot registers, whose fan-in cone holds 24 comparators and 64
+       multiplexer bits (800 to 1,200 cells). A new synthesis names its gates differently from the database,
+       so copying the whole cone removes every 1.0 gate in it. The frozen placement check counts each removed
+       cell, and cells_added overshoots its goal.
+     - serious
+     - The patch is a small edit of the 1.0 netlist that keeps every 1.0 net whose function is unchanged.
+       A 1.0 cell that must go is listed by name among the exceptions, with its reason.
+     - the frozen check of the ECO sign-off and its cells_added and cells_moved goals
+   * - E3
+     - The new clock gate takes its clock from the net that feeds the other configuration gates. That net
+       drives clock gates, so it is a trunk net, and the new pin reroutes it. The router may also move
+       neighbouring wires and trunks, while the frozen clock tree check compares only cells, places and sink
+       drivers, so nothing holds the trunk wires.
+     - serious
+     - That net is named as the one changed trunk net. The frozen layers hold M6 and M7 with their vias,
+       except the nets the patch rewires, and the rules report runs on the ECO database.
+     - the frozen check of the ECO sign-off, the rules report and the clock report on the ECO database
+   * - E4
+     - Reported powers in the cases run from 1,698 to 65,535, and the floor runs as first planned keep F
+       away from every candidate's power. A floor compare written as P > F passes every run, and that mutant
+       survives.
+     - moderate
+     - ``+test=floor_tied`` runs the crowded case with F = 9,330, which keeps both tied 9,330 reports (five
+       in all), and with F = 9,331, which drops them (three). ``+test=floor_plateau`` sets F = 65,535 and
+       keeps the saturated report.
+     - ``+test=floor_tied``, ``+test=floor_plateau``, and the mutant run on the patch
+       (``make eco-floor-mutant``)
