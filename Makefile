@@ -467,17 +467,17 @@ $(ECO_FINAL): $(STAMPS)/eco_floor.sha256
 # The rewired nets that the floor level's [frozen] table excepts, written from the ECO run's list; make signoff
 # checks that the committed list is the run's.
 .PHONY: eco-except eco-except-check eco-except-selftest
+ECO_EXCEPT_DEFS = --before $(FINAL_DEF) --after $(ECO_DIR)/final.def
 eco-except: $(ECO_FINAL)
-	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt
+	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt $(ECO_EXCEPT_DEFS)
 
 eco-except-check: $(ECO_FINAL)
-	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt --check
+	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt $(ECO_EXCEPT_DEFS) --check
 
-# A list with one more net than the configuration names must fail the check.
+# The 1.0 DEF given as the ECO's, where no rewired net changed on M6 or M7, must fail the check.
 eco-except-selftest: $(ECO_FINAL)
-	@mkdir -p $(ECO_DIR)/selftest
-	{ cat $(ECO_DIR)/reports/eco_floor_rewired.txt; echo eco_selftest_net; } > $(ECO_DIR)/selftest/rewired_plus_one.txt
-	! python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/selftest/rewired_plus_one.txt --check
+	! python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt \
+		--before $(FINAL_DEF) --after $(FINAL_DEF) --check
 
 $(ECO_DIR)/final.gds: $(ECO_FINAL) flow/gds_merge.py
 	$(call gds_merge,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/gds.log)

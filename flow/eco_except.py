@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Writes the rewired nets of an ECO run into the marked block of a sign-off configuration's [frozen] except list."""
+"""Writes the rewired nets of an ECO run whose M6 or M7 wiring changed into the marked block of a sign-off
+configuration's [frozen] except list.
+
+The rewired nets are those whose pins the ECO changed (the ECO stage's list). Of these, the ones whose statements
+on M6, M7 and their vias differ between the DEF before and after the ECO are written. Other nets are not looked at.
+"""
 import argparse
 import re
 import sys
@@ -9,13 +14,51 @@ END = "    # END REWIRED NETS\n"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("config")
-parser.add_argument("--nets", required=True)
+parser.add_argument("--nets", required=True, help="the ECO stage's list of rewired nets")
+parser.add_argument("--before", required=True, help="the routed DEF that the ECO starts from")
+parser.add_argument("--after", required=True, help="the ECO's routed DEF")
 parser.add_argument("--check", action="store_true", help="only compare, and fail if the block differs")
 args = parser.parse_args()
 
-names = [line.strip() for line in open(args.nets) if line.strip()]
-if not names:
+UPPER = re.compile(r"\b(M6|M7|VIA56\w*|VIA67\w*|VIA78\w*)\b")
+
+
+def upper_wiring(path, wanted):
+    wiring = {}
+    inside = False
+    name = None
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                if name in wanted:
+                    wiring[name] = []
+                else:
+                    name = None
+            if name and UPPER.search(text):
+                wiring[name].append(text.rstrip(";").strip())
+    if not inside:
+        sys.exit(f"eco except: no NETS section in {path}")
+    missing = wanted - set(wiring)
+    if missing:
+        sys.exit(f"eco except: {len(missing)} rewired nets not in {path}, such as {sorted(missing)[0]}")
+    return wiring
+
+
+rewired = {line.strip() for line in open(args.nets) if line.strip()}
+if not rewired:
     sys.exit(f"eco except: no nets in {args.nets}")
+before = upper_wiring(args.before, rewired)
+after = upper_wiring(args.after, rewired)
+names = sorted(name for name in rewired if sorted(before[name]) != sorted(after[name]))
 for name in names:
     if "'" in name:
         sys.exit(f"eco except: net name {name} cannot be written as a literal string")
@@ -27,10 +70,10 @@ start = text.index(BEGIN) + len(BEGIN)
 new = text[:start] + block + text[text.index(END):]
 if args.check:
     if new != text:
-        sys.exit(f"eco except: the rewired nets of {args.config} differ from the {len(names)} in {args.nets}")
-    print(f"eco except: {args.config} names the {len(names)} rewired nets of the run")
+        sys.exit(f"eco except: the rewired nets of {args.config} differ from the {len(names)} that changed on M6 or M7")
+    print(f"eco except: {args.config} names the {len(names)} rewired nets that changed on M6 or M7")
     sys.exit(0)
 if new != text:
     with open(args.config, "w") as out:
         out.write(new)
-print(f"eco except: {len(names)} rewired nets in {args.config}")
+print(f"eco except: {len(names)} of the {len(rewired)} rewired nets changed on M6 or M7, written in {args.config}")

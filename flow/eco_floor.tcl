@@ -343,3 +343,53 @@ proc eco_seed {added skipped_nets} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# The flow's scan chain report (ECO_BASE/reports/scan_chains.txt) written anew: the chain that runs through FLOP,
+# found by following the scan path through its buffers to its last flop, is ADDED flops longer; its ends stay.
+proc eco_next_scan_flop {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend queue [eco_pin_net $inst Y]
+            }
+        }
+    }
+    return ""
+}
+
+proc eco_chain_report {flop added} {
+    set inst $flop
+    while 1 {
+        set next [eco_next_scan_flop [eco_pin_net $inst QN]]
+        if {$next eq ""} break
+        set inst $next
+    }
+    set last [$inst getName]
+    set source [open $::env(ECO_BASE)/reports/scan_chains.txt]
+    set lines [split [string trim [read $source]] "\n"]
+    close $source
+    set report [open $::report_dir/scan_chains.txt w]
+    set grown ""
+    foreach line $lines {
+        lassign [split $line " "] word chain domain length first end
+        if {$end eq $last} {
+            set line "chain $chain $domain [expr {$length + $added}] $first $end"
+            set grown $chain
+        }
+        puts $report $line
+    }
+    close $report
+    if {$grown eq ""} {
+        error "eco: no chain of the scan chain report ends at $last"
+    }
+    return $grown
+}

@@ -72,8 +72,9 @@ if {[llength $moved]} {
 # SCAN
 set flops [lmap inst $added { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else { continue } }]
 set follower [eco_stitch $flops]
+set grown_chain [eco_chain_report $follower [llength $flops]]
 set chain_report [open $report_dir/eco_floor_chain.txt w]
-puts $chain_report "new flops ahead of [$follower getName]"
+puts $chain_report "chain $grown_chain: [llength $flops] new flops ahead of [$follower getName]"
 close $chain_report
 
 # NETS WHOSE PINS CHANGED
