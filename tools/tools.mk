@@ -137,10 +137,12 @@ equiv:
 	$(call run_equiv,$(CHECKS)/equiv,$(BUILD)/place.v)
 	@test "$$(cat $(CHECKS)/equiv/status)" -eq 0
 
-# The ECO netlist against the patched RTL, with the stages of the patched RTL's synthesis.
+# The ECO netlist against the patched RTL. The ECO netlist is the 1.0 netlist with the ECO logic added, so the
+# stages of the 1.0 synthesis guide the proof; those of the patched RTL, whose netlist differs across the block,
+# left it without an answer after 800 s.
 .PHONY: equiv-floor
 equiv-floor: $(ECO_FINAL) $(ECO_NETLIST)
-	$(call run_equiv,$(ECO_DIR)/checks/equiv,$(ECO_DIR)/final.v,$(ECO_RTL),$(ECO_DIR)/synth/stages)
+	$(call run_equiv,$(ECO_DIR)/checks/equiv,$(ECO_DIR)/final.v,$(ECO_RTL))
 	@test "$$(cat $(ECO_DIR)/checks/equiv/status)" -eq 0
 
 # An inverter added behind the driver of reg_ack must be found as a difference (exit 1). A fault deep in the
