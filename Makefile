@@ -399,6 +399,79 @@ $(ECO_SRC)/stamp: $(STAMPS)/eco_src.sha256
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 	@touch $@
 
+# FLOOR BENCH
+# The patched model, bench and start-state runs on the copy in build/eco/src. The bench's tests compile into one
+# long process that the C++ compiler takes minutes to optimise, so these builds are not optimised.
+.PHONY: eco-model eco-floor-mutant eco-sim-start
+ECO_CASES := $(ECO_SRC)/tests/cases
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_BENCH := $(ECO_SRC)/tb/$(TOP)_tb.sv
+UNOPTIMISED := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# The model's tests, every case against the model, and a second generation of the cases, which must be identical.
+eco-model: $(ECO_SRC)/stamp
+	python3 $(ECO_SRC)/model/test_model.py
+	python3 $(ECO_SRC)/model/acq_model.py $(ECO_CASES)/*/
+	@rm -rf $(ECO_DIR)/cases_again
+	python3 $(ECO_SRC)/model/gen_cases.py --output $(ECO_DIR)/cases_again > $(ECO_DIR)/cases_again.log
+	diff -r $(ECO_CASES) $(ECO_DIR)/cases_again
+
+# floor_build DIR RTL: the patched bench on RTL, built into DIR/obj.
+define floor_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	@start=$$(date +%s); $(VERILATOR_BENCH) $(UNOPTIMISED) $(2) $(SIM_MODELS) $(ECO_BENCH) --Mdir $(1)/obj -o sim \
+		> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
+		echo "floor: $(1) built in $$(( $$(date +%s) - start )) s"
+endef
+
+# floor_run DIR TEST: one run on the patched cases, which passes only with exit 0, BENCH PASS as the bench's last
+# line and no BENCH FAIL or error.
+define floor_run
+	start=$$(date +%s); timeout 300 $(1)/obj/sim +test=$(2) +cases=$(ECO_CASES) +period_ns=$(SMP_PERIOD_NS) \
+		> $(1)/$(2).log 2>&1; code=$$?; last=$$(grep -v '^- ' $(1)/$(2).log | tail -n 1); \
+		echo "floor: $(notdir $(1)) test=$(2) exit $$code in $$(( $$(date +%s) - start )) s, last line: $$last"; \
+		test $$code -eq 0 && ! grep -Eq "BENCH FAIL|%Error" $(1)/$(2).log && test "$$last" = "BENCH PASS"
+endef
+
+# The floor compare made P > F in a copy of the patched RTL. floor_tied must pass on the patched RTL and fail
+# on the copy with a BENCH FAIL of its own.
+FLOOR_MUTANT := $(ECO_DIR)/floor_mutant
+FLOOR_COMPARE := >= cfg_cfar_floor
+
+eco-floor-mutant: $(ECO_SRC)/stamp
+	@rm -rf $(FLOOR_MUTANT) && mkdir -p $(FLOOR_MUTANT)/mutant
+	@cp -r $(ECO_SRC)/rtl $(FLOOR_MUTANT)/mutant/rtl
+	@test "$$(grep -cF '$(FLOOR_COMPARE)' $(ECO_SRC)/rtl/acq_cfar.sv)" -eq 1 \
+		|| { echo "floor mutant: no single '$(FLOOR_COMPARE)' in acq_cfar.sv"; exit 1; }
+	@sed 's/>= cfg_cfar_floor/> cfg_cfar_floor/' $(ECO_SRC)/rtl/acq_cfar.sv > $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv
+	@test "$$(diff $(ECO_SRC)/rtl/acq_cfar.sv $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv | grep -c '^>')" -eq 1 \
+		&& test "$$(grep -cF '$(FLOOR_COMPARE)' $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv)" -eq 0 \
+		|| { echo "floor mutant: the compare did not change on exactly one line"; exit 1; }
+	@diff $(ECO_SRC)/rtl/acq_cfar.sv $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv | sed -n 's/^[<>] *//p'
+	$(call floor_build,$(FLOOR_MUTANT)/patched,$(ECO_RTL))
+	$(call floor_build,$(FLOOR_MUTANT)/mutant,$(addprefix $(FLOOR_MUTANT)/mutant/,$(RTL)))
+	@$(call floor_run,$(FLOOR_MUTANT)/patched,floor_tied)
+	@! { $(call floor_run,$(FLOOR_MUTANT)/mutant,floor_tied); }
+	@grep -m 1 "BENCH FAIL" $(FLOOR_MUTANT)/mutant/floor_tied.log
+	@echo "floor mutant: floor_tied passes on the patched RTL and fails on P > F"
+
+# The start-state runs of make sim-start on the patched RTL, bench and wrapper.
+ECO_START := $(ECO_DIR)/start_state
+
+$(ECO_START)/obj/sim: $(ECO_SRC)/stamp
+	@rm -rf $(ECO_START)/obj && mkdir -p $(ECO_START)
+	@start=$$(date +%s); $(VERILATOR_START) $(UNOPTIMISED) $(ECO_RTL) $(SIM_MODELS) $(ECO_BENCH) \
+		$(ECO_SRC)/tests/start_state_tb.sv --Mdir $(ECO_START)/obj -o sim > $(ECO_START)/build.log 2>&1 \
+		|| { tail -20 $(ECO_START)/build.log; exit 1; }; echo "start state: $(ECO_START) built in $$(( $$(date +%s) - start )) s"
+
+eco-sim-start: $(ECO_START)/obj/sim
+	@rm -rf $(ECO_START)/runs && mkdir -p $(ECO_START)/runs
+	@status=0; $(foreach fill,ones zeros,$(foreach test,$(START_TESTS),\
+		{ $(call start_run,$(ECO_START)/obj/sim,$(ECO_START)/runs/$(fill)_$(test),$(START_VALUE_$(fill)),\
+			+start=$(START_VALUE_$(fill)) +test=$(test) +cases=$(ECO_CASES)); \
+			$(call start_pass,$(ECO_START)/runs/$(fill)_$(test)); } || status=1;)) \
+		exit $$status
+
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
 # stay black boxes with their LEF pins.
