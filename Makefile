@@ -63,7 +63,7 @@ route: groute $(BUILD)/final.odb
 
 gds: $(BUILD)/final.gds
 
-picture: doc/layout.png doc/density.png
+picture: doc/layout.png doc/density.png doc/eco_cells.png
 
 trial-route: $(REPORTS)/trial_route_congestion.rpt
 
@@ -729,6 +729,13 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 doc/density.png: $(BUILD)/final.odb flow/density_picture.py
 	python3 flow/density_picture.py $(FINAL_DEF) --lef-dir $(KIT_LEF) -o $(BUILD)/density.ppm
 	convert $(BUILD)/density.ppm -scale 600% -colors 64 $@
+
+# The ECO's cells on the routed block: red for the logic and its repair, yellow for the new register and its
+# gate (generated; committed with this rule and flow/eco_picture.py).
+doc/eco_cells.png: $(ECO_FINAL) flow/eco_picture.py flow/density_picture.py
+	cd flow && python3 eco_picture.py --before ../$(FINAL_DEF) --after ../$(ECO_DIR)/final.def --lef-dir $(KIT_LEF) \
+		-o ../$(ECO_DIR)/eco_cells.ppm
+	convert $(ECO_DIR)/eco_cells.ppm -colors 16 $@
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, not their dates: each
