@@ -12,13 +12,14 @@
  clk_reg runs at 8.0128 ns from an odd offset, and at the 1 ps time resolution the phase between the two clocks
  drifts slowly, so the crossings see every alignment.
  
-@@ -97,3 +100,31 @@
+@@ -97,3 +100,32 @@
         ``scan_en`` = 0: with both reset pins high a register write reads back and a basic run reports. A
         clk_smp reset pulse with a report shown clears ``rpt_valid`` at the first rising edge after the pin
         falls and clears every register. A request held through a clk_reg reset pulse is answered.
 +   * - ``floor_none``
-+     - basic
-+     - CFAR_FLOOR 13,279, one above the strongest candidate: one none report.
++     - basic, equal_beams
++     - CFAR_FLOOR one above the strongest candidate (13,279, and 1,845 for the single candidate at beam 0): one
++       none report each. With the other floor runs, every beam loses a candidate to the floor.
 +   * - ``floor_between``
 +     - multipath
 +     - CFAR_FLOOR 5,000, between the third and the fourth report: three reports, ranked 0 to 2 with the last
@@ -151,6 +152,15 @@
      start_run(CTRL_RUN | CTRL_SINGLE);
      if (tail_write) begin
        start = smp_cycle;
+@@ -715,7 +731,7 @@
+     if (status != STATUS_SURFACE_VALID) fail($sformatf("STATUS %h after BUSY fell in a single run, expected SURFACE_VALID only", status));
+     wait_runs(target, 400);
+     reports_allowed = 1'b0;
+-    check_last_run(name);
++    if (reports == "") check_last_run(name);
+     expect_register(ADDR_CTRL, CTRL_SINGLE, "CTRL after a single run");
+     shadow[ADDR_CTRL] = CTRL_SINGLE;
+     if (surface) begin
 @@ -1121,7 +1137,7 @@
      reg_write(ADDR_ID, '1);
      reg_write(ADDR_RUN_COUNT, '1);
@@ -160,7 +170,7 @@
      reg_write(12'h018, '1);
      reg_write(ADDR_SURFACE, '1);
      config_write(ADDR_CTRL, CTRL_RUN);
-@@ -1253,9 +1269,147 @@
+@@ -1253,9 +1269,149 @@
      expect_status('0, "after the drop");
    endtask
  
@@ -192,7 +202,9 @@
 +    bench_start(200000);
 +    single_run("basic", 1'b0, 1, 1'b0, 13279, floor_reports(13279));
 +    check_floor_run(13279, 0, 0, "basic with the floor one above its strongest candidate");
-+    expect_register(ADDR_RUN_COUNT, 32'd1, "RUN_COUNT after a run with the none report");
++    single_run("equal_beams", 1'b0, 1, 1'b0, 1845, floor_reports(1845));
++    check_floor_run(1845, 0, 0, "equal_beams with the floor one above its candidate at beam 0");
++    expect_register(ADDR_RUN_COUNT, 32'd2, "RUN_COUNT after two runs with the none report");
 +  endtask
 +
 +  task automatic test_floor_between();
@@ -308,7 +320,7 @@
      $timeformat(-9, 3, " ns", 0);
      clear_shadow();
      case (test_name)
-@@ -1271,6 +1425,12 @@
+@@ -1271,6 +1427,12 @@
        "busy": test_busy();
        "drop": test_drop();
        "crowded": test_crowded();

@@ -103,7 +103,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -83,6 +83,25 @@
+@@ -83,6 +83,26 @@
  ]
  
  
@@ -119,6 +119,7 @@
 +FLOORS = [
 +    Floor("basic", 2652, "Exactly the weakest report's power, so all three reports are kept.", 3),
 +    Floor("basic", 13279, "One above the strongest candidate, so the run gives the none report.", 0),
++    Floor("equal_beams", 1845, "One above the only candidate, at beam 0, so the run gives the none report.", 0),
 +    Floor("multipath", 5000, "Between the third and the fourth report, so three are kept.", 3),
 +    Floor("crowded", 9330, "Exactly the twins' power, so both twins are kept, five reports in all.", 5),
 +    Floor("crowded", 9331, "One above the twins' power, so they are dropped and three are kept.", 3),
@@ -129,7 +130,7 @@
  # CODE AND CHANNEL
  
  def periodic_sidelobe(code):
-@@ -287,6 +306,23 @@
+@@ -287,6 +307,23 @@
      expect(entered[(last.beam, last.delay)] == (6, 2), "last report does not enter seventh behind two of its delay")
  
  
@@ -153,7 +154,7 @@
  CHECKS = dict(basic=check_basic, multipath=check_multipath, plateau=check_plateau, equal_beams=check_equal_beams,
                mask_one=check_mask_one, mask_all=check_mask_all, wrap=check_wrap, crowded=check_crowded,
                ties=check_ties)
-@@ -319,10 +355,16 @@
+@@ -319,10 +356,16 @@
             "scheduled correlation differs from the direct one")
      check_common(case, result)
      CHECKS[case.name](case, result)
@@ -172,7 +173,7 @@
      directory.mkdir(parents=True, exist_ok=True)
      writes = model.config_writes(config, case.zero_field)
      model.write_hex(directory / "samples.hex", samples, 8)
-@@ -330,6 +372,8 @@
+@@ -330,6 +373,8 @@
                      + [model.END_OF_WRITES], 11)
      model.write_hex(directory / "expect_reports.hex", result.reports + [model.END_OF_REPORTS], 16)
      model.write_hex(directory / "expect_surface.hex", result.surface, 8)
@@ -181,7 +182,7 @@
  
  
  def describe(case, config, result):
-@@ -359,9 +403,16 @@
+@@ -359,9 +404,16 @@
  
  """
  
@@ -200,7 +201,7 @@
      widths = [max(len(row[k]) for row in table) for k in range(len(table[0]))]
      rule = " ".join("=" * w for w in widths)
      lines = [rule]
-@@ -370,8 +421,16 @@
+@@ -370,8 +422,16 @@
          if index == 0:
              lines.append(rule)
      lines.append(rule)
@@ -218,7 +219,7 @@
  
  
  def main():
-@@ -391,13 +450,17 @@
+@@ -391,13 +451,17 @@
          return 1
  
      rows = []
@@ -314,7 +315,7 @@
 +def test_floor_files():
 +    files = {(directory.name, floor) for directory in CASES.iterdir() if directory.is_dir()
 +             for floor in model.floor_files(directory)}
-+    assert files == {("basic", 2652), ("basic", 13279), ("multipath", 5000), ("crowded", 9330), ("crowded", 9331), ("plateau", 65535)}
++    assert files == {("basic", 2652), ("basic", 13279), ("equal_beams", 1845), ("multipath", 5000), ("crowded", 9330), ("crowded", 9331), ("plateau", 65535)}
 +    assert model.floor_file(9330) == "expect_reports_floor_9330.hex"
  
  
