@@ -345,7 +345,8 @@ proc eco_seed {added skipped_nets} {
 }
 
 # The flow's scan chain report (ECO_BASE/reports/scan_chains.txt) written anew: the chain that runs through FLOP,
-# found by following the scan path through its buffers to its last flop, is ADDED flops longer; its ends stay.
+# found by following the scan path through buffers and inverters to its last flop, is ADDED flops longer; its
+# ends stay.
 proc eco_next_scan_flop {net} {
     set queue [list $net]
     while {[llength $queue]} {
@@ -358,7 +359,7 @@ proc eco_next_scan_flop {net} {
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
                 return $inst
             }
-            if {[regexp {^(BUF|HB)} $master]} {
+            if {[regexp {^(BUF|HB|INV)} $master]} {
                 lappend queue [eco_pin_net $inst Y]
             }
         }
