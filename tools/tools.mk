@@ -137,13 +137,36 @@ equiv:
 	$(call run_equiv,$(CHECKS)/equiv,$(BUILD)/place.v)
 	@test "$$(cat $(CHECKS)/equiv/status)" -eq 0
 
-# The ECO netlist against the patched RTL. The ECO netlist is the 1.0 netlist with the ECO logic added, so the
-# stages of the 1.0 synthesis guide the proof; those of the patched RTL, whose netlist differs across the block,
-# left it without an answer after 800 s.
-.PHONY: equiv-floor
+# run_equiv_paired DIR GOLDEN CANDIDATE: two netlists, register by register, with the scan outputs taken off both.
+define run_equiv_paired
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@python3 checks/remove_outputs.py $(2) $(1)/in/golden.v --port scan_out
+	@python3 checks/remove_outputs.py $(3) $(1)/in/net.v --port scan_out
+	@{ cat tools/equiv_paired.yaml; echo "input_paths: ['in/golden.v', 'in/net.v']"; \
+		echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; \
+		echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; } > $(1)/job.yaml
+	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+		echo $$? > status; echo "equivalence: exit $$(cat status) in $$(( $$(date +%s) - start )) s"; \
+		grep -m 1 "Verdict:" run.log || tail -5 run.log
+endef
+
+# The ECO netlist against the patched RTL, in two proofs: the patched RTL's synthesis against the patched RTL,
+# guided by its stages as the 1.0 check is, and the ECO netlist against that synthesis, register by register.
+# Proved in one step, with either synthesis's stages, eqcheck found no relation between the registers in 800 s.
+.PHONY: equiv-floor equiv-floor-selftest
 equiv-floor: $(ECO_FINAL) $(ECO_NETLIST)
-	$(call run_equiv,$(ECO_DIR)/checks/equiv,$(ECO_DIR)/final.v,$(ECO_RTL))
-	@test "$$(cat $(ECO_DIR)/checks/equiv/status)" -eq 0
+	$(call run_equiv,$(ECO_DIR)/checks/equiv_rtl,$(ECO_NETLIST),$(ECO_RTL),$(ECO_DIR)/synth/stages)
+	$(call run_equiv_paired,$(ECO_DIR)/checks/equiv_eco,$(ECO_NETLIST),$(ECO_DIR)/final.v)
+	@test "$$(cat $(ECO_DIR)/checks/equiv_rtl/status)" -eq 0 && test "$$(cat $(ECO_DIR)/checks/equiv_eco/status)" -eq 0
+
+# The ECO netlist with the floor compare's join at slot_valid[0] cut (its D pin tied to the 1.0 next state)
+# must be found as a difference.
+equiv-floor-selftest: $(ECO_FINAL) $(ECO_NETLIST)
+	@mkdir -p $(ECO_DIR)/checks/equiv_selftest_input
+	python3 checks/eco_cut_join.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/equiv_selftest_input/cut.v
+	$(call run_equiv_paired,$(ECO_DIR)/checks/equiv_selftest,$(ECO_NETLIST),$(ECO_DIR)/checks/equiv_selftest_input/cut.v)
+	@grep -m 1 "Found difference\|Verdict" $(ECO_DIR)/checks/equiv_selftest/run.log
+	@test "$$(cat $(ECO_DIR)/checks/equiv_selftest/status)" -eq 1
 
 # An inverter added behind the driver of reg_ack must be found as a difference (exit 1). A fault deep in the
 # report path is not a fair test: mode replace lets the reference power up in whatever state serves, so a
