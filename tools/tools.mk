@@ -160,13 +160,14 @@ equiv-floor: $(ECO_FINAL) $(ECO_NETLIST)
 	@test "$$(cat $(ECO_DIR)/checks/equiv_rtl/status)" -eq 0 && test "$$(cat $(ECO_DIR)/checks/equiv_eco/status)" -eq 0
 
 # The ECO netlist with the floor compare's join at slot_valid[0] cut (its D pin tied to the 1.0 next state)
-# must be found as a difference.
+# must fail, with that register's next state named as differing (eqcheck ends this with exit 2, no answer, since
+# the cut register then has no partner).
 equiv-floor-selftest: $(ECO_FINAL) $(ECO_NETLIST)
 	@mkdir -p $(ECO_DIR)/checks/equiv_selftest_input
 	python3 checks/eco_cut_join.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/equiv_selftest_input/cut.v
 	$(call run_equiv_paired,$(ECO_DIR)/checks/equiv_selftest,$(ECO_NETLIST),$(ECO_DIR)/checks/equiv_selftest_input/cut.v)
-	@grep -m 1 "Found difference\|Verdict" $(ECO_DIR)/checks/equiv_selftest/run.log
-	@test "$$(cat $(ECO_DIR)/checks/equiv_selftest/status)" -eq 1
+	@test "$$(cat $(ECO_DIR)/checks/equiv_selftest/status)" -ne 0
+	@grep -m 1 'u_cfar.slot_valid\[0\]$$_DFF_P_:data differs' $(ECO_DIR)/checks/equiv_selftest/run.log
 
 # An inverter added behind the driver of reg_ack must be found as a difference (exit 1). A fault deep in the
 # report path is not a fair test: mode replace lets the reference power up in whatever state serves, so a
