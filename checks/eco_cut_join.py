@@ -17,7 +17,9 @@ inputs = [net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", driver.
 old = [net for net in inputs if not net.lstrip("\\").startswith("eco_floor")]
 if not old:
     sys.exit(f"eco cut join: the cell that drives {new_net} reads no 1.0 net")
-body = flop.group(1).replace(f".D({new_net})", f".D({old[0]})")
+# An escaped name ends at white space.
+replacement = old[0] + " " if old[0].startswith("\\") else old[0]
+body = flop.group(1).replace(f".D({new_net})", f".D({replacement})")
 text = text[:flop.start(1)] + body + text[flop.end(1):]
 open(target, "w").write(text)
 print(f"eco cut join: u_cfar.slot_valid[0]/D moved from {new_net} to {old[0]}")
