@@ -759,24 +759,32 @@ the register to ``acq_regs`` with its own clock gate, write decode and read leg,
 configuration registers. In ``acq_cfar`` a 16-bit compare per beam joins that beam's candidate term in the
 judge stage, and ``danube_acq`` connects the two. No port changes.
 
-The ECO is a script stage on the 1.0 routed database:
+The ECO is a script stage on the 1.0 routed database (``make eco-floor``, ``flow/stage_eco_floor.tcl``):
 
-- The patched copy is synthesized with the 1.0 script and settings. This gives the patch's cell count and
-  the reference for equivalence.
-- The logic change is a small edit of the 1.0 netlist in the database. Every 1.0 net whose function is
-  unchanged is kept. Only the register's 16 scan flops, its clock gate, the write decode term, the read leg,
-  the floor compares and the extra candidate input are added, and the few 1.0 pins they take over are
-  reconnected. A 1.0 cell that must go is listed by name with its reason. We do not copy whole fan-in cones
-  from the new synthesis, because its gate names do not match the database and the copy would remove and
-  add back hundreds of 1.0 cells.
-- The new flops join the nearest clk_smp chain, which grows by 16 to at most 986 flops. The scan ports and
-  the chain count stay.
+- The patched copy is synthesized with the 1.0 script and settings. It is the reference of the sign-off's
+  netlist checks and of the equivalence proof. Its cell count (53,087 against 1.0's 54,085) does not measure
+  the patch, because the new paths move the timing-driven choices of synthesis across the whole block.
+- The logic that the ECO adds is written as one module, ``eco/floor_delta.sv``, between the 1.0 nets that it
+  reads and the 1.0 flop pins that it takes over, and is synthesized alone with the same script (320 cells, 16
+  of them flops). Twice that count bounds the cells that the ECO may add.
+- The netlist edit adds those cells to the database and connects them. Every 1.0 net whose function is
+  unchanged is kept, and no 1.0 cell is removed. The candidate terms of 1.0 have no nets of their own, since
+  synthesis merged them into the slot registers' next states. At most one beam of each pair is a candidate
+  and ``slot_odd`` names it, so the floor of that beam joins the next states of ``slot_valid``, ``slot_odd`` and
+  ``slot_power``. The read leg is ORed into the held read data, which 1.0 set to 0 at 0x007, and the write
+  error gains the set term of a write to 0x007 while BUSY. The 89 flop pins of these next states are taken
+  over.
+- The 16 new flops join the clk_smp chain that passes nearest to them (chain 11, from 970 to 986 flops). The
+  scan ports and the chain count stay.
 - Every 1.0 cell is locked while the new cells are placed with their padding, so no 1.0 cell moves.
-- The new clock gate takes its clock from the net that feeds the register file's other configuration gates.
-  That net drives clock gates, so it is a trunk net (section "Product rules"), and it is the one trunk net
-  that changes. Its new wiring keeps to M6 and M7 like the rest of the trunk.
-- Routing is incremental and keeps the 1.0 layer and track rules. Only the new paths are repaired for
-  timing, and the rules report runs on the ECO database.
+- The new clock gate takes its clock from ``clknet_leaf_26_clk_smp``, the net that clocks the CFAR_SCALE,
+  GROUPS and NCI_SHIFT gates. That net drives clock gates, so it is a trunk net (section "Product rules"),
+  and it is the one trunk net that changes. It keeps its 1.0 wiring and gains one branch on M6 and M7.
+- Routing is incremental and keeps the 1.0 layer and track rules. The router moves neighbouring wires to make
+  way, so the frozen M6 and M7 wiring is held by routing layers. The 1.0 nets that lose a pin lose their wires
+  and, with the new nets, stay below M6. Every unchanged net without M6 or M7 wiring is held below M6, and
+  those with it give way last. Only the new cells and nets are repaired for timing, and the rules report runs
+  on the ECO database.
 
 The ECO has its own sign-off configuration, ``danube_acq_floor``, with the limits of ``danube_acq``. Its
 frozen table starts from the 1.0 final database and keeps the ports, pins, pin order, outline, placement and
@@ -811,6 +819,6 @@ cover the floor:
      - read back and reset value, a write while BUSY refused with WRITE_ERR, F back to 1 after a clk_smp
        reset in mid-run, and an access in the first cycle after each reset
 
-Equivalence compares the ECO netlist with the patched RTL. ``make eco-floor-mutant`` runs mutants of the
-patch, and a floor compare turned from >= into > must be caught. The ECO has not been run yet, so this
-section gives no cell counts or timing. They go into the ECO's run records.
+Equivalence is proved in two steps: the patched RTL's synthesis against the patched RTL, and the ECO netlist
+against that synthesis register by register (``make equiv-floor``). ``make eco-floor-mutant`` turns the floor
+compare from >= into > and must see ``floor_tied`` fail. The run record "Release 1.1 ECO" gives the figures.
