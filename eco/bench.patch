@@ -1,6 +1,16 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -9,7 +9,10 @@
+@@ -6,10 +6,20 @@
+ ``+test=NAME``. It ends with ``BENCH PASS`` when every check passed, and prints ``BENCH FAIL`` with the reason
+ at each failed check.
+ 
++``+test=NAME,NAME,...`` runs several tests in that order in one simulation, and ends with ``BENCH PASS`` only if
++every one of them passed. Each test after the first starts from both resets and the bench's state at time 0,
++with the cycle count at 0, so it makes the same checks as alone. The clock phase and the random sequence are not
++restarted, and the memories keep what the previous test wrote, which no test checks before a run writes it. A
++line after each test gives its result, and the final ``BENCH FAIL`` line names the tests that failed. When a
++watchdog or too many failures stop the run, the tests that were not reached are listed before it.
++
  Each run resets both domains, keeps ``smp_valid`` low until four clk_smp cycles after the reset ends, streams
  ``samples.hex`` repeatedly from the first valid sample, programs the block as "Danube-ACQ ports and registers",
  section "Programming", and compares every report with ``expect_reports.hex`` (the run number is
@@ -12,7 +22,7 @@
  clk_reg runs at 8.0128 ns from an odd offset, and at the 1 ps time resolution the phase between the two clocks
  drifts slowly, so the crossings see every alignment.
  
-@@ -97,3 +100,32 @@
+@@ -97,3 +107,32 @@
         ``scan_en`` = 0: with both reset pins high a register write reads back and a basic run reports. A
         clk_smp reset pulse with a report shown clears ``rpt_valid`` at the first rising edge after the pin
         falls and clears every register. A request held through a clk_reg reset pulse is answered.
@@ -63,7 +73,54 @@
  
    localparam logic [63:0] RUN_FIELD = 64'hFF00_0000_0000_0000;
    localparam logic [63:0] REPORT_END = 64'hFFFF_FFFF_FFFF_FFFF;
-@@ -152,6 +154,7 @@
+@@ -125,20 +127,45 @@
+ 
+   // FAILURES
+   string test_name = "";
++  string tests [$];  // +test=NAME or +test=NAME,NAME,...
++  int test_index = 0;
++  int failed_tests [$];
+   int errors = 0;
+   longint smp_cycle = 0;
+ 
++  function automatic string test_names(input int indices [$]);
++    string names = "";
++    foreach (indices[i]) begin
++      if (i > 0) names = {names, ", "};
++      names = {names, tests[indices[i]]};
++    end
++    return names;
++  endfunction
++
++  function automatic void show_not_run();
++    int left [$];
++    for (int i = test_index + 1; i < tests.size(); i++) left.push_back(i);
++    if (left.size() != 0) $display("tests not run: %s", test_names(left));
++  endfunction
++
+   function automatic void fail(input string reason);
+     errors++;
++    if (failed_tests.size() == 0 || failed_tests[$] != test_index) failed_tests.push_back(test_index);
+     $display("BENCH FAIL %s (test %s, %0t, clk_smp cycle %0d)", reason, test_name, $realtime, smp_cycle);
+     if (errors >= 10) begin
+-      $display("BENCH FAIL too many failures, stopping");
++      if (tests.size() > 1) begin
++        show_not_run();
++        $display("BENCH FAIL too many failures in %s, stopping", test_names(failed_tests));
++      end
++      else $display("BENCH FAIL too many failures, stopping");
+       $finish;
+     end
+   endfunction
+ 
+   task automatic finish_bench();
++    if (tests.size() > 1) show_not_run();
+     if (errors == 0) $display("BENCH PASS");
++    else if (tests.size() > 1) $display("BENCH FAIL %0d failures in %s", errors, test_names(failed_tests));
+     else $display("BENCH FAIL %0d failures", errors);
+     $finish;
+   endtask
+@@ -152,6 +179,7 @@
    logic [63:0] expect_list [0:8];
    int expect_count = 0;
    logic [31:0] surface_expect [0:SURFACE_WORDS-1];
@@ -71,7 +128,7 @@
  
    task automatic read_hex(input string path, input int width, output int lines);
      for (int i = 0; i < FILE_DEPTH; i++) begin
-@@ -177,10 +180,18 @@
+@@ -177,10 +205,18 @@
      if (lines == 0) fail($sformatf("%s is missing or empty", path));
    endtask
  
@@ -91,7 +148,7 @@
  
      read_hex({folder, "samples.hex"}, 32, lines);
      if (lines != SAMPLES) fail($sformatf("samples.hex of %s has %0d lines, expected %0d", name, lines, SAMPLES));
-@@ -191,18 +202,19 @@
+@@ -191,18 +227,19 @@
      regs_count = (lines >= 1 && lines <= 64) ? lines - 1 : 0;
      for (int i = 0; i < regs_count; i++) regs_list[i] = file_low[i][43:0];
  
@@ -116,7 +173,7 @@
      for (int i = 0; i < regs_count; i++) if (regs_list[i][43:32] == address) value = regs_list[i][31:0];
      return value;
    endfunction
-@@ -216,6 +228,7 @@
+@@ -216,6 +253,7 @@
      if (address == ADDR_NCI_SHIFT) return 32'hF;
      if (address == ADDR_CFAR_SCALE) return 32'hFF;
      if (address == ADDR_BEAM_MASK) return 32'hFF;
@@ -124,7 +181,7 @@
      if (address >= ADDR_TRIM0 && address <= ADDR_TRIM0 + 3) return 32'hFFFF;
      if (address >= ADDR_CODE0 && address < ADDR_CODE7) return 32'hFFFF_FFFF;
      if (address == ADDR_CODE7) return 32'h3FFF_FFFF;
-@@ -231,7 +244,7 @@
+@@ -231,7 +269,7 @@
    endfunction
  
    function automatic void clear_shadow();
@@ -133,7 +190,7 @@
    endfunction
  
    // Under test_mode the pin is the internal reset, so outputs are reset one edge after the pin falls. The bench
-@@ -686,14 +699,17 @@
+@@ -686,14 +724,17 @@
      expect_register(ADDR_RUN_COUNT, 32'(runs), "RUN_COUNT after the workload");
    endtask
  
@@ -152,7 +209,7 @@
      start_run(CTRL_RUN | CTRL_SINGLE);
      if (tail_write) begin
        start = smp_cycle;
-@@ -715,7 +731,7 @@
+@@ -715,7 +756,7 @@
      if (status != STATUS_SURFACE_VALID) fail($sformatf("STATUS %h after BUSY fell in a single run, expected SURFACE_VALID only", status));
      wait_runs(target, 400);
      reports_allowed = 1'b0;
@@ -161,7 +218,7 @@
      expect_register(ADDR_CTRL, CTRL_SINGLE, "CTRL after a single run");
      shadow[ADDR_CTRL] = CTRL_SINGLE;
      if (surface) begin
-@@ -1121,7 +1137,7 @@
+@@ -1121,7 +1162,7 @@
      reg_write(ADDR_ID, '1);
      reg_write(ADDR_RUN_COUNT, '1);
      reg_write(ADDR_DROP_COUNT, '1);
@@ -170,10 +227,14 @@
      reg_write(12'h018, '1);
      reg_write(ADDR_SURFACE, '1);
      config_write(ADDR_CTRL, CTRL_RUN);
-@@ -1253,9 +1269,149 @@
+@@ -1253,12 +1294,214 @@
      expect_status('0, "after the drop");
    endtask
  
+-  // SELECTION
+-  initial begin
+-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+-    $timeformat(-9, 3, " ns", 0);
 +  // CFAR FLOOR
 +  function automatic string floor_reports(input int floor);
 +    return $sformatf("expect_reports_floor_%0d.hex", floor);
@@ -313,23 +374,126 @@
 +    check_register_file(STATUS_SMP_RESET, '0, '0, "register file after the clk_reg resets");
 +  endtask
 +
-   // SELECTION
-   initial begin
-     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
-     $timeformat(-9, 3, " ns", 0);
++  // RESTART
++  // A test after the first in a list starts as at time 0: both reset pins low, every other pin and bench
++  // variable at its initial value, the cycle count at 0, and the monitors off until the reset has acted. The
++  // memories and case files keep what the last test left, and every test writes them before it checks them.
++  task automatic restart_bench();
++    rst_smp_n <= 1'b0;
++    rst_reg_n <= 1'b0;
++    reg_req <= 1'b0;
++    reg_we <= 1'b0;
++    reg_addr <= '0;
++    reg_wdata <= '0;
++    scan_en <= 1'b0;
++    scan_in <= '0;
++    test_mode = 1'b0;
++    smp_cycle = 0;
++    watchdog_cycles = 400000;
++
++    // MONITORS
++    smp_low_count = 0;
++    smp_high_count = 0;
++    smp_started = 1'b0;
++    smp_pin_last = 1'b0;
++    report_waiting = 1'b0;
++    report_held = '0;
++    reg_low_count = 0;
++    smp_low_by_reg = 0;
++    reg_started = 1'b0;
++    ack_last = 1'b0;
++    req_last = 1'b0;
++    request_open = 1'b0;
++    request_write = 1'b0;
++    request_address = '0;
++    request_late = 1'b0;
++    request_age = 0;
++
++    // STREAM AND REPORTS
++    valid_seen = 1'b0;
++    ready_mode = READY_LOW;
++    ready_pulse = 1'b0;
++    ready_force_low = 1'b0;
++    stream_on = 1'b0;
++    stream_hold = 1'b0;
++    gap_percent = 0;
++    sample_index = 0;
++    reports_allowed = 1'b0;
++    report_index = 0;
++    run_number = '0;
++    expected_run_number = 0;
++    runs_done = 0;
++    first_report_cycles.delete();
++    last_report_cycles.delete();
++    last_run_size = 0;
++    regs_count = 0;
++    expect_count = 0;
++
++    // HOST
++    host_abort = 1'b0;
++    host_hold = 1'b0;
++    host_linger = 0;
++    request_smp_cycle = 0;
++    issued = 1'b0;
++    cut_done = 1'b0;
++    cut_data = '0;
      clear_shadow();
-     case (test_name)
-@@ -1271,6 +1427,12 @@
+-    case (test_name)
++  endtask
++
++  // SELECTION
++  task automatic run_test(input string name);
++    case (name)
+       "workload": test_workload();
+       "basic": test_basic();
+       "ready": test_ready();
+@@ -1271,9 +1514,47 @@
        "busy": test_busy();
        "drop": test_drop();
        "crowded": test_crowded();
+-      default: fail($sformatf("unknown test '%s'", test_name));
 +      "floor_none": test_floor_none();
 +      "floor_between": test_floor_between();
 +      "floor_tied": test_floor_tied();
 +      "floor_plateau": test_floor_plateau();
 +      "floor_unity": test_floor_unity();
 +      "floor_register": test_floor_register();
-       default: fail($sformatf("unknown test '%s'", test_name));
++      default: fail($sformatf("unknown test '%s'", name));
      endcase
-     if (report_index != 0) fail($sformatf("run left unfinished after %0d reports", report_index));
+-    if (report_index != 0) fail($sformatf("run left unfinished after %0d reports", report_index));
++  endtask
++
++  function automatic void split_tests(input string list);
++    int start = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list.getc(i) == ",") begin
++        tests.push_back(list.substr(start, i - 1));
++        start = i + 1;
++      end
++    end
++  endfunction
++
++  initial begin
++    string list;
++    int failures;
++    if (!$value$plusargs("test=%s", list)) list = "";
++    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
++    $timeformat(-9, 3, " ns", 0);
++    split_tests(list);
++    clear_shadow();
++    for (test_index = 0; test_index < tests.size(); test_index++) begin
++      test_name = tests[test_index];
++      failures = errors;
++      if (test_index > 0) restart_bench();
++      run_test(test_name);
++      if (report_index != 0) fail($sformatf("run left unfinished after %0d reports", report_index));
++      failures = errors - failures;
++      if (tests.size() > 1) begin
++        if (failures == 0) $display("test %s passed", test_name);
++        else $display("test %s failed with %0d failures", test_name, failures);
++      end
++    end
++    test_index = tests.size() - 1;
+     finish_bench();
+   end
+ 
