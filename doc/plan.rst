@@ -811,6 +811,30 @@ cover the floor:
      - read back and reset value, a write while BUSY refused with WRITE_ERR, F back to 1 after a clk_smp
        reset in mid-run, and an access in the first cycle after each reset
 
+The sign-off takes at most twelve bench runs, and the twelve 1.0 runs already use them. The patched bench
+therefore takes a comma-separated list in ``+test=``, and runs the tests in order in one simulation, each
+from both resets and the bench's initial state. The floor level's design description appends each floor
+run to a 1.0 run on the same case where there is one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - shared case
+   * - ``+test=basic,floor_none``
+     - basic
+   * - ``+test=ready,floor_between``
+     - multipath
+   * - ``+test=plateau,floor_plateau``
+     - plateau
+   * - ``+test=equal_beams,floor_unity``
+     - none, since the workload run stays alone to give the activity for power
+   * - ``+test=reset_smp,floor_register``
+     - basic
+   * - ``+test=crowded,floor_tied``
+     - crowded
+
 Equivalence compares the ECO netlist with the patched RTL. ``make eco-floor-mutant`` runs mutants of the
 patch, and a floor compare turned from >= into > must be caught. The ECO has not been run yet, so this
 section gives no cell counts or timing. They go into the ECO's run records.

@@ -33,23 +33,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/eco/src/tests/cases",
-      "+test=basic +cases=build/eco/src/tests/cases",
-      "+test=ready +cases=build/eco/src/tests/cases",
-      "+test=plateau +cases=build/eco/src/tests/cases",
-      "+test=equal_beams +cases=build/eco/src/tests/cases",
+      "+test=basic,floor_none +cases=build/eco/src/tests/cases",
+      "+test=ready,floor_between +cases=build/eco/src/tests/cases",
+      "+test=plateau,floor_plateau +cases=build/eco/src/tests/cases",
+      "+test=equal_beams,floor_unity +cases=build/eco/src/tests/cases",
       "+test=mask +cases=build/eco/src/tests/cases",
       "+test=wrap +cases=build/eco/src/tests/cases",
-      "+test=reset_smp +cases=build/eco/src/tests/cases",
+      "+test=reset_smp,floor_register +cases=build/eco/src/tests/cases",
       "+test=reset_reg +cases=build/eco/src/tests/cases",
       "+test=busy +cases=build/eco/src/tests/cases",
       "+test=drop +cases=build/eco/src/tests/cases",
-      "+test=crowded +cases=build/eco/src/tests/cases",
-      "+test=floor_none +cases=build/eco/src/tests/cases",
-      "+test=floor_between +cases=build/eco/src/tests/cases",
-      "+test=floor_tied +cases=build/eco/src/tests/cases",
-      "+test=floor_plateau +cases=build/eco/src/tests/cases",
-      "+test=floor_unity +cases=build/eco/src/tests/cases",
-      "+test=floor_register +cases=build/eco/src/tests/cases"
+      "+test=crowded,floor_tied +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
