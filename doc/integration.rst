@@ -205,10 +205,11 @@ flow's report of the chains. Every chain is shifted through end to end on the fi
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block and packs them into ``build/handoff/``, with the
-clock arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists
-each file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
-timing models committed under ``views/`` equal to the built ones.
+``make handoff`` builds the views of each release from its routed block and packs them into
+``build/handoff/1.1/`` (release 1.1, from the ECO database) and ``build/handoff/1.0/``, with the clock
+arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists each
+file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
+timing models committed under ``views/floor/`` (1.1) and ``views/`` (1.0) equal to the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,18 @@ timing models committed under ``views/`` equal to the built ones.
 ``make check-abstract`` holds the abstract to the routed DEF (size, every pin and its shapes) and to the
 track rule (nothing within spacing of a reserved M7 track, every free track obstructed), and fails on the
 raw abstract, which covers every layer (``make check-abstract-selftest``).
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the 1.0 routed database, so the outline, the pins, the pin order, the supply
+straps, the reserved M7 tracks and every 1.0 cell's place are those of 1.0. The 1.1 abstract is byte for
+byte the 1.0 abstract, so the chip floorplan stays as it is. The ports keep their names and directions, and
+the new register CFAR_FLOOR is reached through the register port like every other register. The clock
+arrivals at the port registers moved by 0.1 ps at most (clk_smp 262.9 ps at SS and 169.7 ps at FF, nominal
+means, from the 1.1 package), and the port budgets and the chip constraints of the reset pins are those of
+1.0. The timing models are written anew from the ECO database, and ``make check-models`` holds them to it
+as it holds 1.0's to the 1.0 database.
 
 Timing models
 =============
