@@ -777,7 +777,7 @@ $(STAMPS)/shift.sha256: $(BUILD)/place.odb
 $(STAMPS)/cts.sha256: $(BUILD)/place.odb
 $(STAMPS)/groute.sha256: $(BUILD)/cts.odb
 $(STAMPS)/route.sha256: $(BUILD)/groute.odb
-$(STAMPS)/handoff.sha256: $(BUILD)/final.gds
+$(STAMPS)/handoff.sha256: $(BUILD)/final.gds $(RULES)
 $(STAMPS)/eco_synth.sha256: $(ECO_SRC)/stamp
 $(STAMPS)/eco_floor.sha256: $(BUILD)/final.odb $(ECO_DIR)/delta/delta.tcl $(ECO_DIR)/upper_nets.txt
 
