@@ -17,3 +17,7 @@ clean_checkout_1,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean
 clean_checkout_2,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at 6716731 with the hand-off views: SIGNOFF PASS (30 passed with rebuilt) in 2647 s; sign-off failures: none; clock report 47.9 ps skew and 306.6 ps insertion; abstract check pass; area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
 clean_checkout_3,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff from a clean clone at bf50a31: SIGNOFF PASS (30 passed) in 2054 s; sign-off failures: none; figures equal to clean_checkout_2's; area and cells as in route_fourth (the sign-off gives 11056 um2 and 64290 cells without taps and macros); hold +10.6 ps in shift at FF
 release_1_0,signoff,79.7,0.0,15.4,0,0,16867,68170,make signoff at the release bars from a clean clone at 09c20be (release 1.0): SIGNOFF PASS (30 passed) in 2365 s of 2586 s; sign-off failures: none; model check pass; figures equal to clean_checkout_3; hold +10.6 ps in shift at FF
+eco_floor_first,route,-211.1,-4552.0,-5.3,0,0,,,release 1.1 ECO first try: ECO logic synthesized with loose budgets (291 cells) gave ripple compares and a ten-gate decode; access_addr[3] to write_error missed by 211 ps; no repair yet
+eco_floor_budgets,route,5.1,0.0,-0.8,0,0,,,ECO logic synthesized with 300 to 400 ps for compares and decode and 80 ps for the joins (320 cells); two unchanged nets' M6/M7 wiring moved by the router
+eco_floor,route,12.9,0.0,15.9,0,0,16906,68493,release 1.1 ECO as it stands: 320 cells of ECO logic and 3 of repair added to the 1.0 database; no 1.0 cell moved or removed; 254 1.0 nets rewired (92 routed anew); 96 of them and the trunk net changed on M6/M7 and no unchanged net; first route -7.8 ps setup and -0.8 ps hold before repair of the new paths
+floor_record,signoff,25.8,0.0,,0,0,,,floor level's figures recorded (signoff --record --only bench size placement routing power slack exceptions constrained); hold +10.8 ps worst of all modes
