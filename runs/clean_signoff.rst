@@ -1,12 +1,45 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run four times from a fresh clone, each with an empty build folder: at commit
+``make signoff`` was run five times from a fresh clone, each with an empty build folder: at commit
 2e0b8f1 (the fourth route's flow, with ``runs/signoff.csv`` from the recorded run); at commit 6716731,
 which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
 abstract's check and the clock report's read-back of the extraction; at commit bf50a31, which adds
-the ECO stage (not on the sign-off's path) and documents; and at commit 09c20be, release 1.0, at the
-release bars.
+the ECO stage (not on the sign-off's path) and documents; at commit 09c20be, release 1.0, at the
+release bars; and at commit d2e5607, release 1.1, on both levels.
+
+Release 1.1 run (commit d2e5607)
+--------------------------------
+
+Commit d2e5607 adds release 1.1: the patches in ``eco/``, the ECO stage on the 1.0 database, the floor
+level's configuration and views, and ``make signoff`` over both levels (run record "Release 1.1 ECO"). The
+clone's build folder was empty. The flow to both GDS files took about four minutes; the 1.0 database came
+out with the same synthesized netlist (md5 4bb3105a50a267661190a3f7c015bc24) and the same final DEF as the
+working tree's, and so did the ECO's DEF. The run took 10,133 s::
+
+    sign-off command: signoff/danube_acq.toml: exit 0 in 1848 s, SIGNOFF PASS danube_acq: 30 passed;
+    not applicable: frozen, antenna, levels, faults
+    rules report: pass; clk_smp_skew_ps 47.9; clk_smp_insertion_ps 306.6; slvt_percent 9.63
+    SCAN PASS 18 chains; RESET X PASS; floorplan check: pass; abstract check: PASS; model check: PASS
+    sign-off command: signoff/danube_acq_floor.toml: exit 0 in 6182 s, SIGNOFF PASS danube_acq_floor:
+    31 passed; not applicable: antenna, levels, faults
+    figures: bench_surface_cycles=8128 synth_cells=53077 die_area_um2=34711 cell_area_um2=11095
+    wire_length_um=4.9633e+05 power_mw=82.446 setup_slack_ns=0.025837 hold_slack_ns=0.010782
+    rules report: pass; clk_smp_skew_ps 74.7; clk_smp_insertion_ps 333.5; slvt_percent 9.86
+    SCAN PASS 18 chains; RESET X PASS; floorplan check: pass; abstract check: PASS; model check: PASS
+    eco except: signoff/danube_acq_floor.toml names the 96 rewired nets that changed on M6 or M7
+    equivalence: exit 0 in 19 s (patched synthesis against the patched RTL)
+    equivalence: exit 0 in 5 s (ECO netlist against the patched synthesis, register by register)
+    start state: ones_basic ... zeros_reset_reg: six runs, each BENCH PASS
+    floor mutant: floor_tied passes on the patched RTL and fails on P > F
+    sign-off failures:  none
+    make signoff exit 0 in 10133 s
+
+Both reports have the release flag set. The 1.0 figures equal those of the 1.0 release run. The floor
+level's frozen check found no change on ports, pins, pin order, outline, placement, clock tree and the
+M6/M7 layers beyond its exceptions, and no exception that matched nothing; its goals read 323 cells added
+(at most 640) and 0 moved. The floor level's bench ended 3,844 s into its run, against 542 s at 1.0, most
+of it in compiling the patched bench.
 
 Release run (commit 09c20be)
 ----------------------------

@@ -21,3 +21,4 @@ eco_floor_first,route,-211.1,-4552.0,-5.3,0,0,,,release 1.1 ECO first try: ECO l
 eco_floor_budgets,route,5.1,0.0,-0.8,0,0,,,ECO logic synthesized with 300 to 400 ps for compares and decode and 80 ps for the joins (320 cells); two unchanged nets' M6/M7 wiring moved by the router
 eco_floor,route,12.9,0.0,15.9,0,0,16906,68493,release 1.1 ECO as it stands: 320 cells of ECO logic and 3 of repair added to the 1.0 database; no 1.0 cell moved or removed; 254 1.0 nets rewired (92 routed anew); 96 of them and the trunk net changed on M6/M7 and no unchanged net; first route -7.8 ps setup and -0.8 ps hold before repair of the new paths
 floor_record,signoff,25.8,0.0,,0,0,,,floor level's figures recorded (signoff --record --only bench size placement routing power slack exceptions constrained); hold +10.8 ps worst of all modes
+release_1_1,signoff,25.8,0.0,15.4,0,0,16906,68493,make signoff at the release bars from a clean clone at d2e5607 (release 1.1): SIGNOFF PASS danube_acq (30 passed; 1.0 figures unchanged) and SIGNOFF PASS danube_acq_floor (31 passed) on the ECO database; own scripts on both databases and the floor checks (except list; equivalence in two proofs; start-state; floor mutant) all passed (sign-off failures: none; exit 0 in 10133 s); hold +10.8 ps in shift at FF; clock report 74.7 ps skew and 333.5 ps insertion on the ECO database
