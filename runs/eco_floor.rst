@@ -155,7 +155,7 @@ What failed on the way
 - The sign-off refused an except list of all 253 rewired nets: 157 names matched no change. The list now
   holds the 96 rewired nets whose M6/M7 wiring changed, written by ``make eco-except``, and ``make signoff``
   checks it against the run.
-- Proved in one step against the patched RTL, the ECO netlist left eqcheck without an answer after 800 s,
+- Proved in one step against the patched RTL, the ECO netlist left the equivalence checker without an answer after 800 s,
   with either synthesis's stages as hints. Two proofs pass: the patched synthesis against the patched RTL
   (15 s) and the ECO netlist against that synthesis, register by register (4 s).
 - The sign-off's bench takes at most twelve runs, and 1.0 uses all twelve. The floor runs are appended to six
