@@ -33,17 +33,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
-      "+test=ready",
-      "+test=plateau",
-      "+test=equal_beams",
+      "+test=basic,floor_none",
+      "+test=ready,floor_between",
+      "+test=plateau,floor_plateau",
+      "+test=equal_beams,floor_unity",
       "+test=mask",
       "+test=wrap",
-      "+test=reset_smp",
+      "+test=reset_smp,floor_register",
       "+test=reset_reg",
       "+test=busy",
       "+test=drop",
-      "+test=crowded"
+      "+test=crowded,floor_tied"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,9 +26,11 @@ REG_GROUPS = 0x003
 REG_NCI_SHIFT = 0x004
 REG_CFAR_SCALE = 0x005
 REG_BEAM_MASK = 0x006
+REG_CFAR_FLOOR = 0x007
 REG_TRIM = 0x008
 REG_CODE = 0x010
 STATUS_SMP_RESET = 1 << 3
+FLOOR_RESET = 1
 END_OF_WRITES = 0xFFF00000000
 END_OF_REPORTS = 0xFFFFFFFFFFFFFFFF
 
@@ -54,6 +56,7 @@ class Config:
     beam_mask: int = 0
     trims: tuple = ((0, 0),) * ANTENNAS  # (gain I, gain Q) per antenna, Q6
     code: tuple = (0,) * CODE_LENGTH  # chips in {-1, 0, +1}
+    floor: int = FLOOR_RESET  # CFAR_FLOOR register
 
 
 CHIP_FIELD = {0b00: 0, 0b01: 1, 0b11: -1, 0b10: 0}
@@ -83,6 +86,10 @@ def config_writes(config, zero_field=0b00):
         writes.append((REG_TRIM + a, (gain_i & 0xFF) | (gain_q & 0xFF) << 8))
     for k, word in enumerate(encode_code(config.code, zero_field)):
         writes.append((REG_CODE + k, word))
+    # The floor is written only when it differs from its reset value, so the writes of a configuration
+    # without a floor are those of release 1.0.
+    if config.floor != FLOOR_RESET:
+        writes.append((REG_CFAR_FLOOR, config.floor))
     return writes
 
 
@@ -99,7 +106,8 @@ def config_from_writes(writes):
                   cfar_scale=registers.get(REG_CFAR_SCALE, 0) & 0xFF,
                   beam_mask=registers.get(REG_BEAM_MASK, 0) & 0xFF,
                   trims=trims,
-                  code=decode_code(code_words))
+                  code=decode_code(code_words),
+                  floor=registers.get(REG_CFAR_FLOOR, FLOOR_RESET) & 0xFFFF)
 
 
 # INPUT AND FOLD
@@ -262,8 +270,8 @@ class Candidate:
     noise: int  # noise mean, floor(N / 32)
 
 
-def cfar(power, beam_mask, scale, limit=MAX_REPORTS):
-    """Ranked candidates, the strongest limit of them."""
+def cfar(power, beam_mask, scale, limit=MAX_REPORTS, floor=FLOOR_RESET):
+    """Ranked candidates, the strongest limit of them, none below the floor."""
     taken = [b for b in range(BEAMS) if beam_mask >> b & 1]
     masked = [[power[d][b] if beam_mask >> b & 1 else 0 for b in range(BEAMS)] for d in range(POSITIONS)]
     beam_total = [sum(row) for row in masked]
@@ -276,7 +284,7 @@ def cfar(power, beam_mask, scale, limit=MAX_REPORTS):
         all_equal = all(value == row[0] for value in row)
         for b in taken:
             value = row[b]
-            if value < 1 or value * 512 <= scale * noise:
+            if value < 1 or value < floor or value * 512 <= scale * noise:
                 continue
             if all_equal:
                 beam_peak = b == 0
@@ -340,7 +348,7 @@ def run(samples, config, lanes=None, run_number=0):
     power = [[0] * BEAMS for _ in range(POSITIONS)]
     for group in range(config.groups + 1):
         accumulate(power, correlation, config.nci_shift, config.beam_mask, group == 0)
-    candidates = cfar(power, config.beam_mask, config.cfar_scale)
+    candidates = cfar(power, config.beam_mask, config.cfar_scale, floor=config.floor)
     return Result(folded, symbol, correlation, power, candidates,
                   reports(candidates, run_number), surface_words(power))
 
@@ -369,6 +377,19 @@ def read_writes(path):
     raise ValueError(f"{path}: no end marker")
 
 
+def floor_file(floor):
+    """Name of a case's reports with CFAR_FLOOR written to floor after its other writes."""
+    return f"expect_reports_floor_{floor}.hex"
+
+
+def floor_files(directory):
+    """{floor: path} of a case directory's reports at other floors."""
+    found = {}
+    for path in Path(directory).glob("expect_reports_floor_*.hex"):
+        found[int(path.stem.rsplit("_", 1)[1])] = path
+    return dict(sorted(found.items()))
+
+
 def check_case(directory):
     """Recompute a case directory's expected files from its samples and writes."""
     directory = Path(directory)
@@ -381,6 +402,10 @@ def check_case(directory):
         errors.append("reports differ")
     if expected_surface != result.surface:
         errors.append("surface differs")
+    for floor, path in floor_files(directory).items():
+        candidates = cfar(result.power, config.beam_mask, config.cfar_scale, floor=floor)
+        if read_hex(path) != reports(candidates) + [END_OF_REPORTS]:
+            errors.append(f"reports at floor {floor} differ")
     return result, errors
 
 

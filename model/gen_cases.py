@@ -83,6 +83,26 @@ CASES = [
 ]
 
 
+# CFAR_FLOOR written after a case's own writes, with the number of candidates that the model must keep there
+@dataclass
+class Floor:
+    case: str
+    value: int
+    summary: str
+    kept: int
+
+
+FLOORS = [
+    Floor("basic", 2652, "Exactly the weakest report's power, so all three reports are kept.", 3),
+    Floor("basic", 13279, "One above the strongest candidate, so the run gives the none report.", 0),
+    Floor("equal_beams", 1845, "One above the only candidate, at beam 0, so the run gives the none report.", 0),
+    Floor("multipath", 5000, "Between the third and the fourth report, so three are kept.", 3),
+    Floor("crowded", 9330, "Exactly the twins' power, so both twins are kept, five reports in all.", 5),
+    Floor("crowded", 9331, "One above the twins' power, so they are dropped and three are kept.", 3),
+    Floor("plateau", 65535, "Exactly the saturated power, so the plateau report is kept.", 1),
+]
+
+
 # CODE AND CHANNEL
 
 def periodic_sidelobe(code):
@@ -287,6 +307,23 @@ def check_ties(case, result):
     expect(entered[(last.beam, last.delay)] == (6, 2), "last report does not enter seventh behind two of its delay")
 
 
+def check_floor(case, result, floor, candidates):
+    """The model's candidates at a floor, against the floor's stated intent and the release 1.0 reports."""
+    name = f"{case.name} at floor {floor.value}"
+    everything = model.cfar(result.power, case.beam_mask, case.cfar_scale, limit=None)
+    kept = [c for c in result.candidates if c.power >= floor.value]
+    expect(candidates == kept, f"{name}: not the release 1.0 candidates at or above the floor")
+    expect(len(candidates) == floor.kept, f"{name}: {len(candidates)} candidates kept, expected {floor.kept}")
+    expect(len(kept) < len(result.candidates) or floor.kept == len(result.candidates), f"{name}: drops nothing")
+    powers = [c.power for c in everything]
+    if floor.kept == 0:
+        expect(max(powers) + 1 == floor.value, f"{name}: not one above the strongest candidate")
+    elif floor.value in powers:
+        expect(any(c.power == floor.value for c in candidates), f"{name}: a candidate at the floor is dropped")
+    else:
+        expect(0 < len(candidates) < len(result.candidates), f"{name}: does not fall between reports")
+
+
 CHECKS = dict(basic=check_basic, multipath=check_multipath, plateau=check_plateau, equal_beams=check_equal_beams,
               mask_one=check_mask_one, mask_all=check_mask_all, wrap=check_wrap, crowded=check_crowded,
               ties=check_ties)
@@ -319,10 +356,16 @@ def build(case, code):
            "scheduled correlation differs from the direct one")
     check_common(case, result)
     CHECKS[case.name](case, result)
-    return samples, config, result
+    floors = {}
+    for floor in FLOORS:
+        if floor.case == case.name:
+            candidates = model.cfar(result.power, case.beam_mask, case.cfar_scale, floor=floor.value)
+            check_floor(case, result, floor, candidates)
+            floors[floor.value] = candidates
+    return samples, config, result, floors
 
 
-def write_case(directory, case, samples, config, result):
+def write_case(directory, case, samples, config, result, floors):
     directory.mkdir(parents=True, exist_ok=True)
     writes = model.config_writes(config, case.zero_field)
     model.write_hex(directory / "samples.hex", samples, 8)
@@ -330,6 +373,8 @@ def write_case(directory, case, samples, config, result):
                     + [model.END_OF_WRITES], 11)
     model.write_hex(directory / "expect_reports.hex", result.reports + [model.END_OF_REPORTS], 16)
     model.write_hex(directory / "expect_surface.hex", result.surface, 8)
+    for value, candidates in floors.items():
+        model.write_hex(directory / model.floor_file(value), model.reports(candidates) + [model.END_OF_REPORTS], 16)
 
 
 def describe(case, config, result):
@@ -359,9 +404,16 @@ small gain and phase error on each antenna.
 
 """
 
+FLOOR_HEAD = """\
+Some cases also hold the reports of the same run with CFAR_FLOOR written to F
+after the case's writes (``expect_reports_floor_F.hex``). The generator checks
+that each of them equals the case's own reports less those below F, with the
+ranks and the last flag renumbered.
 
-def readme(cases, rows):
-    table = [("Case", "GROUPS", "NCI_SHIFT", "CFAR_SCALE", "BEAM_MASK", "Reports (beam/delay)")] + rows
+"""
+
+
+def simple_table(table):
     widths = [max(len(row[k]) for row in table) for k in range(len(table[0]))]
     rule = " ".join("=" * w for w in widths)
     lines = [rule]
@@ -370,8 +422,16 @@ def readme(cases, rows):
         if index == 0:
             lines.append(rule)
     lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def readme(cases, rows, floor_rows):
+    table = simple_table([("Case", "GROUPS", "NCI_SHIFT", "CFAR_SCALE", "BEAM_MASK", "Reports (beam/delay)")] + rows)
     signals = [f"- ``{case.name}``: {case.summary}" for case in cases]
-    return README_HEAD + "\n".join(signals) + "\n\n" + "\n".join(lines) + "\n"
+    floors = [f"- ``{floor.case}`` at {floor.value}: {floor.summary}" for floor in FLOORS]
+    floor_table = simple_table([("Case", "CFAR_FLOOR", "Reports (beam/delay)")] + floor_rows)
+    return (README_HEAD + "\n".join(signals) + "\n\n" + table + "\n" + FLOOR_HEAD + "\n".join(floors) + "\n\n"
+            + floor_table)
 
 
 def main():
@@ -391,13 +451,17 @@ def main():
         return 1
 
     rows = []
-    for case, samples, config, result in built:
-        write_case(arguments.output / case.name, case, samples, config, result)
+    floor_rows = []
+    for case, samples, config, result, floors in built:
+        write_case(arguments.output / case.name, case, samples, config, result, floors)
         print(describe(case, config, result))
         rows.append((case.name, str(config.groups), str(config.nci_shift), str(config.cfar_scale),
                      f"0x{config.beam_mask:02X}",
                      ", ".join(f"{c.beam}/{c.delay}" for c in result.candidates) or "none"))
-    (arguments.output / "README.rst").write_text(readme(CASES, rows))
+        for value, candidates in floors.items():
+            print(f"{case.name}: CFAR_FLOOR {value}, reports {', '.join(f'{c.beam}/{c.delay}' for c in candidates) or 'none'}")
+            floor_rows.append((case.name, str(value), ", ".join(f"{c.beam}/{c.delay}" for c in candidates) or "none"))
+    (arguments.output / "README.rst").write_text(readme(CASES, rows, floor_rows))
     return 0
 
 

@@ -231,6 +231,56 @@ def test_cfar_ranking():
     assert len(model.cfar(power, 0xFF, 0, limit=None)) == 12
 
 
+def test_cfar_floor():
+    power = flat_surface(0)
+    peaks = {(1, 50): 900, (5, 50): 900, (3, 20): 901, (6, 400): 1200, (2, 300): 1, (7, 30): 65535}
+    for (b, d), value in peaks.items():
+        power[d][b] = value
+    everything = cells(model.cfar(power, 0xFF, 0, limit=None))
+    assert everything == [(7, 30), (6, 400), (3, 20), (1, 50), (5, 50), (2, 300)]
+    for floor in (0, 1):
+        assert cells(model.cfar(power, 0xFF, 0, limit=None, floor=floor)) == everything
+    assert cells(model.cfar(power, 0xFF, 0, floor=2)) == everything[:5]
+    assert cells(model.cfar(power, 0xFF, 0, floor=900)) == everything[:5]
+    assert cells(model.cfar(power, 0xFF, 0, floor=901)) == everything[:3]
+    assert cells(model.cfar(power, 0xFF, 0, floor=902)) == everything[:2]
+    assert cells(model.cfar(power, 0xFF, 0, floor=65535)) == [(7, 30)]
+    power[30][7] = 65534
+    assert model.cfar(power, 0xFF, 0, floor=65535) == []
+    assert model.reports(model.cfar(power, 0xFF, 0, floor=65535)) == model.reports([])
+
+
+def test_floor_keeps_the_noise():
+    # Cells below the floor still count in the noise sums of their neighbours.
+    power = flat_surface(10)
+    power[200][2] = 5000
+    before = model.cfar(power, 0xFF, 16)
+    assert cells(before) == [(2, 200)] and before[0].noise == 80
+    assert model.cfar(power, 0xFF, 16, floor=11) == before
+    assert model.cfar(power, 0xFF, 16, floor=5000) == before
+    assert model.cfar(power, 0xFF, 16, floor=5001) == []
+
+
+def test_floor_filters_case_reports():
+    # On every case, the reports at a floor are the release 1.0 reports less those below it, renumbered.
+    directories = sorted(path for path in CASES.iterdir() if path.is_dir()) if CASES.is_dir() else []
+    assert directories, "no case files"
+    for directory in directories:
+        config = model.config_from_writes(model.read_writes(directory / "regs.hex"))
+        assert config.floor == model.FLOOR_RESET
+        result = model.run(model.read_hex(directory / "samples.hex"), config)
+        powers = {c.power for c in model.cfar(result.power, config.beam_mask, config.cfar_scale, limit=None)}
+        floors = {0, 1, 2, model.POWER_MAX} | powers | {p - 1 for p in powers} | {min(p + 1, model.POWER_MAX) for p in powers}
+        for floor in sorted(floors):
+            kept = [c for c in result.candidates if c.power >= floor]
+            at_floor = model.cfar(result.power, config.beam_mask, config.cfar_scale, floor=floor)
+            assert at_floor == kept, (directory.name, floor)
+            assert model.reports(at_floor) == model.reports(kept)
+        for floor in (0, 1):
+            at_floor = model.cfar(result.power, config.beam_mask, config.cfar_scale, floor=floor)
+            assert model.reports(at_floor) == result.reports, (directory.name, floor)
+
+
 # REPORTS AND REGISTERS
 
 def test_report_round_trip():
@@ -264,6 +314,20 @@ def test_config_writes():
                           trims=((64, 0), (-128, 127), (0, -1), (66, -8)),
                           code=tuple([1, -1, 0] * 42 + [1]))
     assert model.config_from_writes(model.config_writes(config, 0b10)) == config
+    assert model.REG_CFAR_FLOOR not in [address for address, _ in model.config_writes(config)]
+    for floor in (0, 2, 9330, 65535):
+        floored = model.Config(**dict(config.__dict__, floor=floor))
+        writes = model.config_writes(floored)
+        assert writes[-1] == (model.REG_CFAR_FLOOR, floor)
+        assert model.config_from_writes(writes) == floored
+    assert model.config_from_writes([(model.REG_CFAR_FLOOR, 0xFFFF_5A3C)]).floor == 0x5A3C
+
+
+def test_floor_files():
+    files = {(directory.name, floor) for directory in CASES.iterdir() if directory.is_dir()
+             for floor in model.floor_files(directory)}
+    assert files == {("basic", 2652), ("basic", 13279), ("equal_beams", 1845), ("multipath", 5000), ("crowded", 9330), ("crowded", 9331), ("plateau", 65535)}
+    assert model.floor_file(9330) == "expect_reports_floor_9330.hex"
 
 
 def test_case_files():

@@ -4,6 +4,7 @@ module acq_cfar (
   input  logic         rst,
   input  logic         scan_en,
   input  logic [7:0]   cfg_cfar_scale,
+  input  logic [15:0]  cfg_cfar_floor,
   input  logic         cmd_abort,
   input  logic         surface_done,
   input  logic [7:0]   run_number,
@@ -93,6 +94,7 @@ module acq_cfar (
   logic [7:0]   above_next;
   logic [7:0]   above_left;
   logic [7:0]   beam_pass;
+  logic [7:0]   above_floor;
   logic [7:0]   candidate;
   logic         all_equal;
   logic         judge_window;
@@ -315,6 +317,7 @@ module acq_cfar (
 
   // JUDGEMENT
   // P(b,d) * 512 > CFAR_SCALE * N(d) is P(b,d) > floor(CFAR_SCALE * N(d) / 512), which also implies P(b,d) >= 1.
+  // A candidate must also reach the absolute floor F, so F = 0 and F = 1 change nothing.
   assign judge_window = record_count >= 10'(FIRST_JUDGE) && record_count <= 10'(LAST_JUDGE);
   assign judge_delay_now = 9'(record_count - 10'(FIRST_JUDGE));
 
@@ -322,6 +325,7 @@ module acq_cfar (
     for (int b = 0; b < BEAMS; b++) begin
       above_next[b] = next_word[16 * b +: 16] > cell_word[16 * b +: 16];
       above_left[b] = cell_word[16 * b +: 16] > cell_word[16 * ((b + BEAMS - 1) % BEAMS) +: 16];
+      above_floor[b] = cell_word[16 * b +: 16] >= cfg_cfar_floor;
     end
     all_equal = above_left == 8'd0;
     for (int b = 0; b < BEAMS; b++) begin
@@ -331,7 +335,7 @@ module acq_cfar (
         beam_pass[b] = above_left[b] && !above_left[(b + 1) % BEAMS];
       end
       candidate[b] = beam_pass[b] && above_previous[b] && !above_next[b] && !threshold_high
-                     && cell_word[16 * b +: 16] > threshold;
+                     && cell_word[16 * b +: 16] > threshold && above_floor[b];
     end
   end
 

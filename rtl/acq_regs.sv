@@ -18,6 +18,7 @@ module acq_regs #(
   output logic [4:0]   cfg_groups,
   output logic [3:0]   cfg_nci_shift,
   output logic [7:0]   cfg_cfar_scale,
+  output logic [15:0]  cfg_cfar_floor,
   output logic [7:0]   cfg_beam_mask,
   output logic [63:0]  cfg_trim,
   output logic [253:0] cfg_code,
@@ -47,6 +48,7 @@ module acq_regs #(
   localparam logic [11:0] ADDR_NCI_SHIFT = 12'h004;
   localparam logic [11:0] ADDR_CFAR_SCALE = 12'h005;
   localparam logic [11:0] ADDR_BEAM_MASK = 12'h006;
+  localparam logic [11:0] ADDR_CFAR_FLOOR = 12'h007;
   localparam logic [11:0] ADDR_RUN_COUNT = 12'h020;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h021;
   localparam logic [7:0] LANES_FIELD = 8'(LANES);
@@ -84,6 +86,7 @@ module acq_regs #(
   logic        nci_shift_clk;
   logic        cfar_scale_clk;
   logic        beam_mask_clk;
+  logic        cfar_floor_clk;
   logic        trim_clk [4];
   logic        code_clk [8];
   logic [223:0] code_words;
@@ -162,6 +165,7 @@ module acq_regs #(
         ADDR_NCI_SHIFT: read_value = {28'd0, cfg_nci_shift};
         ADDR_CFAR_SCALE: read_value = {24'd0, cfg_cfar_scale};
         ADDR_BEAM_MASK: read_value = {24'd0, cfg_beam_mask};
+        ADDR_CFAR_FLOOR: read_value = {16'd0, cfg_cfar_floor};
         12'h008: read_value = {16'd0, cfg_trim[0 +: 16]};
         12'h009: read_value = {16'd0, cfg_trim[16 +: 16]};
         12'h00A: read_value = {16'd0, cfg_trim[32 +: 16]};
@@ -194,7 +198,7 @@ module acq_regs #(
   assign write = (state == EXEC) && access_we;
   assign write_ctrl = write && (access_addr == ADDR_CTRL);
   assign write_status = write && (access_addr == ADDR_STATUS);
-  assign write_config = write && ((access_addr >= ADDR_GROUPS && access_addr <= ADDR_BEAM_MASK)
+  assign write_config = write && ((access_addr >= ADDR_GROUPS && access_addr <= ADDR_CFAR_FLOOR)
                                   || access_addr[11:2] == 10'h002 || access_addr[11:3] == 9'h002);
   assign config_allowed = write_config && !busy;
   assign run_refused = write_ctrl && access_wdata[0] && smp_reset;
@@ -302,6 +306,14 @@ module acq_regs #(
     .gclk       (beam_mask_clk)
   );
 
+  acq_clock_gate u_cfar_floor_gate (
+    .clk        (clk),
+    .enable     (config_allowed && access_addr[4:0] == 5'h07),
+    .rst        (rst),
+    .test_enable(scan_en),
+    .gclk       (cfar_floor_clk)
+  );
+
   always_ff @(posedge groups_clk) begin
     if (rst) begin
       cfg_groups <= 5'd0;
@@ -331,6 +343,15 @@ module acq_regs #(
       cfg_beam_mask <= 8'd0;
     end else begin
       cfg_beam_mask <= access_wdata[7:0];
+    end
+  end
+
+  // The floor resets to 1, which the threshold rule already implies.
+  always_ff @(posedge cfar_floor_clk) begin
+    if (rst) begin
+      cfg_cfar_floor <= 16'd1;
+    end else begin
+      cfg_cfar_floor <= access_wdata[15:0];
     end
   end
 

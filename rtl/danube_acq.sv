@@ -76,6 +76,7 @@ module danube_acq #(
   logic [4:0]   cfg_groups;
   logic [3:0]   cfg_nci_shift;
   logic [7:0]   cfg_cfar_scale;
+  logic [15:0]  cfg_cfar_floor;
   logic [7:0]   cfg_beam_mask;
   logic [63:0]  cfg_trim;
   logic [253:0] cfg_code;
@@ -113,6 +114,7 @@ module danube_acq #(
     .cfg_groups     (cfg_groups),
     .cfg_nci_shift  (cfg_nci_shift),
     .cfg_cfar_scale (cfg_cfar_scale),
+    .cfg_cfar_floor (cfg_cfar_floor),
     .cfg_beam_mask  (cfg_beam_mask),
     .cfg_trim       (cfg_trim),
     .cfg_code       (cfg_code),
@@ -331,6 +333,7 @@ module danube_acq #(
     .rst            (rst_smp),
     .scan_en        (scan_en),
     .cfg_cfar_scale (cfg_cfar_scale),
+    .cfg_cfar_floor (cfg_cfar_floor),
     .cmd_abort      (cmd_abort),
     .surface_done   (surface_done),
     .run_number     (run_number),
