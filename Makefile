@@ -787,3 +787,6 @@ $(STAMPS)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
+
+# The bench's own checks.
+include tests/bench.mk
