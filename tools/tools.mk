@@ -41,26 +41,6 @@ $(NETLIST): $(STAMPS)/synth.sha256
 		echo "synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/synth.log
 	@grep -E "FLOW-040|^(cells|registers|area|worst slack)" $(BUILD)/logs/synth.log
 
-# run_synth OUT TOP SOURCES PARAMETERS UNITS SDC: the synthesis script on other sources, for the release 1.1 ECO.
-define run_synth
-	@mkdir -p $(1) $(ECO_DIR)/logs
-	@echo "synthesis: $(2) into $(1)"
-	@start=$$(date +%s); env SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
-		SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_PARAMETERS="$(4)" SYNTH_SOURCES="$(3)" SYNTH_UNITS="$(5)" \
-		SYNTH_SDC=$(6) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-		$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
-		echo "synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(1)/synth.log
-	@grep -E "FLOW-040|^(cells|registers|area|worst slack)" $(1)/synth.log
-endef
-
-ifndef FLOOR_LEVEL
-$(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
-	$(call run_synth,$(@D),$(TOP),$(ECO_RTL),$(PARAMETERS),$(UNITS),$(FUNC_SDC))
-
-$(ECO_DELTA_NETLIST): $(STAMPS)/eco_delta.sha256
-	$(call run_synth,$(@D),acq_floor_eco,$(ECO_DELTA_RTL),,,$(ECO_DELTA_SDC))
-endif
-
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call run_layout,flow/stage_floorplan.tcl,$(BUILD)/logs/floorplan.log)
 
@@ -111,20 +91,19 @@ EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SIMPLE INVBUF AO OA SEQ,\
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(foreach macro,$(SYNTH_MACROS),$(KIT_LIB)/$(macro).lib)
 comma := ,
 
-# run_equiv DIR NETLIST [RTL STAGES]: the reference written from the RTL (default the frozen one), a copy of NETLIST
-# without the scan outputs and the synthesis stages (default those of the 1.0 synthesis) go into DIR/in, and the
-# proof runs in DIR, with its exit status left in DIR/status.
+# run_equiv DIR NETLIST: the reference written from the RTL, a copy of NETLIST without the scan outputs and the
+# synthesis stages go into DIR/in, and the proof runs in DIR, with its exit status left in DIR/status.
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so DIR is resolved first.
 define run_equiv
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@test $(words $(EQUIV_LIBS)) -eq $$(( 5 * $(words $(SYNTH_VT)) + $(words $(SYNTH_MACROS)) )) \
 		|| { echo "equivalence: libraries missing in $(KIT_LIB)"; exit 1; }
 	@$(SYNTH_TOOL) ref --top $(TOP) $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS)) \
-		--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v --findings $(1)/in/ref_findings.txt $(or $(3),$(RTL)) \
+		--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v --findings $(1)/in/ref_findings.txt $(RTL) \
 		> $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@python3 checks/remove_outputs.py $(2) $(1)/in/net.v --port scan_out
-	@test -f $(or $(4),$(dir $(NETLIST))stages)/hints.lec || { echo "equivalence: no synthesis stages"; exit 1; }
-	@cp -r $(or $(4),$(dir $(NETLIST))stages) $(1)/in/stages
+	@test -f $(dir $(NETLIST))stages/hints.lec || { echo "equivalence: no synthesis stages"; exit 1; }
+	@cp -r $(dir $(NETLIST))stages $(1)/in/stages
 	@{ cat tools/equiv.yaml; echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; \
 		echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; } > $(1)/job.yaml
 	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
@@ -136,38 +115,6 @@ endef
 equiv:
 	$(call run_equiv,$(CHECKS)/equiv,$(BUILD)/place.v)
 	@test "$$(cat $(CHECKS)/equiv/status)" -eq 0
-
-# run_equiv_paired DIR GOLDEN CANDIDATE: two netlists, register by register, with the scan outputs taken off both.
-define run_equiv_paired
-	@rm -rf $(1) && mkdir -p $(1)/in
-	@python3 checks/remove_outputs.py $(2) $(1)/in/golden.v --port scan_out
-	@python3 checks/remove_outputs.py $(3) $(1)/in/net.v --port scan_out
-	@{ cat tools/equiv_paired.yaml; echo "input_paths: ['in/golden.v', 'in/net.v']"; \
-		echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; \
-		echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; } > $(1)/job.yaml
-	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
-		echo $$? > status; echo "equivalence: exit $$(cat status) in $$(( $$(date +%s) - start )) s"; \
-		grep -m 1 "Verdict:" run.log || tail -5 run.log
-endef
-
-# The ECO netlist against the patched RTL, in two proofs: the patched RTL's synthesis against the patched RTL,
-# guided by its stages as the 1.0 check is, and the ECO netlist against that synthesis, register by register.
-# Proved in one step, with either synthesis's stages, eqcheck found no relation between the registers in 800 s.
-.PHONY: equiv-floor equiv-floor-selftest
-equiv-floor: $(ECO_FINAL) $(ECO_NETLIST)
-	$(call run_equiv,$(ECO_DIR)/checks/equiv_rtl,$(ECO_NETLIST),$(ECO_RTL),$(ECO_DIR)/synth/stages)
-	$(call run_equiv_paired,$(ECO_DIR)/checks/equiv_eco,$(ECO_NETLIST),$(ECO_DIR)/final.v)
-	@test "$$(cat $(ECO_DIR)/checks/equiv_rtl/status)" -eq 0 && test "$$(cat $(ECO_DIR)/checks/equiv_eco/status)" -eq 0
-
-# The ECO netlist with the floor compare's join at slot_valid[0] cut (its D pin tied to the 1.0 next state)
-# must fail, with that register's next state named as differing (eqcheck ends this with exit 2, no answer, since
-# the cut register then has no partner).
-equiv-floor-selftest: $(ECO_FINAL) $(ECO_NETLIST)
-	@mkdir -p $(ECO_DIR)/checks/equiv_selftest_input
-	python3 checks/eco_cut_join.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/equiv_selftest_input/cut.v
-	$(call run_equiv_paired,$(ECO_DIR)/checks/equiv_selftest,$(ECO_NETLIST),$(ECO_DIR)/checks/equiv_selftest_input/cut.v)
-	@test "$$(cat $(ECO_DIR)/checks/equiv_selftest/status)" -ne 0
-	@grep -m 1 'u_cfar.slot_valid\[0\]$$_DFF_P_:data differs' $(ECO_DIR)/checks/equiv_selftest/run.log
 
 # An inverter added behind the driver of reg_ack must be found as a difference (exit 1). A fault deep in the
 # report path is not a fair test: mode replace lets the reference power up in whatever state serves, so a
