@@ -14,7 +14,7 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
-PACKAGE := build/handoff/1.0
+PACKAGE := build/handoff/1.2
 VIEWS_DIR := views
 RULES := $(BUILD)/rules.tcl
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -23,15 +23,6 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # constraints name are flattened.
 UNITS := acq_input acq_fold acq_dft acq_seq acq_beam acq_power acq_cfar
 
-# Release 1.1: the patched copy of the sources, its synthesis, the ECO logic and the ECO database.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(RTL)))
-ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
-ECO_DELTA_RTL := eco/floor_delta.sv
-ECO_DELTA_SDC := eco/floor_delta.sdc
-ECO_DELTA_NETLIST := $(ECO_DIR)/delta/acq_floor_eco.v
-ECO_FINAL := $(ECO_DIR)/final.odb
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds picture check-floorplan check-floorplan-selftest trial-route FORCE
@@ -63,7 +54,7 @@ route: groute $(BUILD)/final.odb
 
 gds: $(BUILD)/final.gds
 
-picture: doc/layout.png doc/density.png doc/eco_cells.png
+picture: doc/layout.png doc/density.png
 
 trial-route: $(REPORTS)/trial_route_congestion.rpt
 
@@ -221,13 +212,8 @@ sim-start-selftest: $(START)/obj/sim
 	@$(call start_run,$(START_OLD)/obj/sim,$(START_OLD)/ones_basic,1,+start=1 +test=basic)
 	@$(call start_fails,$(START_OLD)/ones_basic,Assertion failed)
 
-# The floor level is held to the same targets on its routed DEF (PLACED_DEF) against the 1.0 floorplan.
-FLOORPLAN_DEF := $(BUILD)/floorplan.def
-PLACED_DEF := $(BUILD)/place.def
-PLACED_DB := $(BUILD)/place.odb
-
-check-floorplan: $(PLACED_DB) $(RULES)
-	python3 checks/floorplan_check.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+check-floorplan: $(BUILD)/place.odb $(RULES)
+	python3 checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
 		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS)
 
 # The check must refuse a layout whose fold macro faces away from its channel.
@@ -266,39 +252,17 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
-# Release 1.1 is signed off on the ECO database by the same scripts: FLOOR_MAKE runs them with the ECO build
-# folder in place of the 1.0 one, and never remakes the ECO database, the patched synthesis or the 1.0 files that
-# they take (-o), which the ECO rules above make. The floor level adds its own checks.
-FLOOR_MAKE := $(MAKE) --no-print-directory FLOOR_LEVEL=1 BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/checks PACKAGE=build/handoff/1.1 \
-	VIEWS_DIR=views/floor SIGNOFF_RUN=build/signoff/$(TOP)_floor FLOORPLAN_DEF=$(BUILD)/floorplan.def \
-	PLACED_DEF=$(ECO_DIR)/final.def PLACED_DB=$(ECO_FINAL) -o $(ECO_FINAL) -o $(ECO_DIR)/final.gds -o $(ECO_NETLIST)
-FLOOR_CHECKS := eco-except-check equiv-floor eco-sim-start eco-floor-mutant
-
-# floor-TARGET: TARGET on the floor level, such as make floor-rules-report.
-floor-%: $(ECO_FINAL)
-	@$(FLOOR_MAKE) $*
-
-# signoff_level CONFIG LOG MAKE CHECKS: the sign-off command at the release bars on CONFIG, then each script of
-# CHECKS through MAKE; failures are added to the shell variable failed.
-define signoff_level
-	start=$$(date +%s); signoff run $(1) --release -j $(THREADS) > $(2) 2>&1; code=$$?; last=$$(tail -n 1 $(2)); \
-	echo "sign-off command: $(1): exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
-	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="$$failed $(1)"; \
-	for check in $(4); do \
-		$(3) $$check || failed="$$failed $(notdir $(basename $(1))):$$check"; \
-	done
-endef
-
-signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_SRC)/stamp
-	@$(FLOOR_MAKE) package
-	@mkdir -p $(CHECKS) $(ECO_DIR)/checks
-	@failed=""; \
-	$(call signoff_level,signoff/$(TOP).toml,$(CHECKS)/signoff.log,$(MAKE) --no-print-directory,$(SIGNOFF_CHECKS)); \
-	$(call signoff_level,signoff/$(TOP)_floor.toml,$(ECO_DIR)/checks/signoff.log,$(FLOOR_MAKE),$(SIGNOFF_CHECKS)); \
-	for check in $(FLOOR_CHECKS); do \
+signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST
+	@mkdir -p $(CHECKS)
+	@failed=""; start=$$(date +%s); \
+	signoff run signoff/$(TOP).toml --release -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
+	last=$$(tail -n 1 $(CHECKS)/signoff.log); \
+	echo "sign-off command: exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
+	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "sign-off failures: $${failed:- none}"; test -z "$$failed"
+	echo "sign-off failures: $${failed:-none}"; test -z "$$failed"
 
 rules-report:
 	@mkdir -p $(CHECKS)/rules
@@ -416,143 +380,27 @@ eco-selftest: $(BUILD)/final.odb
 	python3 flow/require.py $(REPORTS)/eco_selftest_figures.txt 'hold_before_ps<=-0.1' repaired=1 'hold_after_ps>=0' \
 		'setup_after_ps>=0' router_violations=0
 
-# RELEASE 1.1: CFAR POWER FLOOR BY ECO
-# The frozen sources stay as they are. Their patches in eco/ are applied to a copy in build/eco/src, which the
-# floor level's bench, synthesis and sign-off read; the copy is remade when a patch or a source changes.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests design.json
-.PHONY: eco-src
+# RELEASES
+# A release rebuilt from its commit: a worktree of that commit under the build folder, with an empty build
+# folder of its own, then its own make with RELEASE_TARGET (default synth), such as
+# make release RELEASE=1.1 RELEASE_TARGET=signoff. The commits are those the README names.
+RELEASE_COMMIT_1.0 := 09c20be69ec841d405f773747a66d40a3721e6f1
+RELEASE_COMMIT_1.1 := d2e5607b09558d580766f0c829f70eb00d81621c
+RELEASE_TARGET := synth
+RELEASE_DIR = build/releases/$(RELEASE)
 
-eco-src: $(ECO_SRC)/stamp
-
-$(ECO_SRC)/stamp: $(STAMPS)/eco_src.sha256
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	@for file in $(ECO_PATCHES); do \
-		patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$file || { echo "eco: $$file does not apply"; exit 1; }; \
-	done
-	@test -z "$$(find $(ECO_SRC) -name '*.rej' -o -name '*.orig')" || { echo "eco: rejected hunks"; exit 1; }
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-	@touch $@
-
-# The patched RTL synthesized with the 1.0 script and settings: the reference of the equivalence check and of
-# the sign-off's netlist checks. Its count does not measure the patch, since the new paths move the timing-driven
-# choices across the whole block; the ECO logic's own synthesis does.
-.PHONY: eco-floor eco-synth
-
-eco-synth: $(ECO_NETLIST) $(ECO_DELTA_NETLIST)
-
-# The rules that make the ECO's files are left out of the floor level's own make (FLOOR_MAKE), where the 1.0
-# rules would name the same files.
-ifndef FLOOR_LEVEL
-
-$(ECO_DIR)/delta/delta.tcl: $(ECO_DELTA_NETLIST) flow/eco_delta.py
-	python3 flow/eco_delta.py $< -o $@
-
-$(ECO_DIR)/upper_nets.txt: $(BUILD)/final.odb flow/eco_upper_nets.py
-	@mkdir -p $(@D)
-	python3 flow/eco_upper_nets.py $(FINAL_DEF) -o $@
-
-# The ECO stage on the 1.0 routed database: netlist edit, placement with every 1.0 cell locked, scan stitch,
-# incremental route, repair of the new paths, fill and extraction (flow/stage_eco_floor.tcl).
-eco-floor: $(ECO_DIR)/final.gds
-
-$(ECO_FINAL): $(STAMPS)/eco_floor.sha256
-	$(call run_layout,flow/stage_eco_floor.tcl,$(ECO_DIR)/logs/eco_floor.log,FLOW_BUILD=$(ECO_DIR) ECO_BASE=$(BUILD) \
-		ECO_DELTA=$(ECO_DIR)/delta/delta.tcl ECO_UPPER=$(ECO_DIR)/upper_nets.txt)
-	@cat $(ECO_DIR)/reports/eco_floor_figures.txt $(ECO_DIR)/reports/final_func_timing.txt
-	python3 flow/require.py $(ECO_DIR)/reports/eco_floor_figures.txt cells_moved=0 router_violations=0 \
-		trunk_nets_changed=1 flops_added=16
-
-# The rewired nets that the floor level's [frozen] table excepts, written from the ECO run's list; make signoff
-# checks that the committed list is the run's.
-.PHONY: eco-except eco-except-check eco-except-selftest
-ECO_EXCEPT_DEFS = --before $(FINAL_DEF) --after $(ECO_DIR)/final.def
-eco-except: $(ECO_FINAL)
-	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt $(ECO_EXCEPT_DEFS)
-
-eco-except-check: $(ECO_FINAL)
-	python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt $(ECO_EXCEPT_DEFS) --check
-
-# The 1.0 DEF given as the ECO's, where no rewired net changed on M6 or M7, must fail the check.
-eco-except-selftest: $(ECO_FINAL)
-	! python3 flow/eco_except.py signoff/$(TOP)_floor.toml --nets $(ECO_DIR)/reports/eco_floor_rewired.txt \
-		--before $(FINAL_DEF) --after $(FINAL_DEF) --check
-
-$(ECO_DIR)/final.gds: $(ECO_FINAL) flow/gds_merge.py
-	$(call gds_merge,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/gds.log)
-endif
-# FLOOR BENCH
-# The patched model, bench and start-state runs on the copy in build/eco/src. The bench's tests compile into one
-# long process that the C++ compiler takes minutes to optimise, so these builds are not optimised.
-.PHONY: eco-model eco-floor-mutant eco-sim-start
-ECO_CASES := $(ECO_SRC)/tests/cases
-ECO_BENCH := $(ECO_SRC)/tb/$(TOP)_tb.sv
-UNOPTIMISED := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-
-# The model's tests, every case against the model, and a second generation of the cases, which must be identical.
-eco-model: $(ECO_SRC)/stamp
-	python3 $(ECO_SRC)/model/test_model.py
-	python3 $(ECO_SRC)/model/acq_model.py $(ECO_CASES)/*/
-	@rm -rf $(ECO_DIR)/cases_again
-	python3 $(ECO_SRC)/model/gen_cases.py --output $(ECO_DIR)/cases_again > $(ECO_DIR)/cases_again.log
-	diff -r $(ECO_CASES) $(ECO_DIR)/cases_again
-
-# floor_build DIR RTL: the patched bench on RTL, built into DIR/obj.
-define floor_build
-	@rm -rf $(1)/obj && mkdir -p $(1)
-	@start=$$(date +%s); $(VERILATOR_BENCH) $(UNOPTIMISED) $(2) $(SIM_MODELS) $(ECO_BENCH) --Mdir $(1)/obj -o sim \
-		> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
-		echo "floor: $(1) built in $$(( $$(date +%s) - start )) s"
-endef
-
-# floor_run DIR TEST: one run on the patched cases, which passes only with exit 0, BENCH PASS as the bench's last
-# line and no BENCH FAIL or error.
-define floor_run
-	start=$$(date +%s); timeout 300 $(1)/obj/sim +test=$(2) +cases=$(ECO_CASES) +period_ns=$(SMP_PERIOD_NS) \
-		> $(1)/$(2).log 2>&1; code=$$?; last=$$(grep -v '^- ' $(1)/$(2).log | tail -n 1); \
-		echo "floor: $(notdir $(1)) test=$(2) exit $$code in $$(( $$(date +%s) - start )) s, last line: $$last"; \
-		test $$code -eq 0 && ! grep -Eq "BENCH FAIL|%Error" $(1)/$(2).log && test "$$last" = "BENCH PASS"
-endef
-
-# The floor compare made P > F in a copy of the patched RTL. floor_tied must pass on the patched RTL and fail
-# on the copy with a BENCH FAIL of its own.
-FLOOR_MUTANT := $(ECO_DIR)/floor_mutant
-FLOOR_COMPARE := >= cfg_cfar_floor
-
-eco-floor-mutant: $(ECO_SRC)/stamp
-	@rm -rf $(FLOOR_MUTANT) && mkdir -p $(FLOOR_MUTANT)/mutant
-	@cp -r $(ECO_SRC)/rtl $(FLOOR_MUTANT)/mutant/rtl
-	@test "$$(grep -cF '$(FLOOR_COMPARE)' $(ECO_SRC)/rtl/acq_cfar.sv)" -eq 1 \
-		|| { echo "floor mutant: no single '$(FLOOR_COMPARE)' in acq_cfar.sv"; exit 1; }
-	@sed 's/>= cfg_cfar_floor/> cfg_cfar_floor/' $(ECO_SRC)/rtl/acq_cfar.sv > $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv
-	@test "$$(diff $(ECO_SRC)/rtl/acq_cfar.sv $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv | grep -c '^>')" -eq 1 \
-		&& test "$$(grep -cF '$(FLOOR_COMPARE)' $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv)" -eq 0 \
-		|| { echo "floor mutant: the compare did not change on exactly one line"; exit 1; }
-	@diff $(ECO_SRC)/rtl/acq_cfar.sv $(FLOOR_MUTANT)/mutant/rtl/acq_cfar.sv | sed -n 's/^[<>] *//p'
-	$(call floor_build,$(FLOOR_MUTANT)/patched,$(ECO_RTL))
-	$(call floor_build,$(FLOOR_MUTANT)/mutant,$(addprefix $(FLOOR_MUTANT)/mutant/,$(RTL)))
-	@$(call floor_run,$(FLOOR_MUTANT)/patched,floor_tied)
-	@! { $(call floor_run,$(FLOOR_MUTANT)/mutant,floor_tied); }
-	@grep -m 1 "BENCH FAIL" $(FLOOR_MUTANT)/mutant/floor_tied.log
-	@echo "floor mutant: floor_tied passes on the patched RTL and fails on P > F"
-
-# The start-state runs of make sim-start on the patched RTL, bench and wrapper.
-ECO_START := $(ECO_DIR)/start_state
-
-$(ECO_START)/obj/sim: $(ECO_SRC)/stamp
-	@rm -rf $(ECO_START)/obj && mkdir -p $(ECO_START)
-	@start=$$(date +%s); $(VERILATOR_START) $(UNOPTIMISED) $(ECO_RTL) $(SIM_MODELS) $(ECO_BENCH) \
-		$(ECO_SRC)/tests/start_state_tb.sv --Mdir $(ECO_START)/obj -o sim > $(ECO_START)/build.log 2>&1 \
-		|| { tail -20 $(ECO_START)/build.log; exit 1; }; echo "start state: $(ECO_START) built in $$(( $$(date +%s) - start )) s"
-
-eco-sim-start: $(ECO_START)/obj/sim
-	@rm -rf $(ECO_START)/runs && mkdir -p $(ECO_START)/runs
-	@status=0; $(foreach fill,ones zeros,$(foreach test,$(START_TESTS),\
-		{ $(call start_run,$(ECO_START)/obj/sim,$(ECO_START)/runs/$(fill)_$(test),$(START_VALUE_$(fill)),\
-			+start=$(START_VALUE_$(fill)) +test=$(test) +cases=$(ECO_CASES)); \
-			$(call start_pass,$(ECO_START)/runs/$(fill)_$(test)); } || status=1;)) \
-		exit $$status
+.PHONY: release
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no commit for release '$(RELEASE)'"; exit 1; }
+	@git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} || { echo "release: commit of $(RELEASE) not in this clone"; exit 1; }
+	@if test -d $(RELEASE_DIR); then \
+		test "$$(git -C $(RELEASE_DIR) rev-parse HEAD)" = "$(RELEASE_COMMIT_$(RELEASE))" \
+			|| { echo "release: $(RELEASE_DIR) holds another commit"; exit 1; }; \
+	else \
+		git worktree prune && git worktree add --detach $(RELEASE_DIR) $(RELEASE_COMMIT_$(RELEASE)); \
+	fi
+	@echo "release $(RELEASE): commit $$(git -C $(RELEASE_DIR) rev-parse HEAD), make $(RELEASE_TARGET) in $(RELEASE_DIR)"
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET)
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
@@ -582,12 +430,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 # these ([[rebuilt]]). The models' first line is replaced by one that names their generator.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
-# Both releases' packages: 1.0 from the 1.0 database and 1.1 from the ECO database (build/handoff/1.0, 1.1).
-.PHONY: package
-handoff: package
-	$(FLOOR_MAKE) package
-
-package: $(PACKAGE)/MANIFEST check-abstract
+handoff: $(PACKAGE)/MANIFEST check-abstract
 
 # The package that chip integration receives: the views, the clock arrivals at the port registers at SS
 # and FF, and the rules report on the routed database, with a manifest of each file's size and SHA-256.
@@ -730,13 +573,6 @@ doc/density.png: $(BUILD)/final.odb flow/density_picture.py
 	python3 flow/density_picture.py $(FINAL_DEF) --lef-dir $(KIT_LEF) -o $(BUILD)/density.ppm
 	convert $(BUILD)/density.ppm -scale 600% -colors 64 $@
 
-# The ECO's cells on the routed block: red for the logic and its repair, yellow for the new register and its
-# gate (generated; committed with this rule and flow/eco_picture.py).
-doc/eco_cells.png: $(ECO_FINAL) flow/eco_picture.py flow/density_picture.py
-	cd flow && python3 eco_picture.py --before ../$(FINAL_DEF) --after ../$(ECO_DIR)/final.def --lef-dir $(KIT_LEF) \
-		-o ../$(ECO_DIR)/eco_cells.ppm
-	convert $(ECO_DIR)/eco_cells.ppm -colors 16 $@
-
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, not their dates: each
 # stamp holds their hashes and is rewritten only when these differ.
@@ -759,14 +595,6 @@ INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl 
 	tools/trunk_layers.tcl \
 	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
-INPUTS_eco_src := $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
-INPUTS_eco_synth := $(ECO_SRC)/stamp $(ECO_RTL) tools/synth.tcl $(FUNC_SDC)
-SETTINGS_eco_synth := $(SETTINGS_synth)
-INPUTS_eco_delta := $(ECO_DELTA_RTL) $(ECO_DELTA_SDC) tools/synth.tcl
-SETTINGS_eco_delta := $(SYNTH_VT) $(SYNTH_EFFORT)
-INPUTS_eco_floor := $(BUILD)/final.def $(ECO_DIR)/delta/delta.tcl $(ECO_DIR)/upper_nets.txt $(RULES) flow/setup.tcl \
-	flow/clock_nets.tcl flow/eco_floor.tcl flow/stage_eco_floor.tcl tools/trunk_layers.tcl $(FUNC_SDC) $(SHIFT_SDC)
-SETTINGS_eco_floor := $(ROUTE_THREADS)
 INPUTS_handoff := $(BUILD)/final.def $(BUILD)/final.gds $(RULES) flow/setup.tcl flow/handoff_abstract.tcl \
 	flow/handoff_libraries.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/handoff_clock.tcl flow/abstract.py \
 	$(FUNC_SDC) $(SHIFT_SDC)
@@ -778,8 +606,6 @@ $(STAMPS)/cts.sha256: $(BUILD)/place.odb
 $(STAMPS)/groute.sha256: $(BUILD)/cts.odb
 $(STAMPS)/route.sha256: $(BUILD)/groute.odb
 $(STAMPS)/handoff.sha256: $(BUILD)/final.gds $(RULES)
-$(STAMPS)/eco_synth.sha256: $(ECO_SRC)/stamp
-$(STAMPS)/eco_floor.sha256: $(BUILD)/final.odb $(ECO_DIR)/delta/delta.tcl $(ECO_DIR)/upper_nets.txt
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
