@@ -53,11 +53,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
 
-# Each memory gets a buffer of its own beside its clock pin, fed by the net of a leaf buffer near it.
-# Of the leaf buffers within 40 um, the one whose output arrives closest to the mean of the registers
-# is taken, so that the memory is clocked with them. A shared leaf net would be slowed by the memories'
-# 25 fF clock pins, and a buffer of the leaf's own size by one such pin, so the buffer is a strong one.
-# The search goes through the tree's buffers, not through clock gates, so the memory keeps its own clock.
+# Each memory gets a buffer of its own beside its clock pin, fed by a net of the tree near it. A shared
+# leaf net would be slowed by the memories' 25 fF clock pins, and a buffer of the leaf's own size by one
+# such pin, so the buffer is a strong one. The nets tried are the output and the input of each leaf
+# buffer within 40 um, and the one that brings the memory pin closest to the mean arrival of the
+# registers is kept. The buffer's own delay is then counted, which a choice by the leaf's arrival alone
+# left out, so that the memories came late. The search goes through the tree's buffers, not through
+# clock gates, so the memory keeps its own clock.
 proc leaf_buffers_below {net} {
     set leaves {}
     set queue [list $net]
@@ -111,29 +113,44 @@ foreach entry $macro_clock_pins {
     lassign $entry iterm old_net
     lassign [$iterm getAvgXY] found pin_x pin_y
     set target [dict get $mean_arrival $old_net]
-    set best NULL
-    set best_cost inf
-    foreach leaf [dict get $leaf_buffers $old_net] {
-        lassign [[$leaf findITerm Y] getAvgXY] found x y
-        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        # Far buffers count only once no near one is found.
-        set cost [expr {abs([late_arrival [$leaf findITerm Y]] - $target) + ($distance > 40 ? 1000 + $distance : 0)}]
-        if {$cost < $best_cost} {
-            set best $leaf
-            set best_cost $cost
-        }
-    }
     set name clkbuf_macro_$index
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "cts: %s/%s on %s, beside %s, whose output arrives at %.1f ps against a mean of %.1f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best getName] [late_arrival [$best findITerm Y]] $target]
+
+    set candidates [dict create]
+    foreach leaf [dict get $leaf_buffers $old_net] {
+        lassign [[$leaf findITerm Y] getAvgXY] found x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        foreach pin {A Y} {
+            set candidate [[$leaf findITerm $pin] getNet]
+            if {![dict exists $candidates $candidate] || [dict get $candidates $candidate] > $distance} {
+                dict set candidates $candidate $distance
+            }
+        }
+    }
+    # Far nets count only once no near one is found.
+    set best NULL
+    set best_cost inf
+    dict for {candidate distance} $candidates {
+        [$buffer findITerm A] connect $candidate
+        estimate_parasitics -placement
+        set arrival [late_arrival $iterm]
+        set cost [expr {abs($arrival - $target) + ($distance > 40 ? 1000 + $distance : 0)}]
+        if {$cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+        [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    puts [format "cts: %s/%s on %s, fed by %s, arrives at %.1f ps against a mean of %.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best getName] [late_arrival $iterm] $target]
     incr index
 }
 global_connect
