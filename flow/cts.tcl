@@ -167,12 +167,14 @@ report_clock_latency -corner slow -digits 1 > $report_dir/cts_latency.txt
 report_clock_skew -corner slow -digits 1 > $report_dir/cts_skew.txt
 
 # REPAIR
-# Setup at the slow corner, then hold at both corners with 15 ps in hand, since the memories' inputs
-# need about 50 ps and routed wires move hold by a few ps. Legalizing the repaired cells costs setup,
-# so setup is repaired once more on the legal placement.
-repair_timing -setup -setup_margin 10
+# Setup at the slow corner with 40 ps in hand, then hold at both corners with 15 ps in hand, since the
+# memories' inputs need about 50 ps and routed wires move hold by a few ps. Legalizing the repaired
+# cells costs setup, so setup is repaired once more on the legal placement. The setup margin grows to
+# 70 ps on the routed estimate and on extracted wires: a repair to 10 ps left the routed block at
+# +41.4 ps where the target is near +80 ps at sign-off.
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 15
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 40
 detailed_placement

@@ -53,11 +53,11 @@ global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 # REPAIR
 # Slew and load on the routed estimate with 10% of the slew limit in hand, since sign-off's extraction
 # reads a little slower, and scan_en's tree too, which its case analysis would else leave out. Then
-# setup and hold as after the tree, with the hold margin of that step. The repaired cells are
+# setup with 70 ps in hand and hold with the margin of the tree's step. The repaired cells are
 # legalized and their nets routed again.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 {*}$::env(FLOW_REPAIR_DESIGN_OPTIONS)
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 70
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
