@@ -23,6 +23,47 @@ set_thread_count $::env(FLOW_ROUTE_THREADS)
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set_thread_count $::env(FLOW_THREADS)
 
+# TRUNK PIN ACCESS
+# A trunk net reaches its pins from M6 and M7 through the lower layers. Where other trunks hold the
+# tracks next to a pin, the router can take a lower-layer segment longer than the 0.5 um that the rules
+# report allows for pin access. Each such net is routed again alone with the rest in place, which has
+# found a shorter way.
+proc trunk_access_nets {lower_layers allowance} {
+    set nets {}
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    foreach net [clock_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia] || [$iterator isPatch]} continue
+            if {[lsearch $lower_layers [[$shape getTechLayer] getName]] < 0} continue
+            if {[$shape getLength] > $allowance} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+set access_allowance [ord::microns_to_dbu 0.5]
+for {set round 1} {$round <= 3} {incr round} {
+    set long_access [trunk_access_nets {M1 M2 M3 M4 M5} $access_allowance]
+    puts "trunk pin access: [llength $long_access] nets with a longer lower-layer segment, round $round"
+    if {![llength $long_access]} break
+    global_route -start_incremental
+    foreach net $long_access {
+        puts "trunk pin access: [$net getName] routed again"
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set_thread_count $::env(FLOW_ROUTE_THREADS)
+    detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set_thread_count $::env(FLOW_THREADS)
+}
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check finds nothing to count; it runs to show that.
 check_antennas -report_file $report_dir/route_antennas.txt
