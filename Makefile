@@ -15,6 +15,7 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
 PACKAGE := build/handoff/1.2
+FROZEN_START := build/releases/1.1/build/flow/floorplan.def
 VIEWS_DIR := views
 RULES := $(BUILD)/rules.tcl
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -252,7 +253,7 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
-signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST
+signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START)
 	@mkdir -p $(CHECKS)
 	@failed=""; start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml --release -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
@@ -401,6 +402,17 @@ release:
 	fi
 	@echo "release $(RELEASE): commit $$(git -C $(RELEASE_DIR) rev-parse HEAD), make $(RELEASE_TARGET) in $(RELEASE_DIR)"
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET)
+
+# The start of the sign-off's frozen table: release 1.1's floorplan.
+$(FROZEN_START):
+	$(MAKE) release RELEASE=1.1 RELEASE_TARGET=floorplan
+
+# The pins of release 1.1's floorplan as place_pin commands, which the floorplan script reads (generated;
+# committed with this rule and flow/frozen_pins.py).
+.PHONY: frozen-pins
+frozen-pins: $(FROZEN_START)
+	python3 flow/frozen_pins.py $(FROZEN_START) -o flow/frozen_pins.tcl \
+		--source "the floorplan of release 1.1 (commit d2e5607), by make frozen-pins"
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which
@@ -578,7 +590,7 @@ doc/density.png: $(BUILD)/final.odb flow/density_picture.py
 # stamp holds their hashes and is rewritten only when these differ.
 INPUTS_synth := $(RTL) tools/synth.tcl $(FUNC_SDC)
 SETTINGS_synth := $(PARAMETERS) $(UNITS) $(SYNTH_VT) $(SYNTH_EFFORT)
-INPUTS_floorplan := $(NETLIST) $(RULES) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+INPUTS_floorplan := $(NETLIST) $(RULES) flow/setup.tcl flow/floorplan.tcl flow/frozen_pins.tcl flow/pdn.tcl flow/scan.tcl \
 	flow/stage_floorplan.tcl $(FUNC_SDC)
 INPUTS_place := $(BUILD)/floorplan.def $(RULES) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/stage_place.tcl \
 	$(FUNC_SDC)

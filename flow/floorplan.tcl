@@ -133,18 +133,8 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 
 # PINS
-# Sample input and its clock at the west, reports at the east, the register port at the north, test at the south.
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-        }
-    }
-    lsort -dictionary -unique $names
-}
-set_io_pin_constraint -pin_names [ports_matching {clk_smp rst_smp_n smp_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {rpt_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {clk_reg rst_reg_n reg_*}] -region top:*
-set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5
+# Sample input and its clock at the west, reports at the east, the register port at the north, test at the
+# south. Up to release 1.1 place_pins chose the places within each edge from the netlist, which a new netlist
+# moves. The block's abstract sits in the chip floorplan, so the pins are now those of release 1.1, written
+# out by make frozen-pins.
+source $::env(FLOW_DIR)/frozen_pins.tcl

@@ -66,6 +66,14 @@ scheme = "qualified"
 from = ["u_regport.held_*", "u_regs.held_*"]
 reason = "address, write data and read data are held steady from before the request or acknowledge level rises until after it is seen to fall"
 
+# FROZEN OUTLINE
+# The block's abstract sits in the chip floorplan, so a new layout keeps the ports, pin shapes, pin order, die
+# and core of release 1.1, whose floorplan make rebuilds from its commit (make release).
+[frozen]
+start = "build/releases/1.1/build/flow/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip floorplan holds the release 1.1 abstract, so the outline and the pins must not move"
+
 # HAND-OFF VIEWS
 # The abstract and the timing models committed under views/ (copied there by make views) must equal
 # the ones that make handoff builds from this layout.
