@@ -15,7 +15,7 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
 PACKAGE := build/handoff/1.2
-FROZEN_START := build/releases/1.1/build/flow/floorplan.def
+FROZEN_START := build/releases/1.1/build/flow/place.def
 VIEWS_DIR := views
 RULES := $(BUILD)/rules.tcl
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -403,16 +403,16 @@ release:
 	@echo "release $(RELEASE): commit $$(git -C $(RELEASE_DIR) rev-parse HEAD), make $(RELEASE_TARGET) in $(RELEASE_DIR)"
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET)
 
-# The start of the sign-off's frozen table: release 1.1's floorplan.
+# The start of the sign-off's frozen table: release 1.1's placed layout, whose pins are those of its routed layout.
 $(FROZEN_START):
-	$(MAKE) release RELEASE=1.1 RELEASE_TARGET=floorplan
+	$(MAKE) release RELEASE=1.1 RELEASE_TARGET=place
 
-# The pins of release 1.1's floorplan as place_pin commands, which the floorplan script reads (generated;
+# The pins of release 1.1's placed layout as place_pin commands, which the floorplan script reads (generated;
 # committed with this rule and flow/frozen_pins.py).
 .PHONY: frozen-pins
 frozen-pins: $(FROZEN_START)
 	python3 flow/frozen_pins.py $(FROZEN_START) -o flow/frozen_pins.tcl \
-		--source "the floorplan of release 1.1 (commit d2e5607), by make frozen-pins"
+		--source "the placed layout of release 1.1 (commit d2e5607), by make frozen-pins"
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF. The kit has no layout for the memories, which

@@ -98,12 +98,6 @@ proc scan_connect {order in_port out_port} {
         $bterm disconnect
         $bterm connect $last_net
     }
-
-    # Ports at the south edge below the chain's ends.
-    foreach {port inst} [list $in_port [lindex $order 0] $out_port [lindex $order end]] {
-        set x [ord::dbu_to_microns [lindex [scan_center $inst] 0]]
-        place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
-    }
 }
 
 # Tie cells that drove the unstitched scan outputs and now drive nothing.

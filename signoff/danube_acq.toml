@@ -68,9 +68,9 @@ reason = "address, write data and read data are held steady from before the requ
 
 # FROZEN OUTLINE
 # The block's abstract sits in the chip floorplan, so a new layout keeps the ports, pin shapes, pin order, die
-# and core of release 1.1, whose floorplan make rebuilds from its commit (make release).
+# and core of release 1.1, whose placed layout make rebuilds from its commit (make release).
 [frozen]
-start = "build/releases/1.1/build/flow/floorplan.def"
+start = "build/releases/1.1/build/flow/place.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip floorplan holds the release 1.1 abstract, so the outline and the pins must not move"
 
