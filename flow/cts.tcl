@@ -56,10 +56,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
 # Each memory gets a buffer of its own beside its clock pin, fed by a net of the tree near it. A shared
 # leaf net would be slowed by the memories' 25 fF clock pins, and a buffer of the leaf's own size by one
 # such pin, so the buffer is a strong one. The nets tried are the output and the input of each leaf
-# buffer within 40 um, and the one that brings the memory pin closest to the mean arrival of the
-# registers is kept. The buffer's own delay is then counted, which a choice by the leaf's arrival alone
-# left out, so that the memories came late. The search goes through the tree's buffers, not through
-# clock gates, so the memory keeps its own clock.
+# buffer, and the one that brings the memory pin closest to the mean arrival of the registers is kept,
+# with each um beyond 40 um counted as a ps. The buffer's own delay is then counted, which a choice by
+# the leaf's arrival alone left out, so that the memories came late. A west fold memory with only early
+# leaves within 40 um would otherwise come 62 ps early. The search goes through the tree's buffers, not
+# through clock gates, so the memory keeps its own clock.
 proc leaf_buffers_below {net} {
     set leaves {}
     set queue [list $net]
@@ -133,14 +134,14 @@ foreach entry $macro_clock_pins {
             }
         }
     }
-    # Far nets count only once no near one is found.
+    # Beyond 40 um each um costs as much as a ps of arrival.
     set best NULL
     set best_cost inf
     dict for {candidate distance} $candidates {
         [$buffer findITerm A] connect $candidate
         estimate_parasitics -placement
         set arrival [late_arrival $iterm]
-        set cost [expr {abs($arrival - $target) + ($distance > 40 ? 1000 + $distance : 0)}]
+        set cost [expr {abs($arrival - $target) + max(0.0, $distance - 40.0)}]
         if {$cost < $best_cost} {
             set best $candidate
             set best_cost $cost
