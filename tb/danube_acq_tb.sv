@@ -152,6 +152,11 @@ module danube_acq_tb;
     errors++;
     if (failed_tests.size() == 0 || failed_tests[$] != test_index) failed_tests.push_back(test_index);
     $display("BENCH FAIL %s (test %s, %0t, clk_smp cycle %0d)", reason, test_name, $realtime, smp_cycle);
+  endfunction
+
+  // The simulator copies fail into every place that calls it, so the stop after ten failures is a process of
+  // its own.
+  always @(errors) begin
     if (errors >= 10) begin
       if (tests.size() > 1) begin
         show_not_run();
@@ -160,7 +165,7 @@ module danube_acq_tb;
       else $display("BENCH FAIL too many failures, stopping");
       $finish;
     end
-  endfunction
+  end
 
   task automatic finish_bench();
     if (tests.size() > 1) show_not_run();
@@ -1500,26 +1505,28 @@ module danube_acq_tb;
   endtask
 
   // SELECTION
+  // Each test runs in a process of its own. The simulator copies a task into every place that calls it, and
+  // without the forks the selection and every test would be built as one very large function.
   task automatic run_test(input string name);
     case (name)
-      "workload": test_workload();
-      "basic": test_basic();
-      "ready": test_ready();
-      "plateau": test_single("plateau");
-      "equal_beams": test_single("equal_beams");
-      "mask": test_mask();
-      "wrap": test_single("wrap");
-      "reset_smp": test_reset_smp();
-      "reset_reg": test_reset_reg();
-      "busy": test_busy();
-      "drop": test_drop();
-      "crowded": test_crowded();
-      "floor_none": test_floor_none();
-      "floor_between": test_floor_between();
-      "floor_tied": test_floor_tied();
-      "floor_plateau": test_floor_plateau();
-      "floor_unity": test_floor_unity();
-      "floor_register": test_floor_register();
+      "workload": fork test_workload(); join
+      "basic": fork test_basic(); join
+      "ready": fork test_ready(); join
+      "plateau": fork test_single("plateau"); join
+      "equal_beams": fork test_single("equal_beams"); join
+      "mask": fork test_mask(); join
+      "wrap": fork test_single("wrap"); join
+      "reset_smp": fork test_reset_smp(); join
+      "reset_reg": fork test_reset_reg(); join
+      "busy": fork test_busy(); join
+      "drop": fork test_drop(); join
+      "crowded": fork test_crowded(); join
+      "floor_none": fork test_floor_none(); join
+      "floor_between": fork test_floor_between(); join
+      "floor_tied": fork test_floor_tied(); join
+      "floor_plateau": fork test_floor_plateau(); join
+      "floor_unity": fork test_floor_unity(); join
+      "floor_register": fork test_floor_register(); join
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
