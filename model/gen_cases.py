@@ -100,6 +100,11 @@ FLOORS = [
     Floor("crowded", 9330, "Exactly the twins' power, so both twins are kept, five reports in all.", 5),
     Floor("crowded", 9331, "One above the twins' power, so they are dropped and three are kept.", 3),
     Floor("plateau", 65535, "Exactly the saturated power, so the plateau report is kept.", 1),
+    Floor("basic", 13278, "Exactly the strongest report's power, at beam 2, so it alone is kept.", 1),
+    Floor("basic", 4101, "Exactly the power of the report at beam 5, so two are kept.", 2),
+    Floor("equal_beams", 1844, "Exactly the power of the only candidate, at beam 0, so it is kept.", 1),
+    Floor("multipath", 3224, "Exactly the power of the fourth report, at beam 4, so four are kept.", 4),
+    Floor("multipath", 8070, "Exactly the power of the third report, at beam 6, so three are kept.", 3),
 ]
 
 
@@ -448,6 +453,12 @@ def main():
             print(f"{case.name}: FAILED: {error}")
     if len(built) != len(CASES):
         print(f"{len(CASES) - len(built)} case(s) failed their checks, nothing written")
+        return 1
+    # A compare made P > F in one beam alone must change some floor's reports.
+    tied = {c.beam for case, *_, floors in built for value, candidates in floors.items() for c in candidates
+            if c.power == value}
+    if tied != set(range(model.BEAMS)):
+        print(f"no floor at exactly a candidate's power at beams {sorted(set(range(model.BEAMS)) - tied)}, nothing written")
         return 1
 
     rows = []

@@ -281,6 +281,18 @@ def test_floor_filters_case_reports():
             assert model.reports(at_floor) == result.reports, (directory.name, floor)
 
 
+def test_floor_at_a_candidate_in_every_beam():
+    # Some committed floor equals a reported candidate's power at each beam, so P > F in any one beam shows.
+    tied = set()
+    for directory in sorted(path for path in CASES.iterdir() if path.is_dir()):
+        config = model.config_from_writes(model.read_writes(directory / "regs.hex"))
+        result = model.run(model.read_hex(directory / "samples.hex"), config)
+        for floor in model.floor_files(directory):
+            candidates = model.cfar(result.power, config.beam_mask, config.cfar_scale, floor=floor)
+            tied |= {c.beam for c in candidates if c.power == floor}
+    assert tied == set(range(model.BEAMS)), sorted(tied)
+
+
 # REPORTS AND REGISTERS
 
 def test_report_round_trip():
@@ -326,7 +338,8 @@ def test_config_writes():
 def test_floor_files():
     files = {(directory.name, floor) for directory in CASES.iterdir() if directory.is_dir()
              for floor in model.floor_files(directory)}
-    assert files == {("basic", 2652), ("basic", 13279), ("equal_beams", 1845), ("multipath", 5000), ("crowded", 9330), ("crowded", 9331), ("plateau", 65535)}
+    assert files == {("basic", 2652), ("basic", 13279), ("equal_beams", 1845), ("multipath", 5000), ("crowded", 9330), ("crowded", 9331), ("plateau", 65535),
+                     ("basic", 13278), ("basic", 4101), ("equal_beams", 1844), ("multipath", 3224), ("multipath", 8070)}
     assert model.floor_file(9330) == "expect_reports_floor_9330.hex"
 
 
