@@ -38,7 +38,7 @@
       "+test=plateau,floor_plateau",
       "+test=equal_beams,floor_unity",
       "+test=mask",
-      "+test=wrap",
+      "+test=wrap,floor_beams",
       "+test=reset_smp,floor_register",
       "+test=reset_reg",
       "+test=busy",

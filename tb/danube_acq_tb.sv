@@ -1025,11 +1025,12 @@ module danube_acq_tb;
     targets[5] = ADDR_BEAM_MASK;
 
     // IDLE WRITES CUT OFF
-    for (int k = 0; k < 12; k++) begin
-      address = targets[k % 6];
+    // The six registers at two offsets each, then CFAR_FLOOR at all twelve.
+    for (int k = 0; k < 24; k++) begin
+      address = k < 12 ? targets[k % 6] : ADDR_CFAR_FLOOR;
       old_value = shadow[address[5:0]];
       new_value = ~old_value & field_mask(address);
-      cut_access(1'b1, address, new_value, k, 4 + k % 3, completed, value, address);
+      cut_access(1'b1, address, new_value, k % 12, 4 + k % 3, completed, value, address);
       if (value != old_value && value != new_value) fail($sformatf("write cut off by the clk_reg reset left %h at %h (old %h, new %h)", value, address, old_value, new_value));
       if (completed && value != new_value) fail($sformatf("answered write of %h to %h not performed", new_value, address));
       config_write(address, old_value);
@@ -1438,6 +1439,23 @@ module danube_acq_tb;
     check_register_file(STATUS_SMP_RESET, '0, '0, "register file after the clk_reg resets");
   endtask
 
+  // A candidate at exactly the floor at beams 0, 2, 4, 5 and 6. The tied and plateau runs and the refused write
+  // of the register run hold beams 1, 3 and 7, so a compare made P > F in any one beam fails a run.
+  task automatic test_floor_beams();
+    bench_start(300000);
+    single_run("equal_beams", 1'b0, 1, 1'b0, 1844, floor_reports(1844));
+    check_floor_run(1844, 1, 1, "equal_beams with the floor at its candidate at beam 0");
+    single_run("basic", 1'b0, 1, 1'b0, 13278, floor_reports(13278));
+    check_floor_run(13278, 1, 1, "basic with the floor at its report at beam 2");
+    single_run("multipath", 1'b0, 1, 1'b0, 3224, floor_reports(3224));
+    check_floor_run(3224, 4, 1, "multipath with the floor at its report at beam 4");
+    single_run("basic", 1'b0, 1, 1'b0, 4101, floor_reports(4101));
+    check_floor_run(4101, 2, 1, "basic with the floor at its report at beam 5");
+    single_run("multipath", 1'b0, 1, 1'b0, 8070, floor_reports(8070));
+    check_floor_run(8070, 3, 1, "multipath with the floor at its report at beam 6");
+    expect_register(ADDR_RUN_COUNT, 32'd5, "RUN_COUNT after the floor runs at each beam");
+  endtask
+
   // RESTART
   // A test after the first in a list starts as at time 0: both reset pins low, every other pin and bench
   // variable at its initial value, the cycle count at 0, and the monitors off until the reset has acted. The
@@ -1527,6 +1545,7 @@ module danube_acq_tb;
       "floor_plateau": fork test_floor_plateau(); join
       "floor_unity": fork test_floor_unity(); join
       "floor_register": fork test_floor_register(); join
+      "floor_beams": fork test_floor_beams(); join
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
