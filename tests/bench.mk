@@ -1,2 +1,130 @@
 # BENCH CHECKS
 # Rules of the bench's own checks (mutants made by hand on a copy of the RTL), included by the Makefile.
+.PHONY: bench-model floor-mutant floor-beam-mutant
+BENCH_CHECKS := $(CHECKS)/bench
+BENCH_SOURCES := $(SIM_MODELS) tb/$(TOP)_tb.sv
+CFAR := rtl/acq_cfar.sv
+FLOOR_COMPARE := above_floor[b] = cell_word[16 * b +: 16] >= cfg_cfar_floor;
+
+# bench_runs TEST...: the bench runs of design.json whose test lists hold one of TEST, in their order there. Each
+# run is one word, so a run of more than one plusargument is refused.
+bench_runs = $(shell python3 -c 'import json, sys; \
+	runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	found = [r for r in runs if set(r.replace("=", ",").split(",")) & set(sys.argv[1:])]; \
+	print(" ".join(found) if all(" " not in r for r in found) else "")' $(1))
+
+# bench_build DIR RTL: the bench on RTL, built into DIR/obj.
+define bench_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	@start=$$(date +%s); $(VERILATOR_BENCH) $(2) $(BENCH_SOURCES) --Mdir $(1)/obj -o sim > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }; echo "bench: $(1) built in $$(( $$(date +%s) - start )) s"
+endef
+
+# bench_run DIR RUN LOG: one run, RUN being its plusargs, with its log in LOG.log and its exit status in LOG.status.
+# Lines that begin with "- " are the simulator's own closing report.
+define bench_run
+	start=$$(date +%s); timeout 300 $(1)/obj/sim $(2) +period_ns=$(SMP_PERIOD_NS) > $(3).log 2>&1; \
+		echo $$? > $(3).status; last=$$(grep -v '^- ' $(3).log | tail -n 1); \
+		echo "bench: $(notdir $(3)) exit $$(cat $(3).status) in $$(( $$(date +%s) - start )) s, last line: $$last"
+endef
+
+# bench_pass LOG: exit 0, BENCH PASS as the last line, and no BENCH FAIL or error.
+define bench_pass
+	test "$$(cat $(1).status)" -eq 0 && test "$$(grep -v '^- ' $(1).log | tail -n 1)" = "BENCH PASS" \
+		&& ! grep -Eq "BENCH FAIL|%Error" $(1).log
+endef
+
+# bench_caught LOG: a run that ended by itself, without a time-out or crash, on a BENCH FAIL line of the bench.
+define bench_caught
+	test "$$(cat $(1).status)" -ne 124 && grep -q "^BENCH FAIL" $(1).log \
+		&& grep -v '^- ' $(1).log | tail -n 1 | grep -q "^BENCH FAIL" && ! grep -q "%Error" $(1).log
+endef
+
+# run_name RUN: a file name for the plusargs RUN.
+run_name = $(subst $(comma),_,$(subst =,_,$(subst +,,$(subst $(space),_,$(1)))))
+comma := ,
+space := $(subst ,, )
+
+$(BENCH_CHECKS)/rtl/obj/sim: $(RTL) $(BENCH_SOURCES)
+	$(call bench_build,$(BENCH_CHECKS)/rtl,$(RTL))
+
+# MODEL
+# The model's tests, every case against the model, and a second generation of the cases, which must be identical.
+# BENCH_CASES can name another folder of cases to be checked in the last two steps.
+BENCH_CASES := tests/cases
+
+bench-model:
+	@mkdir -p $(BENCH_CHECKS)
+	python3 model/test_model.py
+	python3 model/acq_model.py $(BENCH_CASES)/*/ > $(BENCH_CHECKS)/cases_checked.log \
+		|| { grep MISMATCH $(BENCH_CHECKS)/cases_checked.log; exit 1; }
+	@rm -rf $(BENCH_CHECKS)/cases_again
+	python3 model/gen_cases.py --output $(BENCH_CHECKS)/cases_again > $(BENCH_CHECKS)/cases_again.log
+	diff -r $(BENCH_CASES) $(BENCH_CHECKS)/cases_again
+	@echo "bench model: model tests, case files and a second generation agree"
+
+# FLOOR MUTANT
+# The floor compare made P > F for every beam in a copy of the RTL. The run that holds floor_tied must pass on the
+# RTL and fail on the copy with a BENCH FAIL of the bench's own.
+FLOOR_MUTANT := $(BENCH_CHECKS)/floor_mutant
+FLOOR_MUTANT_RUN = $(call bench_runs,floor_tied)
+
+floor-mutant: $(BENCH_CHECKS)/rtl/obj/sim
+	@test "$(words $(FLOOR_MUTANT_RUN))" -eq 1 || { echo "floor mutant: no single run of floor_tied in design.json"; exit 1; }
+	@rm -rf $(FLOOR_MUTANT) && mkdir -p $(FLOOR_MUTANT)/rtl
+	@test "$$(grep -cF '$(FLOOR_COMPARE)' $(CFAR))" -eq 1 || { echo "floor mutant: no single floor compare in $(CFAR)"; exit 1; }
+	@sed 's/>= cfg_cfar_floor;/> cfg_cfar_floor;/' $(CFAR) > $(FLOOR_MUTANT)/rtl/acq_cfar.sv
+	@test "$$(diff $(CFAR) $(FLOOR_MUTANT)/rtl/acq_cfar.sv | grep -c '^[<>]')" -eq 2 \
+		&& test "$$(grep -cF '$(FLOOR_COMPARE)' $(FLOOR_MUTANT)/rtl/acq_cfar.sv)" -eq 0 \
+		|| { echo "floor mutant: the compare did not change on exactly one line"; exit 1; }
+	@diff $(CFAR) $(FLOOR_MUTANT)/rtl/acq_cfar.sv | sed -n 's/^[<>] *//p'
+	$(call bench_build,$(FLOOR_MUTANT),$(filter-out $(CFAR),$(RTL)) $(FLOOR_MUTANT)/rtl/acq_cfar.sv)
+	@$(call bench_run,$(BENCH_CHECKS)/rtl,$(FLOOR_MUTANT_RUN),$(FLOOR_MUTANT)/rtl_$(call run_name,$(FLOOR_MUTANT_RUN)))
+	@$(call bench_pass,$(FLOOR_MUTANT)/rtl_$(call run_name,$(FLOOR_MUTANT_RUN))) \
+		|| { echo "floor mutant: $(FLOOR_MUTANT_RUN) fails on the RTL"; exit 1; }
+	@$(call bench_run,$(FLOOR_MUTANT),$(FLOOR_MUTANT_RUN),$(FLOOR_MUTANT)/mutant_$(call run_name,$(FLOOR_MUTANT_RUN)))
+	@$(call bench_caught,$(FLOOR_MUTANT)/mutant_$(call run_name,$(FLOOR_MUTANT_RUN))) \
+		|| { echo "floor mutant: $(FLOOR_MUTANT_RUN) does not fail on P > F"; exit 1; }
+	@grep -m 1 "^BENCH FAIL" $(FLOOR_MUTANT)/mutant_$(call run_name,$(FLOOR_MUTANT_RUN)).log
+	@echo "floor mutant: $(FLOOR_MUTANT_RUN) passes on the RTL and fails on P > F"
+
+# FLOOR MUTANT IN ONE BEAM
+# The compare made P > F in beam K alone, K read from +floor_beam=K at run time, so that one build serves every
+# beam; without the plusargument the copy behaves as the RTL. For each beam one of the runs that hold a floor
+# test must fail with a BENCH FAIL of the bench's own, tried in their order in design.json until one does, and
+# every one of them must pass on the RTL. FLOOR_BEAM_RUNS can name fewer runs.
+FLOOR_BEAM := $(BENCH_CHECKS)/floor_beam_mutant
+FLOOR_BEAM_RUNS = $(call bench_runs,floor_none floor_between floor_tied floor_plateau floor_unity floor_register floor_beams)
+FLOOR_BEAMS := 0 1 2 3 4 5 6 7
+
+floor-beam-mutant: $(BENCH_CHECKS)/rtl/obj/sim
+	@test -n "$(FLOOR_BEAM_RUNS)" || { echo "floor beam mutant: no floor runs in design.json"; exit 1; }
+	@rm -rf $(FLOOR_BEAM) && mkdir -p $(FLOOR_BEAM)/rtl $(FLOOR_BEAM)/runs
+	@test "$$(grep -cF '$(FLOOR_COMPARE)' $(CFAR))" -eq 1 && test "$$(grep -cE '^\s*logic \[7:0\]\s+above_floor;' $(CFAR))" -eq 1 \
+		|| { echo "floor beam mutant: no single floor compare or declaration in $(CFAR)"; exit 1; }
+	@sed -E -e 's/^(\s*above_floor\[b\] = )(cell_word\[16 \* b \+: 16\]) >= cfg_cfar_floor;/\1b == mutant_beam ? \2 > cfg_cfar_floor : \2 >= cfg_cfar_floor;/' \
+		-e '/^\s*logic \[7:0\]\s+above_floor;/a\  int mutant_beam;\n  initial if (!$$value$$plusargs("floor_beam=%d", mutant_beam)) mutant_beam = -1;' \
+		$(CFAR) > $(FLOOR_BEAM)/rtl/acq_cfar.sv
+	@diff $(CFAR) $(FLOOR_BEAM)/rtl/acq_cfar.sv > $(FLOOR_BEAM)/rtl/acq_cfar.diff; \
+		test "$$(grep -c '^<' $(FLOOR_BEAM)/rtl/acq_cfar.diff)" -eq 1 && test "$$(grep -c '^>' $(FLOOR_BEAM)/rtl/acq_cfar.diff)" -eq 3 \
+		&& grep -q '^< .*>= cfg_cfar_floor;' $(FLOOR_BEAM)/rtl/acq_cfar.diff \
+		&& grep -q '^> .*b == mutant_beam ? .* > cfg_cfar_floor : .* >= cfg_cfar_floor;' $(FLOOR_BEAM)/rtl/acq_cfar.diff \
+		|| { cat $(FLOOR_BEAM)/rtl/acq_cfar.diff; echo "floor beam mutant: the copy differs from the RTL in more than the compare"; exit 1; }
+	@sed -n 's/^[<>] *//p' $(FLOOR_BEAM)/rtl/acq_cfar.diff
+	$(call bench_build,$(FLOOR_BEAM),$(filter-out $(CFAR),$(RTL)) $(FLOOR_BEAM)/rtl/acq_cfar.sv)
+	@status=0; for run in $(FLOOR_BEAM_RUNS); do \
+		name=$$(echo "$$run" | tr -d + | tr '=, ' '___'); \
+		$(call bench_run,$(BENCH_CHECKS)/rtl,$$run,$(FLOOR_BEAM)/runs/rtl_$$name); \
+		$(call bench_pass,$(FLOOR_BEAM)/runs/rtl_$$name) || { echo "floor beam mutant: $$run fails on the RTL"; status=1; }; \
+	done; exit $$status
+	@status=0; for beam in $(FLOOR_BEAMS); do caught=""; \
+		for run in $(FLOOR_BEAM_RUNS); do \
+			name=beam$${beam}_$$(echo "$$run" | tr -d + | tr '=, ' '___'); \
+			$(call bench_run,$(FLOOR_BEAM),$$run +floor_beam=$$beam,$(FLOOR_BEAM)/runs/$$name); \
+			if $(call bench_caught,$(FLOOR_BEAM)/runs/$$name); then \
+				caught="$$run: $$(grep -m 1 '^BENCH FAIL' $(FLOOR_BEAM)/runs/$$name.log)"; break; fi; \
+		done; \
+		if [ -n "$$caught" ]; then echo "floor beam mutant: beam $$beam caught by $$caught"; \
+		else echo "floor beam mutant: beam $$beam not caught by any of $(FLOOR_BEAM_RUNS)"; status=1; fi; \
+	done; exit $$status
+	@echo "floor beam mutant: P > F in each beam alone fails a run, and the runs pass on the RTL"
