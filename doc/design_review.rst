@@ -5,7 +5,8 @@ Design review
 This table keeps the faults found by reading the plan before any design work. Each fault was shown with a
 concrete failing case. Rows R1 to R10 come from the first reading and rows S1 to S6 from a second reading of
 the fixed plan. Rows E1 to E4 come from a reading of the release 1.1 change, the CFAR floor made as an ECO on
-the 1.0 routed database. Every fix is now part of the specification. Bench runs are named by their plusargs.
+the 1.0 routed database. Rows P1 and P2 come from a reading of the release 1.2 plan, and rows Q1 and Q2 from
+the records of release 1.1. Every fix is now part of the specification. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +174,21 @@ the 1.0 routed database. Every fix is now part of the specification. Bench runs 
        keeps the saturated report.
      - ``+test=floor_tied``, ``+test=floor_plateau``, and the mutant run on the patch
        (``make eco-floor-mutant``)
+   * - Q1
+     - Release 1.1's setup margin was +25.8 ps against 1.0's +79.7 ps, through the read multiplexer, then the
+       ECO's join, into ``held_rdata[3]``. The own clock report read 74.7 ps of skew and 333.5 ps of insertion
+       against 80 and 350 ps, from the new register's 108 um clock branch and its gate.
+     - moderate
+     - Release 1.2 synthesizes the change with the rest and lays the block out afresh, so the joins and the
+       branch are gone. The fresh layout at first reached only +41.4 ps in the flow's timing, since repair
+       stopped at 10 ps, and placed the west fold memory's clock pin 62 ps early. Setup is now repaired with 40
+       and 70 ps in hand, and each memory takes the tree net that brings its pin nearest the registers' mean
+       arrival, its own buffer counted.
+     - release run of 1.2, the own clock report (run record "Release 1.2 layout")
+   * - Q2
+     - ``flow/eco_floor.tcl`` opened with a header that named a file that does not exist
+       (``flow/stage_eco_floor_place.tcl``).
+     - minor
+     - The floor ECO stage is retired from the head, so the file is gone. It stays as it was in commit
+       d2e5607, which ``make release RELEASE=1.1`` rebuilds.
+     - none at the head

@@ -7,8 +7,8 @@ programs and reads it through a request and acknowledge register port on clk_reg
 clocks are asynchronous, and each has its own reset. Results are bit exact to the number formats of
 "Danube-ACQ design plan", section "Number formats", and the CFAR rules of its section "Detection".
 
-This is release 1.1. It adds the CFAR power floor with its register CFAR_FLOOR at 0x007. Every other
-behaviour at the ports and registers is that of release 1.0.
+This specification holds for release 1.2. The README's release notes say what each release changed at the
+ports and registers.
 
 
 Ports
@@ -294,7 +294,7 @@ CFAR_FLOOR, TRIM0 to TRIM3 and CODE0 to CODE7.
    * - 0x007
      - CFAR_FLOOR
      - RW
-     - [15:0] floor F, unsigned, in the units of P(b,d). New in release 1.1.
+     - [15:0] floor F, unsigned, in the units of P(b,d)
      - 0x0001
    * - 0x008 to 0x00B
      - TRIM0 to TRIM3
@@ -332,13 +332,8 @@ CFAR_FLOOR sets an absolute floor on the reported power. A cell (b, d) is a cand
 P(b,d) >= F, in addition to every rule of "Danube-ACQ design plan", section "Detection". The floor acts on the
 cell's own power alone. It changes neither the noise sums nor the neighbour comparisons, and the eight strongest
 candidates that reach it are reported, ranked from 0. A run in which no cell reaches F sends the none report.
-The threshold already requires P(b,d) >= 1, so F = 0 and F = 1 give exactly the reports of release 1.0. F = 1
-is the reset value, and F = 65,535 admits only saturated cells.
-
-The floor is new in release 1.1. Release 1.0 has no register at 0x007. It reads 0 there and ignores writes,
-as at every undefined address, and applies no floor. A write to 0x007 while BUSY = 1, which release 1.0
-ignored without an error, is now refused and sets WRITE_ERR like any configuration write. ID reads the same in
-both releases.
+The threshold already requires P(b,d) >= 1, so F = 0 and F = 1 apply no floor. F = 1 is the reset value, and
+F = 65,535 admits only saturated cells.
 
 A configuration write while BUSY = 1 is acknowledged, not performed, and sets WRITE_ERR. CTRL and STATUS writes
 are always performed, with one exception. A CTRL write with RUN = 1 while SMP_RESET = 1 is ignored whole (RUN

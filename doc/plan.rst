@@ -369,10 +369,10 @@ modulo 508 and all beam arithmetic modulo 8.
 - Threshold. The cell passes when P(b,d) >= 1 and 512 P(b,d) > CFAR_SCALE N(d), in integers without
   division. CFAR_SCALE has 4 fraction bits, so this is P above CFAR_SCALE / 16 times the mean beam sum. With
   n unmasked beams of equal noise the threshold lies at n CFAR_SCALE / 16 times one beam's noise level.
-- Floor. From release 1.1 the cell must also reach the floor F in CFAR_FLOOR, P(b,d) >= F, compared as 16-bit
+- Floor. The cell must also reach the floor F in CFAR_FLOOR, P(b,d) >= F, compared as 16-bit
   unsigned numbers. With few groups and a low CFAR_SCALE, a run over a quiet channel passes cells only just
   above a local mean near zero, and the floor lets the host require an absolute power as well. The threshold
-  already implies P(b,d) >= 1, so F = 0 and F = 1, the reset value, give exactly release 1.0's reports. The
+  already implies P(b,d) >= 1, so F = 0 and F = 1, the reset value, apply no floor. The
   floor changes neither the noise sums nor the neighbour comparisons.
 - Local maximum. The cell must satisfy P(b,d) > P(b-1,d), P(b,d) >= P(b+1,d), P(b,d) > P(b,d-1) and
   P(b,d) >= P(b,d+1). A saturated plateau then gives exactly one candidate. When P(0,d) to P(7,d) are all
@@ -511,7 +511,11 @@ taps and 5,698 um2 of macros, at 48.0% (run "Lane count"; the derivation is in "
 Since the RTL freeze this outline is fixed: the floorplan script sets the frozen die and core rather than
 deriving them from the netlist, so that an ECO or an area recovery cannot move them, and the die's area is a
 goal of the specification (at most 34,711 um2). The floorplan check holds the die and core to the frozen
-figures and reports the netlist's starting utilization against the fixed core.
+figures and reports the netlist's starting utilization against the fixed core. Since release 1.2 the signal
+pins are fixed too, at release 1.1's places (``flow/frozen_pins.tcl``, written by ``make frozen-pins``),
+because the pin placer chooses places within each edge from the netlist and the abstract sits in the chip
+floorplan. The scan ports keep those places, which lie below release 1.1's chain ends, when the chains are
+stitched. The sign-off's frozen table holds ports, pins, pin order and outline to release 1.1's placed layout.
 
 - West. The input and trim logic sits just inside the west pins. The eight fold macros stand in two columns
   of four with their pin edges facing a shared channel, the west column mirrored (MY) and the east column
@@ -715,11 +719,35 @@ surface word against the cases. Its runs:
    * - ``+test=crowded``
      - far more than eight candidates, with equal powers broken by delay and by beam, and the resets under
        ``test_mode``
+   * - ``floor_none``
+     - F above every candidate's power gives the none report
+   * - ``floor_between``
+     - F between candidates' powers keeps only the stronger ones, with their ranks renumbered
+   * - ``floor_tied``
+     - the crowded case with F = 9,330 keeps both tied reports of power 9,330 (five reports), and with
+       F = 9,331 drops them (three)
+   * - ``floor_plateau``
+     - the plateau case with F = 65,535 keeps its saturated report
+   * - ``floor_unity``
+     - F = 0 and F = 1 give the reports without a floor bit for bit
+   * - ``floor_register``
+     - read back and reset value, a write while BUSY refused with WRITE_ERR, F back to 1 after a clk_smp
+       reset in mid-run, and an access in the first cycle after each reset
+   * - ``floor_beams``
+     - F at exactly a candidate's power at beams 0, 2, 4, 5 and 6 keeps it; with ``floor_tied`` (beam 1),
+       ``floor_plateau`` (beam 3) and ``floor_register`` (beam 7) every beam has a candidate at exactly F
 
-Four checks of our own stand beside the sign-off:
+The sign-off takes at most twelve bench runs, so ``+test=`` takes a comma-separated list, which the bench runs
+in order in one simulation, each test from both resets and the bench's initial state. The floor tests are
+appended to seven of the runs above: ``basic,floor_none``, ``ready,floor_between``, ``plateau,floor_plateau``,
+``equal_beams,floor_unity``, ``wrap,floor_beams``, ``reset_smp,floor_register`` and ``crowded,floor_tied``.
+Each test runs in a process of its own, so that the simulator builds the bench in about a minute (the
+testbench's notes give the figures).
+
+Six checks of our own stand beside the sign-off:
 
 - ``make sim-odd`` runs the testbench's ``basic``, ``workload`` and ``wrap`` runs on the RTL at L = 11.
-- ``make sim-start`` runs the testbench's basic, reset_smp and reset_reg runs on the RTL with every register
+- ``make sim-start`` runs the testbench's basic, reset_smp and reset_reg tests and every floor test on the RTL with every register
   and memory bit of both clock domains at 1 from the start, then at 0. ``tests/start_state_tb.sv`` wraps the
   testbench and checks a dozen registers and memory words before the first clock edge. The RTL's four
   assertions wait for the first clk_smp reset, because a simulation can start the registers in any state.
@@ -729,6 +757,10 @@ Four checks of our own stand beside the sign-off:
 - ``make sim-reset`` runs a four-state simulation of the synthesized netlist in which no output is unknown
   after reset.
 - ``make equiv`` proves the netlist of the last placement stage equal to the RTL.
+- ``make floor-mutant`` and ``make floor-beam-mutant`` build copies of the RTL whose floor compare is P > F in
+  every beam and in one beam chosen at run time, and require a run of the bench to fail on each beam.
+- ``make bench-model`` runs the model's tests, checks every case against the model and generates the cases
+  again, which must be identical.
 
 
 RTL freeze
@@ -742,107 +774,44 @@ report, a review or a failing test.
 
 Since the freeze only the guards of the four assertions have changed, because an RTL simulation from an
 all-ones start failed at the first clk_smp edge. ``make synth`` gave the same netlist byte for byte before and
-after the change (md5 4bb3105a50a267661190a3f7c015bc24). Release 1.1 also leaves the frozen sources as they
-are.
+after the change (md5 4bb3105a50a267661190a3f7c015bc24). Release 1.1 left the frozen sources as they were.
+The freeze was lifted once, for release 1.2, to take release 1.1's change into the sources, and holds again.
 
 Release 1.1
 -----------
 
-Release 1.1 adds the CFAR floor of section "Detection" and its register CFAR_FLOOR at 0x007, which
-"Danube-ACQ ports and registers", section "Registers", specifies. Release 1.0 is signed off and its abstract
-sits in the chip floorplan, so we make the change as an ECO on the 1.0 routed database. The ports, pins,
-outline, the place of every 1.0 cell, the clock trunks and the reserved M7 pattern stay as they are.
+Release 1.1 (commit d2e5607) added the CFAR floor of section "Detection" and its register CFAR_FLOOR at 0x007.
+Release 1.0 was signed off and its abstract sat in the chip floorplan, so the change was made as an ECO on the
+1.0 routed database. The frozen sources stayed as they were, and patches to the RTL, bench, model and cases
+were applied to a copy. The logic that the ECO added was synthesized alone (320 cells) and added to the
+database as a netlist edit, placed around the locked 1.0 cells, stitched into one scan chain and routed
+incrementally, with the 1.0 M6 and M7 wiring held. Its own sign-off configuration held ports, pins, outline,
+placement, clock tree and the M6 and M7 layers to the 1.0 database. The run record "Release 1.1 ECO" gives
+the figures, and ``make release RELEASE=1.1`` rebuilds that commit.
 
-The frozen RTL, testbench, model and cases are not edited, so make still rebuilds release 1.0. Their changes
-are patches in ``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``. The RTL patch adds
-the register to ``acq_regs`` with its own clock gate, write decode and read leg, like the other
-configuration registers. In ``acq_cfar`` a 16-bit compare per beam joins that beam's candidate term in the
-judge stage, and ``danube_acq`` connects the two. No port changes.
+Release 1.2
+-----------
 
-The ECO is a script stage on the 1.0 routed database (``make eco-floor``, ``flow/stage_eco_floor.tcl``):
+Release 1.2 takes release 1.1's change into the sources and lays the block out afresh in the frozen outline.
+The function is exactly 1.1's.
 
-- The patched copy is synthesized with the 1.0 script and settings. It is the reference of the sign-off's
-  netlist checks and of the equivalence proof. Its cell count (53,087 against 1.0's 54,085) does not measure
-  the patch, because the new paths move the timing-driven choices of synthesis across the whole block.
-- The logic that the ECO adds is written as one module, ``eco/floor_delta.sv``, between the 1.0 nets that it
-  reads and the 1.0 flop pins that it takes over, and is synthesized alone with the same script (320 cells, 16
-  of them flops). Twice that count bounds the cells that the ECO may add.
-- The netlist edit adds those cells to the database and connects them. Every 1.0 net whose function is
-  unchanged is kept, and no 1.0 cell is removed. The candidate terms of 1.0 have no nets of their own, since
-  synthesis merged them into the slot registers' next states. At most one beam of each pair is a candidate
-  and ``slot_odd`` names it, so the floor of that beam joins the next states of ``slot_valid``, ``slot_odd`` and
-  ``slot_power``. The read leg is ORed into the held read data, which 1.0 set to 0 at 0x007, and the write
-  error gains the set term of a write to 0x007 while BUSY. The 89 flop pins of these next states are taken
-  over.
-- The 16 new flops join the clk_smp chain that passes nearest to them (chain 11, from 970 to 986 flops). The
-  scan ports and the chain count stay.
-- Every 1.0 cell is locked while the new cells are placed with their padding, so no 1.0 cell moves.
-- The new clock gate takes its clock from ``clknet_leaf_26_clk_smp``, the net that clocks the CFAR_SCALE,
-  GROUPS and NCI_SHIFT gates. That net drives clock gates, so it is a trunk net (section "Product rules"),
-  and it is the one trunk net that changes. It keeps its 1.0 wiring and gains one branch on M6 and M7.
-- Routing is incremental and keeps the 1.0 layer and track rules. The router moves neighbouring wires to make
-  way, so the frozen M6 and M7 wiring is held by routing layers. The 1.0 nets that lose a pin lose their wires
-  and, with the new nets, stay below M6. Every unchanged net without M6 or M7 wiring is held below M6, and
-  those with it give way last. Only the new cells and nets are repaired for timing, and the rules report runs
-  on the ECO database.
+- Sources. The four patches of release 1.1 were applied to ``rtl/``, ``model/``, ``tb/`` and
+  ``tests/cases/``, and the design description takes the floor level's twelve bench runs. The ECO stage, its
+  patches, scripts, sign-off configuration and views are retired from the head. ``make release`` rebuilds a
+  named release from its commit in a worktree under the build folder.
+- Layout. The whole flow runs from the new RTL: the same die, core, macro places and orientations, halos,
+  stripes and regions as the 1.0 scripts set them, the pins of release 1.1 (section "Floorplan"), and the
+  clock tree built anew.
+- Clock tree. Each memory is hung on the tree net, the output or input of a leaf buffer, that brings its
+  clock pin nearest the registers' mean arrival with its own strong buffer counted. The 1.0 script chose the
+  leaf by the leaf's output alone, within 40 um, so the memories came one buffer late, and on the new
+  placement the west fold memory's only near leaves came 62 ps early.
+- Repair. Setup is repaired with 40 ps in hand after the tree and 70 ps on the routed estimate and on
+  extracted wires, in place of 10 ps. A repair to 10 ps left the fresh layout at +41.4 ps in the flow's timing,
+  where release 1.0 had reached +67.0 ps by chance of placement.
+- Trunk pin access. A trunk net whose lower-layer segment to a pin is longer than the rules report's 0.5 um
+  allowance is routed again alone after detailed routing. One such net (0.524 um on M5) failed the rules
+  report on the first fresh layout.
 
-The ECO has its own sign-off configuration, ``danube_acq_floor``, with the limits of ``danube_acq``. Its
-frozen table starts from the 1.0 final database and keeps the ports, pins, pin order, outline, placement and
-clock tree, and layers M6 and M7 with their vias, so that no trunk wire or reserved track moves. Its
-exceptions name the new sinks and gate, the changed trunk net and the nets that the patch rewires, each with
-its reason. Its own goals are cells_moved = 0 and cells_added at most twice the patch's synthesized count.
-``make signoff`` builds and signs off both levels, and release 1.0 stays buildable and unchanged.
-
-The testbench patch gives 0x007 its field mask (0xFFFF) and reset value (1) in the bench's register model,
-and the busy run no longer writes 0x007 as an undefined address. The twelve runs above are otherwise
-unchanged. They and the start-state runs run on the patched RTL and on the ECO netlist, and six new runs
-cover the floor:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - run
-     - what it shows
-   * - ``+test=floor_none``
-     - F above every candidate's power gives the none report
-   * - ``+test=floor_between``
-     - F between candidates' powers keeps only the stronger ones, with their ranks renumbered
-   * - ``+test=floor_tied``
-     - the crowded case with F = 9,330 keeps both tied reports of power 9,330 (five reports), and with
-       F = 9,331 drops them (three)
-   * - ``+test=floor_plateau``
-     - the plateau case with F = 65,535 keeps its saturated report
-   * - ``+test=floor_unity``
-     - F = 0 and F = 1 give release 1.0's reports bit for bit
-   * - ``+test=floor_register``
-     - read back and reset value, a write while BUSY refused with WRITE_ERR, F back to 1 after a clk_smp
-       reset in mid-run, and an access in the first cycle after each reset
-
-The sign-off takes at most twelve bench runs, and the twelve 1.0 runs already use them. The patched bench
-therefore takes a comma-separated list in ``+test=``, and runs the tests in order in one simulation, each
-from both resets and the bench's initial state. The floor level's design description appends each floor
-run to a 1.0 run on the same case where there is one:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - run
-     - shared case
-   * - ``+test=basic,floor_none``
-     - basic
-   * - ``+test=ready,floor_between``
-     - multipath
-   * - ``+test=plateau,floor_plateau``
-     - plateau
-   * - ``+test=equal_beams,floor_unity``
-     - none, since the workload run stays alone to give the activity for power
-   * - ``+test=reset_smp,floor_register``
-     - basic
-   * - ``+test=crowded,floor_tied``
-     - crowded
-
-Equivalence is proved in two steps: the patched RTL's synthesis against the patched RTL, and the ECO netlist
-against that synthesis register by register (``make equiv-floor``). ``make eco-floor-mutant`` turns the floor
-compare from >= into > and must see ``floor_tied`` fail. The run record "Release 1.1 ECO" gives the figures.
+The run record "Release 1.2 layout" gives the figures of each step, and the bench's new structure is in the
+testbench's notes.

@@ -6,7 +6,10 @@ an ECO on the release 1.0 routed database (``make eco-floor``, ``flow/stage_eco_
 sources stay as they are: ``make`` rebuilds the 1.0 database with the same synthesized netlist (md5
 4bb3105a50a267661190a3f7c015bc24 before and after the ECO work) and the same final DEF. The figures below
 come from ``make signoff`` at the release bars from a clean checkout of commit d2e5607 unless a line
-says otherwise (run record "Sign-off from a clean checkout").
+says otherwise (run record "Sign-off from a clean checkout"). The ECO stage, its patches and scripts were
+retired from the head in release 1.2, so the files named here are those of commit d2e5607, which
+``make release RELEASE=1.1`` checks out and builds. The picture ``eco_cells.png`` beside this record was
+drawn at that commit by ``make doc/eco_cells.png`` (``flow/eco_picture.py``).
 
 The patch
 ---------
@@ -62,7 +65,7 @@ What the stage did
      - 29 s (4 threads, 8 for detailed routing)
 
 The register landed in the empty strip, the compares and joins between the CFAR's power memories and the
-decode beside the register file (``doc/eco_cells.png``, red for the logic, yellow for the register).
+decode beside the register file (``eco_cells.png`` beside this record, red for the logic, yellow for the register).
 
 Timing and clocks
 -----------------
