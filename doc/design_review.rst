@@ -174,6 +174,26 @@ the records of release 1.1. Every fix is now part of the specification. Bench ru
        keeps the saturated report.
      - ``+test=floor_tied``, ``+test=floor_plateau``, and the mutant run on the patch
        (``make eco-floor-mutant``)
+   * - P1
+     - The release 1.1 bench was built by the simulator into one C++ function of 32 MB, because every test,
+       and the stop logic in ``fail`` at each of its 2,311 call sites, was copied into the one process that
+       ran the tests. The sign-off's ``--only design,bench`` took 957 s where the 1.0 bench took about a
+       minute, the floor bench check 3,844 s of the 1.1 release run, and CI 2,237 s against its 20 minutes.
+     - moderate
+     - Each test runs in a forked process of its own, and ``fail`` only counts and prints, while a process of
+       its own stops the run after ten failures. The tests, runs and checks are those of 1.1.
+     - ``--only design,bench`` 48 s, largest generated file 1.4 MB (testbench notes, section "Build time");
+       CI's time (run record "Release 1.2 layout")
+   * - P2
+     - A candidate at exactly the floor existed only at beams 1, 3 and 7, so a floor compare made P > F in
+       another beam passed every run. 0x007 was not among the reset_reg run's cut-off writes, and the
+       start-state runs skipped the floor tests.
+     - moderate
+     - ``floor_beams`` (run ``wrap,floor_beams``) sets the floor at exactly a candidate's power at beams 0, 2,
+       4, 5 and 6. ``reset_reg`` cuts CFAR_FLOOR writes off at twelve offsets. ``make sim-start`` runs every
+       floor test from all ones and all zeros.
+     - ``make floor-beam-mutant``, which fails a run for the compare made P > F in each beam alone;
+       ``+test=reset_reg``; ``make sim-start``
    * - Q1
      - Release 1.1's setup margin was +25.8 ps against 1.0's +79.7 ps, through the read multiplexer, then the
        ECO's join, into ``held_rdata[3]``. The own clock report read 74.7 ps of skew and 333.5 ps of insertion

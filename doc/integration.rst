@@ -10,7 +10,8 @@ Outline and pins
 
 The outline is fixed at RTL freeze: a die of 227.136 x 152.820 um, (0, 0) to (227.136, 152.820), with the
 core at (2.160, 2.160) to (224.964, 150.660). Every signal pin is a 0.024 x 0.084 um rectangle on the die's
-edge. Exact positions are in the abstract.
+edge. Exact positions are in the abstract. Since release 1.2 the pins are held at release 1.1's places, so the
+abstract has not changed since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +190,7 @@ Scan
    * - 0 to 16
      - ``scan_in[16:0]`` to ``scan_out[16:0]``
      - clk_smp
-     - 969 (14 chains) or 970 (3 chains), 16,476 in all
+     - 970 (15 chains) or 971 (2 chains), 16,492 in all
    * - 17
      - ``scan_in[17]`` to ``scan_out[17]``
      - clk_reg
@@ -205,11 +206,12 @@ flow's report of the chains. Every chain is shifted through end to end on the fi
 Hand-off views
 ==============
 
-``make handoff`` builds the views of each release from its routed block and packs them into
-``build/handoff/1.1/`` (release 1.1, from the ECO database) and ``build/handoff/1.0/``, with the clock
-arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists each
-file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
-timing models committed under ``views/floor/`` (1.1) and ``views/`` (1.0) equal to the built ones.
+``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.2/``, with the
+clock arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists
+each file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
+timing models committed under ``views/`` equal to the built ones. ``make release`` checks an earlier
+release's commit out under the build folder and runs its own make there, whose ``make handoff`` builds that
+release's packages.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +263,25 @@ arrivals at the port registers moved by 0.1 ps at most (clk_smp 262.9 ps at SS a
 means, from the 1.1 package), and the port budgets and the chip constraints of the reset pins are those of
 1.0. The timing models are written anew from the ECO database, and ``make check-models`` holds them to it
 as it holds 1.0's to the 1.0 database.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and a new layout in the same outline. The ports, the pins and
+their order, the supply straps and the reserved M7 tracks are those of 1.1, and the 1.2 abstract is byte for
+byte the 1.1 abstract. What changes at the boundary:
+
+- Clock arrivals at the port registers (nominal means from the packages): clk_smp 262.6 ps at SS and
+  167.1 ps at FF (1.1: 262.9 and 169.7 ps), clk_reg 101.7 ps at SS and 60.7 ps at FF (1.1: 111.4 and
+  66.9 ps). The chip's clk_reg balance should follow the 9.7 ps earlier arrival.
+- Timing models. Every arc is written anew from the new layout, so the chip must be timed again with the 1.2
+  models. At SS the setup of ``smp_data`` grew by up to 71 ps and the clock-to-output of ``rpt_valid`` and
+  ``rpt_data`` by up to 42 ps. The register port's and the scan ports' registers and chain ends are placed
+  anew, so their figures moved further: the latest ``reg_rdata`` clock-to-output by up to +223 ps within its
+  3.6 ns budget, and the ``scan_out`` clock-to-output by up to -270 ps. The sign-off's port checks hold every
+  port to its budget.
+- Reset pins. The bounds that the chip must add (section "Timing models") are 784.1 ps on ``rst_smp_n`` and
+  950.1 ps on ``rst_reg_n`` at SS, and 855.4 and 964.1 ps at FF (1.1: 785.1, 938.4, 858.0 and 957.0 ps).
 
 Timing models
 =============
