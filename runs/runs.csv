@@ -22,3 +22,10 @@ eco_floor_budgets,route,5.1,0.0,-0.8,0,0,,,ECO logic synthesized with 300 to 400
 eco_floor,route,12.9,0.0,15.9,0,0,16906,68493,release 1.1 ECO as it stands: 320 cells of ECO logic and 3 of repair added to the 1.0 database; no 1.0 cell moved or removed; 254 1.0 nets rewired (92 routed anew); 96 of them and the trunk net changed on M6/M7 and no unchanged net; first route -7.8 ps setup and -0.8 ps hold before repair of the new paths
 floor_record,signoff,25.8,0.0,,0,0,,,floor level's figures recorded (signoff --record --only bench size placement routing power slack exceptions constrained); hold +10.8 ps worst of all modes
 release_1_1,signoff,25.8,0.0,15.4,0,0,16906,68493,make signoff at the release bars from a clean clone at d2e5607 (release 1.1): SIGNOFF PASS danube_acq (30 passed; 1.0 figures unchanged) and SIGNOFF PASS danube_acq_floor (31 passed) on the ECO database; own scripts on both databases and the floor checks (except list; equivalence in two proofs; start-state; floor mutant) all passed (sign-off failures: none; exit 0 in 10133 s); hold +10.8 ps in shift at FF; clock report 74.7 ps skew and 333.5 ps insertion on the ECO database
+fresh_first,route,41.4,0.0,15.4,0,0,16695,,release 1.2 sources through the 1.0 scripts: repair stopped at its 10 ps margin; own clock report 63.4 ps skew and 326.1 ps insertion (west fold memory late); rules report failed (clknet_leaf_7_clk_smp 0.524 um on M5); 200 of 220 signal pins moved by the pin placer
+fresh_margins,route,83.5,0.0,11.4,0,0,16711,,setup repaired to 40 ps after the tree and 70 ps after routing; clock report 66.0 / 326.5 ps; rules report still failing
+fresh_memory_net,route,85.0,0.0,16.2,0,0,16606,,margins and each memory on the tree net that brings its pin nearest the registers' mean arrival; clock report 58.3 / 317.8 ps; the one trunk net routed again alone passes the rules report
+fresh_floorplan_pins,route,91.9,0.0,16.1,0,0,16644,,pins frozen from release 1.1's floorplan; clock report 46.1 / 299.3 ps; the abstract's 36 scan pins still differ (placed before the stitch in that floorplan)
+fresh_placed_pins,route,88.5,0.0,15.8,0,0,16690,,pins frozen from release 1.1's placed layout and kept by the stitch; abstract equal to 1.1's; clock report 73.9 / 298.2 ps (west fold memory 62 ps early with only early leaves within 40 um)
+fresh_memory_distance,route,89.8,0.0,14.4,0,0,16723,65975,nets beyond 40 um allowed to a memory at 1 ps per um; clock report 33.4 / 301.1 ps; rules report 0; the release 1.2 layout
+record_1_2,signoff,95.8,0.0,15.8,0,0,,,release 1.2 figures recorded (signoff --record --only bench size placement routing power slack exceptions constrained); hold +15.8 ps worst of all modes
