@@ -173,7 +173,7 @@ the records of release 1.1. Every fix is now part of the specification. Bench ru
        in all), and with F = 9,331, which drops them (three). ``+test=floor_plateau`` sets F = 65,535 and
        keeps the saturated report.
      - ``+test=floor_tied``, ``+test=floor_plateau``, and the mutant run on the patch
-       (``make eco-floor-mutant``)
+       (``make eco-floor-mutant`` in release 1.1, now ``make floor-mutant``)
    * - P1
      - The release 1.1 bench was built by the simulator into one C++ function of 32 MB, because every test,
        and the stop logic in ``fail`` at each of its 2,311 call sites, was copied into the one process that

@@ -59,7 +59,7 @@ Signals of the block use M1 to M7, and its supply straps M8 and M9. Every third 
    * - M1 to M6
      - nothing; the abstract obstructs them over the die but for a window at each pin
 
-The rules report in the hand-off package shows no block shape on a reserved track (0 of 14,670 M7 shapes),
+The rules report in the hand-off package shows no block shape on a reserved track (0 of 14,434 M7 shapes),
 and ``make check-abstract`` shows every reserved track open in the abstract.
 
 Supply
@@ -91,8 +91,8 @@ above.
      - 21
 
 The static IR-drop limit is 2.5% per rail, and the block, being one flat level, takes the whole budget. The
-sign-off reads 2.11% with every strap of the top layer fed, at the sustained workload's power (82.4 mW,
-run record "Sign-off from a clean checkout"). That leaves 0.39% of the budget for the drop in the chip's
+sign-off reads 2.10% with every strap of the top layer fed, at the sustained workload's power (82.3 mW,
+run record "Sign-off from a clean checkout"). That leaves 0.40% of the budget for the drop in the chip's
 grid down to the block's straps. The power
 analysis counts 2.5 mW for each 128x64 macro and 5 mW for each 256x128 macro.
 
@@ -118,35 +118,35 @@ constraints' on-chip-variation derates.
    * - clk_smp
      - SS
      - 140
-     - 232.4
-     - 270.1
-     - 262.8
-     - 256.4
+     - 236.3
+     - 275.8
+     - 262.6
+     - 253.7
    * - clk_smp
      - FF
      - 140
-     - 149.9
-     - 179.3
-     - 169.6
-     - 168.0
+     - 150.7
+     - 176.2
+     - 167.1
+     - 163.6
    * - clk_reg
      - SS
-     - 80
-     - 105.6
-     - 112.1
-     - 111.4
-     - 110.6
+     - 81
+     - 95.4
+     - 102.7
+     - 101.7
+     - 99.1
    * - clk_reg
      - FF
-     - 80
-     - 63.6
-     - 67.4
-     - 66.9
-     - 67.1
+     - 81
+     - 56.8
+     - 61.6
+     - 60.7
+     - 59.5
 
 The last column is the mean arrival at the port registers in the sign-off's own timing, with its own
-extraction. The two readings differ by up to 6.4 ps. The clk_smp insertion delay over every register is
-at most 350 ps by target: 306.6 ps at SS in the project's clock report.
+extraction. The two readings differ by up to 8.9 ps. The clk_smp insertion delay over every register is
+at most 350 ps by target: 301.1 ps at SS in the project's clock report.
 
 Resets
 ======
@@ -292,9 +292,9 @@ timing figures that rest on the SRAM macros' typical-only Liberty views are esti
 
 ``make check-models`` compares every setup, hold and clock-to-output figure of every port, and each
 clock's insertion delay and minimum period, with the routed block's own timing at the same corner, and
-then times each model in a top of its ports with the constraints below. At commit 63ea5ee every figure
-of both models lies within 1 ps of the block's where the model is looser and 2 ps where it is stricter
-(run record "Timing models against the routed block"). ``make check-models-selftest`` plants faults in
+then times each model in a top of its ports with the constraints below. Every figure of both 1.2 models
+lies within 1 ps of the block's where the model is looser and 2 ps where it is stricter (872 figures a
+corner, no miss; the method is in the run record "Timing models against the routed block"). ``make check-models-selftest`` plants faults in
 copies of a model and must see each found.
 
 The models' clock-to-output and clock insertion delays are nominal, while their setup and hold checks
@@ -319,20 +319,20 @@ the chip must add the bound.
      - constraint the chip must apply
    * - ``rst_smp_n``
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` to ``u_rst_smp.stage1*/D``
-     - setup to clk_smp of -100.6 ps at SS and -80.2 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 785.1 ps at SS and 858.0 ps at FF, and
+     - setup to clk_smp of -58.4 ps at SS and -61.2 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 784.1 ps at SS and 855.4 ps at FF, and
        ``set_false_path -hold``, both to the pin
    * - ``rst_reg_n``
      - the same to ``u_rst_reg.stage1*/D``
-     - setup to clk_reg of 57.6 ps at SS and 16.3 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 938.4 ps at SS and 957.0 ps at FF, and
+     - setup to clk_reg of 38.1 ps at SS and 10.4 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 950.1 ps at SS and 964.1 ps at FF, and
        ``set_false_path -hold``, both to the pin
 
 Setup and hold figures are for a rising pin. The timer subtracts the model's setup arc from a
 ``set_max_delay`` to the pin, so each value is the latest arrival that the block's bound allows at the
 pin, counted from the reset's source with clock latency ignored, plus that arc. The latest arrivals are
-885.7 ps on ``rst_smp_n`` and 880.8 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
-path from the pin to the first stage with its setup time (114.3 ps and 119.2 ps). A chip with one set of
+842.6 ps on ``rst_smp_n`` and 912.0 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
+path from the pin to the first stage with its setup time (157.4 ps and 88.0 ps). A chip with one set of
 constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
 prints these values for the current layout.
 
@@ -342,8 +342,8 @@ Figures on typical-only memory views
 The kit gives the two memory macros a typical Liberty view only, which the flow, the sign-off and the models
 use at every corner with a 10% derate on the macros' delays. These figures rest on it and are estimates:
 
-- the setup and hold slack of every path into or out of a memory (worst +189.7 ps setup out of a fold
-  memory, +22.4 ps hold into a fold or power memory; run record "Worst paths"), and the memories' minimum
+- the setup and hold slack of every path into or out of a memory (worst +216.9 ps setup out of a power
+  memory, +23.4 ps hold into a power memory; run record "Release 1.2 layout"), and the memories' minimum
   period;
 - none of the models' arcs, since every path from or to a port ends at a register;
 - the memories' power, which is the specification's fixed 2.5 or 5 mW a macro rather than the views', and

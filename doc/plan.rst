@@ -796,9 +796,9 @@ Release 1.2 takes release 1.1's change into the sources and lays the block out a
 The function is exactly 1.1's.
 
 - Sources. The four patches of release 1.1 were applied to ``rtl/``, ``model/``, ``tb/`` and
-  ``tests/cases/``, and the design description takes the floor level's twelve bench runs. The ECO stage, its
-  patches, scripts, sign-off configuration and views are retired from the head. ``make release`` rebuilds a
-  named release from its commit in a worktree under the build folder.
+  ``tests/cases/``, and the design description takes the twelve bench runs of release 1.1's sign-off. The
+  ECO stage, its patches, scripts, sign-off configuration and views are retired from the head.
+  ``make release`` rebuilds a named release from its commit in a worktree under the build folder.
 - Layout. The whole flow runs from the new RTL: the same die, core, macro places and orientations, halos,
   stripes and regions as the 1.0 scripts set them, the pins of release 1.1 (section "Floorplan"), and the
   clock tree built anew.
@@ -808,7 +808,7 @@ The function is exactly 1.1's.
   placement the west fold memory's only near leaves came 62 ps early.
 - Repair. Setup is repaired with 40 ps in hand after the tree and 70 ps on the routed estimate and on
   extracted wires, in place of 10 ps. A repair to 10 ps left the fresh layout at +41.4 ps in the flow's timing,
-  where release 1.0 had reached +67.0 ps by chance of placement.
+  where release 1.0's layout had reached +67.0 ps with the same margin.
 - Trunk pin access. A trunk net whose lower-layer segment to a pin is longer than the rules report's 0.5 um
   allowance is routed again alone after detailed routing. One such net (0.524 um on M5) failed the rules
   report on the first fresh layout.

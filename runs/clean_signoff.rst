@@ -6,7 +6,49 @@ Sign-off from a clean checkout
 which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
 abstract's check and the clock report's read-back of the extraction; at commit bf50a31, which adds
 the ECO stage (not on the sign-off's path) and documents; at commit 09c20be, release 1.0, at the
-release bars; and at commit d2e5607, release 1.1, on both levels.
+release bars; at commit d2e5607, release 1.1, on both levels; and at commit 4ce448e, release 1.2.
+
+Release 1.2 run (commit 4ce448e)
+--------------------------------
+
+Commit 4ce448e holds release 1.2: the floor in the sources, the restructured bench, the floor ECO stage
+retired, the frozen pins and the new clock-tree, repair and route steps (run record "Release 1.2 layout").
+The clone's build folder was empty. The flow to GDS took about four minutes (synthesis 10 s, placement
+53 s, tree 73 + 8 s, global route 26 s, detailed route 33 s, GDS 16 s), then the hand-off package, and then
+``make release RELEASE=1.1 RELEASE_TARGET=place`` rebuilt release 1.1's placed layout, the frozen table's
+start, in a worktree under the build folder (its synthesized netlist: md5 4bb3105a50a267661190a3f7c015bc24,
+the 1.0 netlist). The run took 4,660 s::
+
+    sign-off command: exit 0 in 4209 s, SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna,
+    levels, faults
+    PASS  frozen       4 of 4 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_surface_cycles=8128 synth_cells=53077 die_area_um2=34711 core_area_um2=33086
+    cell_area_um2=10912 wire_length_um=4.7433e+05 power_mw=82.314 period_ns=1.0016
+    setup_slack_ns=0.095843 hold_slack_ns=0.015844 timed_endpoints=68556 exceptions=20
+    rules report: pass
+    clk_smp_skew_ps 33.4 limit 80 pass
+    clk_smp_insertion_ps 301.1 limit 350 pass
+    slvt_percent 10.44 limit 35 pass
+    SCAN PASS 18 chains
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    floorplan check: pass
+    abstract check: PASS
+    model check: PASS at SS and FF, as Liberty and in a top
+    GROUP array register to register: slack 94.9 ps (setup, func SS)
+    sign-off failures: none
+    make signoff exit 0 in 4660 s
+
+The report's release flag is set and its verdict PASS. The frozen check found 0 changes on ports, pins,
+pin order and outline against release 1.1's placed layout. The final DEF is byte for byte the working
+build's, and the package's manifest equals the working build's in every file but the GDS, which carries
+its time of writing. The sign-off figures equal those of the recorded run (``runs.csv`` row
+``record_1_2``): setup +95.8 ps (func SS), +664.7 ps (shift SS), hold +15.8 ps (func and shift FF), skew
+32.8 ps, port registers within 15.4 ps (func) and 23.5 ps (shift) of the mean, IR drop 2.10% (VDD) and
+1.19% (VSS), DRC 0, LVS pass, 82.3 mW, 62,095 placed cells, 100% line and branch coverage, 29 of 30 and
+20 of 20 mutants. The bench check ended 1,718 s into the sign-off command's run (the floor level's ended
+3,844 s into its run in the 1.1 release run), gatesim, which repeats the twelve runs on both netlists from
+four starts, at 3,895 s, and the mutants at 4,196 s.
 
 Release 1.1 run (commit d2e5607)
 --------------------------------

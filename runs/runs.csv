@@ -29,3 +29,4 @@ fresh_floorplan_pins,route,91.9,0.0,16.1,0,0,16644,,pins frozen from release 1.1
 fresh_placed_pins,route,88.5,0.0,15.8,0,0,16690,,pins frozen from release 1.1's placed layout and kept by the stitch; abstract equal to 1.1's; clock report 73.9 / 298.2 ps (west fold memory 62 ps early with only early leaves within 40 um)
 fresh_memory_distance,route,89.8,0.0,14.4,0,0,16723,65975,nets beyond 40 um allowed to a memory at 1 ps per um; clock report 33.4 / 301.1 ps; rules report 0; the release 1.2 layout
 record_1_2,signoff,95.8,0.0,15.8,0,0,,,release 1.2 figures recorded (signoff --record --only bench size placement routing power slack exceptions constrained); hold +15.8 ps worst of all modes
+release_1_2,signoff,95.8,0.0,15.8,0,0,16723,65975,make signoff at the release bars from a clean clone at 4ce448e (release 1.2): SIGNOFF PASS danube_acq (31 passed; frozen ports pins pin order and outline against release 1.1's placed layout unchanged); own scripts all passed (sign-off failures: none; exit 0 in 4660 s); hold +15.8 ps in func and shift at FF; clock report 33.4 ps skew and 301.1 ps insertion
