@@ -232,7 +232,8 @@ check-floorplan-selftest: $(BUILD)/place.odb
 # insertion delay, the SLVT share and the scan shift through every chain (its recipe is in tools/tools.mk).
 # Each has a self-test that plants one fault in a copy of its input and must see it fail.
 .PHONY: signoff rules-report rules-report-selftest clock-report clock-report-selftest slvt-share slvt-share-selftest
-.PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest check-floorplan-die-selftest
+.PHONY: scan-shift scan-shift-selftest check-floorplan-outline-selftest check-floorplan-die-selftest \
+	check-floorplan-macro-selftest
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
 SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract check-models \
@@ -344,6 +345,19 @@ check-floorplan-die-selftest: $(BUILD)/place.odb
 		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(CHECKS)/floorplan_selftest/die.txt
 	grep -E "is not the frozen die" $(CHECKS)/floorplan_selftest/die.txt
 	grep -E "die area .* is above 34711" $(CHECKS)/floorplan_selftest/die.txt
+
+# The floorplan check must refuse a fold macro moved off the plan's place by one site (0.054 um, the kit's
+# asap7sc7p5t site) to the east.
+check-floorplan-macro-selftest: $(BUILD)/place.odb
+	@mkdir -p $(CHECKS)/floorplan_selftest
+	grep -A2 '^SITE asap7sc7p5t' $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef | grep -q 'SIZE 0.054 BY 0.270 ;'
+	awk '!moved && $$3 == "fakeram7_128x64" && $$6 == "(" { $$7 += 54; moved = 1; print "moved", $$2 > "/dev/stderr" } \
+		{ print } END { exit !moved }' $(BUILD)/place.def > $(CHECKS)/floorplan_selftest/moved_macro.def
+	! cmp -s $(BUILD)/place.def $(CHECKS)/floorplan_selftest/moved_macro.def
+	! python3 checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def --placed $(CHECKS)/floorplan_selftest/moved_macro.def \
+		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) > $(CHECKS)/floorplan_selftest/macro.txt
+	grep -E "^FAIL placed: macro u_fold\.u_fold_ram[0-7]\.u_ram at \([0-9.]+, [0-9.]+\) is not at the plan's place" \
+		$(CHECKS)/floorplan_selftest/macro.txt
 
 # WORST PATHS
 # The worst path of each group (the array, each memory kind both ways, each port group) on the routed

@@ -2,6 +2,7 @@
 """Hold the placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -15,6 +16,56 @@ DIE_WIDTH_GRID = 192  # database units, three M7 pitches
 FROZEN_DIE = (0.0, 0.0, 227.136, 152.820)
 FROZEN_CORE = (2.160, 2.160, 224.964, 150.660)
 DIE_AREA_MAX_UM2 = 34711
+# The layout frozen with the outline, in database units (1,000 a micron), as release 1.1's floorplan and placed
+# layout have it and release 1.2's keep it: the ten macros' places and orientations (the plan's section
+# "Floorplan", whose table they are; flow/floorplan.tcl computes them), the rows and the tracks. Each macro is
+# (master, x, y, orientation), its placement status FIXED; DEF's FN is the plan's MY and N its R0.
+FROZEN_UNITS = 1000
+FROZEN_MACROS = {
+    "u_fold.u_fold_ram0.u_ram": ("fakeram7_128x64", 2160, 25920, "FN"),
+    "u_fold.u_fold_ram1.u_ram": ("fakeram7_128x64", 2160, 51840, "FN"),
+    "u_fold.u_fold_ram2.u_ram": ("fakeram7_128x64", 2160, 77760, "FN"),
+    "u_fold.u_fold_ram3.u_ram": ("fakeram7_128x64", 2160, 103680, "FN"),
+    "u_fold.u_fold_ram4.u_ram": ("fakeram7_128x64", 44928, 25920, "N"),
+    "u_fold.u_fold_ram5.u_ram": ("fakeram7_128x64", 44928, 51840, "N"),
+    "u_fold.u_fold_ram6.u_ram": ("fakeram7_128x64", 44928, 77760, "N"),
+    "u_fold.u_fold_ram7.u_ram": ("fakeram7_128x64", 44928, 103680, "N"),
+    "u_power.u_power_ram0.u_ram": ("fakeram_256x128", 165456, 32400, "FN"),
+    "u_power.u_power_ram1.u_ram": ("fakeram_256x128", 208244, 32400, "N"),
+}
+FROZEN_MACRO_STATUS = "FIXED"
+# The rows: 550 of site asap7sc7p5t from y = 2160 every 270, N and FS in turn from the south, each cut around
+# the macros into pieces of DO sites BY 1 STEP 54 0. Each band is (first row's y, last row's y, its pieces as
+# (x, sites)); 1,262 rows in all. The row names are not held.
+FROZEN_ROW_SITE = "asap7sc7p5t"
+FROZEN_ROW_HEIGHT = 270
+FROZEN_SITE_WIDTH = 54
+FROZEN_ROW_BANDS = [
+    (2160, 23490, [(2160, 4126)]),
+    (23760, 29970, [(21060, 402), (63828, 2984)]),
+    (30240, 118530, [(21060, 402), (63828, 1842), (184356, 402)]),
+    (118800, 127170, [(21060, 402), (63828, 2984)]),
+    (127440, 150390, [(2160, 4126)]),
+]
+FROZEN_ROW_COUNT = 1262
+# The TRACKS lines, as (layer, axis, start, count, step), compared as a multiset: the kit's track script writes
+# M2's vertical tracks seven times over.
+FROZEN_TRACKS = [
+    ("Pad", "X", 116, 2838, 80), ("Pad", "Y", 116, 1909, 80),
+    ("M9", "X", 116, 2838, 80), ("M9", "Y", 116, 1909, 80),
+    ("M8", "X", 116, 2838, 80), ("M8", "Y", 116, 1909, 80),
+    ("M7", "X", 96, 1183, 192), ("M7", "X", 160, 1183, 192), ("M7", "Y", 16, 2388, 64),
+    ("M6", "X", 60, 4731, 48), ("M6", "Y", 16, 2388, 64),
+    ("M5", "X", 12, 4732, 48), ("M5", "Y", 12, 3184, 48),
+    ("M4", "X", 45, 6308, 36), ("M4", "Y", 12, 3184, 48),
+    ("M3", "X", 9, 6309, 36), ("M3", "Y", 9, 4245, 36),
+] + [("M2", "X", 9, 6309, 36)] * 7 + [
+    ("M2", "Y", 45, 566, 270), ("M2", "Y", 81, 566, 270), ("M2", "Y", 117, 566, 270),
+    ("M2", "Y", 153, 566, 270), ("M2", "Y", 189, 566, 270), ("M2", "Y", 225, 566, 270),
+    ("M2", "Y", 270, 565, 270),
+    ("M1", "X", 9, 6309, 36), ("M1", "Y", 9, 4245, 36),
+]
+FROZEN_SHOWN = 5  # differences of rows or tracks listed one by one, the rest counted
 MIN_ROW_WIDTH = 14000
 MIN_HALO = 2000
 MAX_CHAIN = 1050  # "at most about 1,000" flops
@@ -76,6 +127,27 @@ def read_def(path, placed):
         rows.append((int(x), int(y), int(count) * int(step)))
     tracks = [(axis, int(start), int(count), int(step), layer) for axis, start, count, step, layer in
               re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)\s*;", text, re.M)]
+    # Every ROW and TRACKS statement as written, for the frozen layout; one that cannot be read is a fault.
+    statements = {"ROW": [], "TRACKS": []}
+    in_properties = False
+    for number, line in enumerate(text.splitlines(), 1):
+        if re.match(r"\s*(END\s+)?PROPERTYDEFINITIONS\b", line):
+            in_properties = not line.split()[0] == "END"
+        keyword = re.match(r"\s*(ROW|TRACKS)\b", line)
+        if not keyword or in_properties:
+            continue
+        if keyword.group(1) == "ROW":
+            match = re.fullmatch(r"\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(N|S|E|W|FN|FS|FE|FW)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                                 r"\s+STEP\s+(\d+)\s+(\d+)\s*;\s*", line)
+            shape = match and (match.group(1),) + tuple(int(v) for v in match.group(2, 3)) + (match.group(4),) \
+                + tuple(int(v) for v in match.group(5, 6, 7, 8))
+        else:
+            match = re.fullmatch(r"\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)\s*;\s*", line)
+            shape = match and (match.group(5), match.group(1)) + tuple(int(v) for v in match.group(2, 3, 4))
+        if shape:
+            statements[keyword.group(1)].append(shape)
+        else:
+            fault("%s: cannot read %s line %d: %s" % (path, keyword.group(1), number, " ".join(line.split())[:80]))
     components = {}
     for entry in section(text, "COMPONENTS").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
@@ -111,7 +183,8 @@ def read_def(path, placed):
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body[1])) if len(body) > 1 else set()
         nets[unescape(match.group(1))] = (connections, layers)
     return {"units": units, "die": die, "rows": rows, "tracks": tracks, "components": components, "pins": pins,
-            "blockages": blockages, "special": special, "nets": nets}
+            "blockages": blockages, "special": special, "nets": nets, "row_lines": statements["ROW"],
+            "track_lines": statements["TRACKS"]}
 
 
 def read_rules(path):
@@ -159,6 +232,65 @@ def check_frozen_outline(layout, label):
     if any(abs(a - b) > 0.5 / units for a, b in zip(core, FROZEN_CORE)):
         fault("%s: core (%.3f, %.3f) to (%.3f, %.3f) is not the frozen core (%.3f, %.3f) to (%.3f, %.3f)"
               % ((label,) + core + FROZEN_CORE))
+
+
+def frozen_rows():
+    rows = []
+    for first, last, pieces in FROZEN_ROW_BANDS:
+        for y in range(first, last + 1, FROZEN_ROW_HEIGHT):
+            orient = "N" if (y - FROZEN_ROW_BANDS[0][0]) // FROZEN_ROW_HEIGHT % 2 == 0 else "FS"
+            rows += [(FROZEN_ROW_SITE, x, y, orient, sites, 1, FROZEN_SITE_WIDTH, 0) for x, sites in pieces]
+    if len(rows) != FROZEN_ROW_COUNT:
+        sys.exit("floorplan_check: the frozen row bands give %d rows, not %d" % (len(rows), FROZEN_ROW_COUNT))
+    return rows
+
+
+def compare_frozen(label, what, found, wanted, show):
+    """Faults for the statements of found and wanted (lists, compared as multisets) that differ."""
+    missing = list((collections.Counter(wanted) - collections.Counter(found)).elements())
+    extra = list((collections.Counter(found) - collections.Counter(wanted)).elements())
+    for shape in missing[:FROZEN_SHOWN]:
+        fault("%s: the plan's %s %s is missing" % (label, what, show(shape)))
+    for shape in extra[:FROZEN_SHOWN]:
+        fault("%s: %s %s is not the plan's" % (label, what, show(shape)))
+    if len(missing) > FROZEN_SHOWN or len(extra) > FROZEN_SHOWN:
+        fault("%s: in all, %d of the plan's %d %s lines are missing and %d %s lines are not the plan's"
+              % (label, len(missing), len(wanted), what, len(extra), what))
+
+
+def check_frozen_layout(layout, label):
+    """The macros' places and orientations, the rows and the tracks against the plan's."""
+    units = layout["units"]
+    if units != FROZEN_UNITS:
+        fault("%s: %d database units a micron, not the plan's %d; macros, rows and tracks not compared" % (label, units, FROZEN_UNITS))
+        return
+    for name, (master, x, y, orient) in sorted(FROZEN_MACROS.items()):
+        component = layout["components"].get(name)
+        if component is None:
+            fault("%s: macro %s is missing, the plan's %s at (%.3f, %.3f) %s" % (label, name, master, x / units, y / units, orient))
+            continue
+        if component["master"] != master:
+            fault("%s: macro %s is a %s, not the plan's %s" % (label, name, component["master"], master))
+        if component["status"] != FROZEN_MACRO_STATUS:
+            fault("%s: macro %s is %s, not %s" % (label, name, component["status"], FROZEN_MACRO_STATUS))
+        if (component["x"], component["y"]) != (x, y):
+            place = "unplaced" if component["x"] is None else "at (%.3f, %.3f)" % (component["x"] / units, component["y"] / units)
+            fault("%s: macro %s %s is not at the plan's place (%.3f, %.3f)" % (label, name, place, x / units, y / units))
+        if component["x"] is not None and component["orient"] != orient:
+            fault("%s: macro %s orientation %s is not the plan's %s" % (label, name, component["orient"], orient))
+    plan_masters = {master for master, _, _, _ in FROZEN_MACROS.values()}
+    macros = sorted(name for name, c in layout["components"].items()
+                    if c["master"] in plan_masters or c["master"].startswith("fakeram"))
+    for name in macros:
+        if name not in FROZEN_MACROS:
+            fault("%s: macro %s (%s) is not in the plan" % (label, name, layout["components"][name]["master"]))
+    wanted_rows = frozen_rows()
+    compare_frozen(label, "ROW", layout["row_lines"], wanted_rows, lambda r: "%s %d %d %s DO %d BY %d STEP %d %d" % r)
+    compare_frozen(label, "TRACKS", layout["track_lines"], FROZEN_TRACKS,
+                   lambda t: "%s %d DO %d STEP %d LAYER %s" % (t[1], t[2], t[3], t[4], t[0]))
+    print("%s: %d macros, %d rows and %d TRACKS lines against the plan's %d, %d and %d"
+          % (label, len(macros), len(layout["row_lines"]), len(layout["track_lines"]), len(FROZEN_MACROS), len(wanted_rows),
+             len(FROZEN_TRACKS)))
 
 
 def check_outline(layout, masters, label):
@@ -384,6 +516,8 @@ def main():
     placed = read_def(args.placed, True)
     check_frozen_outline(floorplan, "floorplan")
     check_frozen_outline(placed, "placed")
+    check_frozen_layout(floorplan, "floorplan")
+    check_frozen_layout(placed, "placed")
     check_outline(floorplan, masters, "floorplan")
     macros = check_macros(placed, masters)
     if macros:

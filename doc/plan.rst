@@ -529,6 +529,61 @@ stitched. The sign-off's frozen table holds ports, pins, pin order and outline t
 - North middle. ``acq_regport`` and ``acq_regs``. Configuration fans out west (trims), to the sequencer (code)
   and east (CFAR and NCI).
 
+The macros' places, which ``flow/floorplan.tcl`` computes, are those of release 1.1's layout, kept since.
+The place is the macro's lower-left corner in um, and the orientation is followed by its DEF name. The
+floorplan check holds the floorplan and the placed layout to this table: each macro's master, place and
+orientation, and its status FIXED. It also holds their rows (550 rows from y = 2.160 um, cut around the macros
+into 1,262) and their TRACKS lines to release 1.1's. ``make check-floorplan-macro-selftest`` sees the check
+fail with a fold macro moved by one site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - master
+     - place (um)
+     - orientation
+   * - ``u_fold.u_fold_ram0.u_ram``
+     - fakeram7_128x64
+     - 2.160, 25.920
+     - MY (FN)
+   * - ``u_fold.u_fold_ram1.u_ram``
+     - fakeram7_128x64
+     - 2.160, 51.840
+     - MY (FN)
+   * - ``u_fold.u_fold_ram2.u_ram``
+     - fakeram7_128x64
+     - 2.160, 77.760
+     - MY (FN)
+   * - ``u_fold.u_fold_ram3.u_ram``
+     - fakeram7_128x64
+     - 2.160, 103.680
+     - MY (FN)
+   * - ``u_fold.u_fold_ram4.u_ram``
+     - fakeram7_128x64
+     - 44.928, 25.920
+     - R0 (N)
+   * - ``u_fold.u_fold_ram5.u_ram``
+     - fakeram7_128x64
+     - 44.928, 51.840
+     - R0 (N)
+   * - ``u_fold.u_fold_ram6.u_ram``
+     - fakeram7_128x64
+     - 44.928, 77.760
+     - R0 (N)
+   * - ``u_fold.u_fold_ram7.u_ram``
+     - fakeram7_128x64
+     - 44.928, 103.680
+     - R0 (N)
+   * - ``u_power.u_power_ram0.u_ram``
+     - fakeram_256x128
+     - 165.456, 32.400
+     - MY (FN)
+   * - ``u_power.u_power_ram1.u_ram``
+     - fakeram_256x128
+     - 208.244, 32.400
+     - R0 (N)
+
 The routed layout leaves a strip about 36 um wide, at x = 125 to 162 um over nearly the core's height, empty
 between the array and the west power macro (the density picture beside the layout picture; about 5,300 um2,
 16% of the core). The beam tiles hold 21,890 of the 64,290 placed cells and lie at x = 64 to 123 um, the west
