@@ -237,7 +237,7 @@ check-floorplan-selftest: $(BUILD)/place.odb
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
 SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract check-models \
-	worst-paths
+	worst-paths power-table
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_BROKEN_CHAIN := 5
 SLVT_MAX_PERCENT := 35
@@ -324,6 +324,43 @@ slvt-share-selftest:
 		> $(CHECKS)/slvt_selftest/share.txt
 	cat $(CHECKS)/slvt_selftest/share.txt
 	grep -q "^slvt_percent .* FAIL" $(CHECKS)/slvt_selftest/share.txt
+
+# The power of the sign-off run by unit and by kind (clock, sequential, combinational, macro) from its
+# power/instances.tsv, every line read, the kinds, parts, total and counts held to the run's report.json;
+# the IR figures per macro are the limits file's. POWER_BASELINE=DIR, a sign-off run folder, is printed
+# beside with the change (POWER_LABEL and POWER_BASELINE_LABEL name the two).
+.PHONY: power-table power-table-selftest
+POWER_BASELINE :=
+POWER_LABEL := run
+POWER_BASELINE_LABEL := baseline
+POWER_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join("%s=%s" % item for item in \
+	tomllib.load(open("signoff/$(TOP).limits.toml", "rb"))["power"]["macro_mw"].items()))')
+POWER_TABLE = python3 checks/power_table.py $(addprefix --macro-mw ,$(POWER_MACRO_MW))
+power-table:
+	@test -s $(SIGNOFF_RUN)/power/instances.tsv || { echo "power table: no sign-off run in $(SIGNOFF_RUN)"; exit 1; }
+	@mkdir -p $(CHECKS)/power
+	@$(POWER_TABLE) --run $(SIGNOFF_RUN) --label $(POWER_LABEL) $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE) \
+		--baseline-label $(POWER_BASELINE_LABEL)) -o $(CHECKS)/power/power_table.txt
+
+# A copy with one row's last field cut off must fail on that line; a copy without the first macro's row must
+# fail on the macro and grand totals against the report.
+power-table-selftest:
+	@test -s $(SIGNOFF_RUN)/power/instances.tsv || { echo "power table: no sign-off run in $(SIGNOFF_RUN)"; exit 1; }
+	@rm -rf $(CHECKS)/power_selftest && mkdir -p $(CHECKS)/power_selftest
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 5 } { print }' $(SIGNOFF_RUN)/power/instances.tsv \
+		> $(CHECKS)/power_selftest/cut_field.tsv
+	! $(POWER_TABLE) --instances $(CHECKS)/power_selftest/cut_field.tsv --report $(SIGNOFF_RUN)/report.json \
+		> $(CHECKS)/power_selftest/cut_field.txt
+	grep -E "^power_table: FAIL: .*cut_field.tsv:1000: 5 fields, expected 6" $(CHECKS)/power_selftest/cut_field.txt
+	awk -F'\t' '!($$2 ~ /^fakeram/ && !dropped++)' $(SIGNOFF_RUN)/power/instances.tsv \
+		> $(CHECKS)/power_selftest/dropped_macro.tsv
+	! cmp -s $(SIGNOFF_RUN)/power/instances.tsv $(CHECKS)/power_selftest/dropped_macro.tsv
+	! $(POWER_TABLE) --instances $(CHECKS)/power_selftest/dropped_macro.tsv --report $(SIGNOFF_RUN)/report.json \
+		> $(CHECKS)/power_selftest/dropped_macro.txt
+	grep -E "^power_table: FAIL: .*macro_power_mw .* differs from the sign-off's macro_power_mw" \
+		$(CHECKS)/power_selftest/dropped_macro.txt
+	grep -E "^power_table: FAIL: .*power_mw \(grand total\) .* differs from the sign-off's power_mw" \
+		$(CHECKS)/power_selftest/dropped_macro.txt
 
 # The floorplan check must refuse an outline whose top quarter of rows is gone: utilization and aspect ratio.
 check-floorplan-outline-selftest: $(BUILD)/place.odb
