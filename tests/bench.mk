@@ -1,6 +1,6 @@
 # BENCH CHECKS
 # Rules of the bench's own checks (mutants made by hand on a copy of the RTL), included by the Makefile.
-.PHONY: bench-model floor-mutant floor-beam-mutant
+.PHONY: bench-model floor-mutant floor-beam-mutant regport-cut regport-cut-mutant
 BENCH_CHECKS := $(CHECKS)/bench
 BENCH_SOURCES := $(SIM_MODELS) tb/$(TOP)_tb.sv
 CFAR := rtl/acq_cfar.sv
@@ -128,3 +128,57 @@ floor-beam-mutant: $(BENCH_CHECKS)/rtl/obj/sim
 		else echo "floor beam mutant: beam $$beam not caught by any of $(FLOOR_BEAM_RUNS)"; status=1; fi; \
 	done; exit $$status
 	@echo "floor beam mutant: P > F in each beam alone fails a run, and the runs pass on the RTL"
+
+# REGISTER PORT CUT-OFFS
+# A bench of its own, outside the sign-off's bench runs. CFAR_FLOOR writes cut off by a clk_reg reset at swept
+# offsets must each be done whole or not at all, with both outcomes seen. It must pass on the RTL and fail on a
+# copy of the top in which the write data that the clk_smp side takes reads 0 while the clk_reg reset is
+# asserted, so that a write cut off as it is taken is performed with cleared data.
+REGPORT_CUT := $(CHECKS)/regport_cut
+REGPORT_CUT_MUTANT := $(CHECKS)/regport_cut_mutant
+REGPORT_CUT_SOURCES := $(SIM_MODELS) tests/regport_cut_tb.sv
+VERILATOR_REGPORT_CUT := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module regport_cut_tb
+TOP_RTL := rtl/$(TOP).sv
+
+# regport_cut_build DIR RTL: the cut-off bench on RTL, built into DIR/obj.
+define regport_cut_build
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	@start=$$(date +%s); $(VERILATOR_REGPORT_CUT) $(2) $(REGPORT_CUT_SOURCES) --Mdir $(1)/obj -o sim > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }; echo "regport cut: $(1) built in $$(( $$(date +%s) - start )) s"
+endef
+
+# regport_cut_caught LOG: the bench's own stop (exit 1, not a time-out or crash) on an outcome that is neither
+# whole nor none, with BENCH FAIL as its last bench line.
+define regport_cut_caught
+	test "$$(cat $(1).status)" -eq 1 && grep -q "^BENCH FAIL cut [0-9]*: CFAR_FLOOR reads .* neither the old" $(1).log \
+		&& test "$$(grep '^BENCH ' $(1).log | tail -n 1 | cut -c 1-10)" = "BENCH FAIL" \
+		&& grep -q "%Fatal: .*regport cut bench failed" $(1).log
+endef
+
+$(REGPORT_CUT)/obj/sim: $(RTL) $(REGPORT_CUT_SOURCES)
+	$(call regport_cut_build,$(REGPORT_CUT),$(RTL))
+
+regport-cut: $(REGPORT_CUT)/obj/sim
+	@$(call bench_run,$(REGPORT_CUT),,$(REGPORT_CUT)/rtl)
+	@grep "^REGPORT CUT " $(REGPORT_CUT)/rtl.log || echo "regport cut: no summary line"
+	@$(call bench_pass,$(REGPORT_CUT)/rtl) || { echo "regport cut: the bench fails on the RTL"; exit 1; }
+
+regport-cut-mutant: $(REGPORT_CUT)/obj/sim
+	@rm -rf $(REGPORT_CUT_MUTANT) && mkdir -p $(REGPORT_CUT_MUTANT)/rtl
+	@test "$$(grep -cE '^\s*\.port_wdata\s+\(held_wdata\),$$' $(TOP_RTL))" -eq 1 \
+		|| { echo "regport cut mutant: no single port_wdata connection in $(TOP_RTL)"; exit 1; }
+	@sed -E "s/^(\s*\.port_wdata\s+\()held_wdata\),$$/\1rst_reg ? 32'd0 : held_wdata),/" $(TOP_RTL) \
+		> $(REGPORT_CUT_MUTANT)/rtl/$(TOP).sv
+	@diff $(TOP_RTL) $(REGPORT_CUT_MUTANT)/rtl/$(TOP).sv > $(REGPORT_CUT_MUTANT)/rtl/$(TOP).diff; \
+		test "$$(grep -c '^[<>]' $(REGPORT_CUT_MUTANT)/rtl/$(TOP).diff)" -eq 2 \
+		&& grep -q "^> *\.port_wdata *(rst_reg ? 32'd0 : held_wdata),$$" $(REGPORT_CUT_MUTANT)/rtl/$(TOP).diff \
+		|| { cat $(REGPORT_CUT_MUTANT)/rtl/$(TOP).diff; echo "regport cut mutant: not exactly one line changed"; exit 1; }
+	@sed -n 's/^[<>] *//p' $(REGPORT_CUT_MUTANT)/rtl/$(TOP).diff
+	$(call regport_cut_build,$(REGPORT_CUT_MUTANT),$(filter-out $(TOP_RTL),$(RTL)) $(REGPORT_CUT_MUTANT)/rtl/$(TOP).sv)
+	@$(call bench_run,$(REGPORT_CUT),,$(REGPORT_CUT_MUTANT)/rtl)
+	@$(call bench_pass,$(REGPORT_CUT_MUTANT)/rtl) || { echo "regport cut mutant: the bench fails on the RTL"; exit 1; }
+	@$(call bench_run,$(REGPORT_CUT_MUTANT),,$(REGPORT_CUT_MUTANT)/mutant)
+	@$(call regport_cut_caught,$(REGPORT_CUT_MUTANT)/mutant) \
+		|| { echo "regport cut mutant: the bench does not fail on cleared write data"; exit 1; }
+	@grep -m 1 "^BENCH FAIL" $(REGPORT_CUT_MUTANT)/mutant.log
+	@echo "regport cut mutant: the bench passes on the RTL and fails on cleared write data"
