@@ -119,22 +119,22 @@ module acq_fold (
   end
 
   // FOLD MEMORIES
-  acq_sram_fold u_fold_ram0 (.clk(clk), .enable(ram_enable[0]), .write(ram_write[0]), .address(ram_address[0]),
-                             .write_data(write_data), .read_data(ram_data[0]));
-  acq_sram_fold u_fold_ram1 (.clk(clk), .enable(ram_enable[1]), .write(ram_write[1]), .address(ram_address[1]),
-                             .write_data(write_data), .read_data(ram_data[1]));
-  acq_sram_fold u_fold_ram2 (.clk(clk), .enable(ram_enable[2]), .write(ram_write[2]), .address(ram_address[2]),
-                             .write_data(write_data), .read_data(ram_data[2]));
-  acq_sram_fold u_fold_ram3 (.clk(clk), .enable(ram_enable[3]), .write(ram_write[3]), .address(ram_address[3]),
-                             .write_data(write_data), .read_data(ram_data[3]));
-  acq_sram_fold u_fold_ram4 (.clk(clk), .enable(ram_enable[4]), .write(ram_write[4]), .address(ram_address[4]),
-                             .write_data(write_data), .read_data(ram_data[4]));
-  acq_sram_fold u_fold_ram5 (.clk(clk), .enable(ram_enable[5]), .write(ram_write[5]), .address(ram_address[5]),
-                             .write_data(write_data), .read_data(ram_data[5]));
-  acq_sram_fold u_fold_ram6 (.clk(clk), .enable(ram_enable[6]), .write(ram_write[6]), .address(ram_address[6]),
-                             .write_data(write_data), .read_data(ram_data[6]));
-  acq_sram_fold u_fold_ram7 (.clk(clk), .enable(ram_enable[7]), .write(ram_write[7]), .address(ram_address[7]),
-                             .write_data(write_data), .read_data(ram_data[7]));
+  acq_sram_fold u_fold_ram0 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[0]), .write(ram_write[0]),
+                             .address(ram_address[0]), .write_data(write_data), .read_data(ram_data[0]));
+  acq_sram_fold u_fold_ram1 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[1]), .write(ram_write[1]),
+                             .address(ram_address[1]), .write_data(write_data), .read_data(ram_data[1]));
+  acq_sram_fold u_fold_ram2 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[2]), .write(ram_write[2]),
+                             .address(ram_address[2]), .write_data(write_data), .read_data(ram_data[2]));
+  acq_sram_fold u_fold_ram3 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[3]), .write(ram_write[3]),
+                             .address(ram_address[3]), .write_data(write_data), .read_data(ram_data[3]));
+  acq_sram_fold u_fold_ram4 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[4]), .write(ram_write[4]),
+                             .address(ram_address[4]), .write_data(write_data), .read_data(ram_data[4]));
+  acq_sram_fold u_fold_ram5 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[5]), .write(ram_write[5]),
+                             .address(ram_address[5]), .write_data(write_data), .read_data(ram_data[5]));
+  acq_sram_fold u_fold_ram6 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[6]), .write(ram_write[6]),
+                             .address(ram_address[6]), .write_data(write_data), .read_data(ram_data[6]));
+  acq_sram_fold u_fold_ram7 (.clk(clk), .rst(rst), .scan_en(scan_en), .enable(ram_enable[7]), .write(ram_write[7]),
+                             .address(ram_address[7]), .write_data(write_data), .read_data(ram_data[7]));
 
   // ADD CHIP
   // Symbol 0 of a group is written without a read, so each group's fold starts from zero.

@@ -316,6 +316,8 @@ module acq_power (
 
   acq_sram_power u_power_ram0 (
     .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
     .enable    (ram_enable[0]),
     .write     (ram_write[0]),
     .address   (ram_address[0]),
@@ -325,6 +327,8 @@ module acq_power (
 
   acq_sram_power u_power_ram1 (
     .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
     .enable    (ram_enable[1]),
     .write     (ram_write[1]),
     .address   (ram_address[1]),

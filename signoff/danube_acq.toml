@@ -15,6 +15,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Release 1.3 gates each memory's clock by its accesses, for this bound on the workload's power.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sram/fakeram7_128x64.sv"]
