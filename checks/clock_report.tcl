@@ -98,6 +98,32 @@ if {[llength $missing]} {
     puts "clock report: cannot run: [llength $missing] clock pins have no arrival, such as [lindex $missing 0]"
     exit 2
 }
+# MEMORIES
+# Each memory clock pin with its edge, and the clock gate and tree net ahead of its buffer, where there is one.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [$inst getName]/clk]
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set gate_text "no gate"
+    foreach driver [$feed getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            set gate_clock [get_pins [$gate getName]/CLK]
+            set gate_text [format "gate %s at %.1f ps on %s" [$gate getName] \
+                [get_property $gate_clock arrival_max_rise] [[[$gate findITerm CLK] getNet] getName]]
+            set feed NULL
+        }
+    }
+    if {$feed ne "NULL"} {
+        set gate_text "no gate, buffer on [$feed getName]"
+    }
+    puts [format "memory %s pin at %.1f ps, edge %.1f ps, behind %s, %s" [$inst getName] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] \
+        [$buffer getName] $gate_text]
+}
+
 set insertion_ps [expr {$latest * 1e12}]
 set skew_ps [expr {($latest - $earliest) * 1e12}]
 puts [format "sinks %d of %s" [llength $sinks] $clock]

@@ -29,19 +29,36 @@ puts "cts: [llength $port_buffers] port buffers"
 # The platform's clock wire value is about 51 ohm/um; the tree's wires are mostly upper metal, nearer M5's 19.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The memories' clock pins leave their net while the tree is built, because the builder would give them
-# their own early tree. They are hung on the register tree afterwards.
+# MACRO CLOCK GATES
+# Each memory is clocked through a gate of its own. The gate's clock input leaves its net while the tree is
+# built, because the builder would give the memories their own early tree, and is hung on the register tree
+# afterwards. A memory pin that no gate drives stops the stage.
+proc clock_gate_driving {iterm} {
+    foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return NULL
+}
+
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-            lappend macro_clock_pins [list $iterm [$iterm getNet]]
-            $iterm disconnect
+            set gate [clock_gate_driving $iterm]
+            if {$gate eq "NULL"} {
+                puts "cts: ERROR [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+                exit 1
+            }
+            set gate_clock [$gate findITerm CLK]
+            lappend macro_clock_pins [list $iterm $gate_clock [$gate_clock getNet]]
+            $gate_clock disconnect
         }
     }
 }
+puts "cts: [llength $macro_clock_pins] memory clock gates taken off the tree"
 
 # TREE
 # One tree for each clock from its port: clk_smp from the west pin over the whole core, clk_reg from the
@@ -53,14 +70,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
 
-# Each memory gets a buffer of its own beside its clock pin, fed by a net of the tree near it. A shared
-# leaf net would be slowed by the memories' 25 fF clock pins, and a buffer of the leaf's own size by one
-# such pin, so the buffer is a strong one. The nets tried are the output and the input of each leaf
-# buffer, and the one that brings the memory pin closest to the mean arrival of the registers is kept,
-# with each um beyond 40 um counted as a ps. The buffer's own delay is then counted, which a choice by
-# the leaf's arrival alone left out, so that the memories came late. A west fold memory with only early
-# leaves within 40 um would otherwise come 62 ps early. The search goes through the tree's buffers, not
-# through clock gates, so the memory keeps its own clock.
+# Each memory pin gets a strong buffer of its own behind its gate, since the x1 gate alone would give about
+# 290 ps of edge into the 25 fF pin at SS. Gate and buffer stand beside the pin. The gate's clock input is
+# then fed by a net of the tree near it: a shared leaf net would be slowed by the memories' pins. The nets
+# tried are the output and the input of each leaf buffer, and the one that brings the memory pin closest to
+# the mean arrival of the registers is kept, with each um beyond 40 um counted as a ps. The gate's and the
+# buffer's delays are counted, since the arrival is judged at the memory pin. The search goes through the
+# tree's buffers, not through clock gates, so the memory keeps its own clock.
 proc leaf_buffers_below {net} {
     set leaves {}
     set queue [list $net]
@@ -82,21 +98,58 @@ proc leaf_buffers_below {net} {
     return $leaves
 }
 
+proc tree_nets_below {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set below [[$inst findITerm Y] getNet]
+            lappend nets $below
+            lappend queue $below
+        }
+    }
+    return $nets
+}
+
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
+proc pin_of {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 proc late_arrival {iterm} {
-    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    get_property [pin_of $iterm] arrival_max_rise
+}
+
+proc late_slew {iterm} {
+    get_property [pin_of $iterm] slew_max_rise
+}
+
+proc latest_load_arrival {net skip} {
+    set latest 0.0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || $load eq $skip} continue
+        set latest [expr {max($latest, [late_arrival $load])}]
+    }
+    return $latest
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaf_buffers [dict create]
+set tree_nets [dict create]
 set mean_arrival [dict create]
 foreach entry $macro_clock_pins {
-    set old_net [lindex $entry 1]
+    set old_net [lindex $entry 2]
     if {[dict exists $leaf_buffers $old_net]} continue
     set leaves [leaf_buffers_below $old_net]
     dict set leaf_buffers $old_net $leaves
+    dict set tree_nets $old_net [tree_nets_below $old_net]
     set total 0.0
     set count 0
     foreach leaf $leaves {
@@ -106,52 +159,76 @@ foreach entry $macro_clock_pins {
             incr count
         }
     }
+    if {!$count} {
+        puts "cts: ERROR no register below [$old_net getName] to take a mean arrival from"
+        exit 1
+    }
     dict set mean_arrival $old_net [expr {$total / $count}]
 }
 
 set index 0
+set gated_nets [dict create]
 foreach entry $macro_clock_pins {
-    lassign $entry iterm old_net
+    lassign $entry iterm gate_clock old_net
+    set gate [$gate_clock getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set target [dict get $mean_arrival $old_net]
     set name clkbuf_macro_$index
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    set gated_net [$iterm getNet]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
+    $iterm disconnect
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    [$buffer findITerm A] connect $gated_net
 
+    # Every net of the tree is tried, at its pin nearest the memory pin, since the gate's delay calls for a
+    # net above the leaf level. A net feeds one memory gate at most: seven fold gates on one net gave it a
+    # 46 ps edge at SS once routed, and made its registers the latest sinks, 30 ps after the rest.
     set candidates [dict create]
-    foreach leaf [dict get $leaf_buffers $old_net] {
-        lassign [[$leaf findITerm Y] getAvgXY] found x y
-        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        foreach pin {A Y} {
-            set candidate [[$leaf findITerm $pin] getNet]
-            if {![dict exists $candidates $candidate] || [dict get $candidates $candidate] > $distance} {
-                dict set candidates $candidate $distance
-            }
+    foreach candidate [dict get $tree_nets $old_net] {
+        if {[dict exists $gated_nets $candidate] && [dict get $gated_nets $candidate] >= 2} continue
+        set distance inf
+        foreach tap [$candidate getITerms] {
+            lassign [$tap getAvgXY] found x y
+            set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]])}]
         }
+        dict set candidates $candidate $distance
     }
-    # Beyond 40 um each um costs as much as a ps of arrival.
+    # Beyond 40 um each um costs as much as a ps of arrival. The gate's wire also slows the net's own loads,
+    # and each ps it adds to their latest arrival counts too.
+    estimate_parasitics -placement
+    set latest_before [dict create]
+    dict for {candidate distance} $candidates {
+        dict set latest_before $candidate [latest_load_arrival $candidate NULL]
+    }
     set best NULL
     set best_cost inf
     dict for {candidate distance} $candidates {
-        [$buffer findITerm A] connect $candidate
+        $gate_clock connect $candidate
         estimate_parasitics -placement
         set arrival [late_arrival $iterm]
-        set cost [expr {abs($arrival - $target) + max(0.0, $distance - 40.0)}]
+        set slowed [expr {max(0.0, [latest_load_arrival $candidate $gate_clock] - [dict get $latest_before $candidate])}]
+        set cost [expr {abs($arrival - $target) + max(0.0, $distance - 40.0) + $slowed}]
         if {$cost < $best_cost} {
             set best $candidate
             set best_cost $cost
+            set best_distance $distance
+            set best_slowed $slowed
         }
-        [$buffer findITerm A] disconnect
+        $gate_clock disconnect
     }
-    [$buffer findITerm A] connect $best
+    $gate_clock connect $best
+    dict incr gated_nets $best
     estimate_parasitics -placement
-    puts [format "cts: %s/%s on %s, fed by %s, arrives at %.1f ps against a mean of %.1f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best getName] [late_arrival $iterm] $target]
+    puts [format "cts: %s/%s behind %s and %s, fed by %s at %.1f um (its loads %.1f ps later): gate at %.1f ps, pin at %.1f ps (edge %.1f ps) against a mean of %.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] $name [$best getName] $best_distance \
+        $best_slowed [late_arrival $gate_clock] [late_arrival $iterm] [late_slew $iterm] $target]
     incr index
 }
 global_connect
