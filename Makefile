@@ -295,7 +295,7 @@ rules-report-selftest:
 clock-report:
 	@mkdir -p $(CHECKS)/clock
 	@env $(CLOCK_ENV) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CHECKS)/clock/final.spef $(LAYOUT_TOOL) -exit checks/clock_report.tcl > $(CHECKS)/clock/clock.log 2>&1; \
-		code=$$?; grep -E "^(clock report|sinks|earliest|latest|clk_smp_)" $(CHECKS)/clock/clock.log; \
+		code=$$?; grep -E "^(clock report|sinks|earliest|latest|memory|clk_smp_)" $(CHECKS)/clock/clock.log; \
 		grep -q "^clock report: pass" $(CHECKS)/clock/clock.log && test $$code -eq 0
 
 # One leaf buffer of clk_smp's tree made a hold buffer, which is far slower: skew must fail. The new
@@ -438,6 +438,7 @@ eco-selftest: $(BUILD)/final.odb
 # make release RELEASE=1.1 RELEASE_TARGET=signoff. The commits are those the README names.
 RELEASE_COMMIT_1.0 := 09c20be69ec841d405f773747a66d40a3721e6f1
 RELEASE_COMMIT_1.1 := d2e5607b09558d580766f0c829f70eb00d81621c
+RELEASE_COMMIT_1.2 := 4ce448e0ffe80bb2e58fc172755e26b7db9bb137
 RELEASE_TARGET := synth
 RELEASE_DIR = build/releases/$(RELEASE)
 

@@ -53,6 +53,15 @@ foreach {name list} [list fold $fold_rams power $power_rams] {
         error "paths: no $name memory found"
     }
 }
+proc gate_enables_of {pattern} {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+        error "paths: no clock gate enable matches $pattern"
+    }
+    return $pins
+}
+set fold_gates [gate_enables_of {u_fold.u_fold_ram*.u_clock_gate.u_icg/ENA}]
+set power_gates [gate_enables_of {u_power.u_power_ram*.u_clock_gate.u_icg/ENA}]
 proc inputs_of {instances} {
     set pins {}
     foreach inst $instances {
@@ -76,8 +85,10 @@ proc ports_matching {patterns} {
 
 set groups [list \
     "array register to register" [list -from $array -to $array] \
+    "into the fold memory gates" [list -to $fold_gates] \
     "into the fold memories" [list -to [inputs_of $fold_rams]] \
     "out of the fold memories" [list -from $fold_rams] \
+    "into the power memory gates" [list -to $power_gates] \
     "into the power memories" [list -to [inputs_of $power_rams]] \
     "out of the power memories" [list -from $power_rams] \
     "from smp inputs" [list -from [ports_matching {smp_valid smp_data*}]] \
