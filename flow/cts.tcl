@@ -256,3 +256,62 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40
 detailed_placement
+
+# TRUNK PIN ACCESS
+# The trunk reaches its pins from M6 and M7. A pin under the middle of a pair of M6 supply straps lies more
+# than the rules report's 0.5 um pin access from a free M6 track, which no routing mends: the register file's
+# CFAR_SCALE gate once kept a 0.524 um segment on M5 through three rounds of routing. Such a cell moves two
+# rows, which keeps its orientation, out from under the pair.
+proc m6_strap_bands {} {
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+                lappend spans [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set bands {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {[llength $bands] && $low <= [lindex $bands end 1] + [ord::microns_to_dbu 0.1]} {
+            lset bands end 1 [expr {max([lindex $bands end 1], $high)}]
+        } else {
+            lappend bands [list $low $high]
+        }
+    }
+    return $bands
+}
+
+set strap_bands [m6_strap_bands]
+if {![llength $strap_bands]} {
+    puts "cts: ERROR no M6 supply strap found"
+    exit 1
+}
+set access_depth [ord::microns_to_dbu 0.25]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved [dict create]
+foreach net [clock_trunk_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        foreach band $strap_bands {
+            lassign $band low high
+            if {$y - $low > $access_depth && $high - $y > $access_depth} {
+                set step [expr {$y - $low < $high - $y ? -2 * $row_height : 2 * $row_height}]
+                lassign [$inst getLocation] inst_x inst_y
+                $inst setLocation $inst_x [expr {$inst_y + $step}]
+                dict set moved [$inst getName] [$net getName]
+                puts [format "cts: %s moved %.3f um, its pin on %s lay under M6 straps from %.3f to %.3f um" \
+                    [$inst getName] [ord::dbu_to_microns $step] [$net getName] [ord::dbu_to_microns $low] \
+                    [ord::dbu_to_microns $high]]
+                break
+            }
+        }
+    }
+}
+puts "cts: [dict size $moved] trunk cells moved out from under M6 straps"
+detailed_placement
