@@ -30,3 +30,10 @@ fresh_placed_pins,route,88.5,0.0,15.8,0,0,16690,,pins frozen from release 1.1's 
 fresh_memory_distance,route,89.8,0.0,14.4,0,0,16723,65975,nets beyond 40 um allowed to a memory at 1 ps per um; clock report 33.4 / 301.1 ps; rules report 0; the release 1.2 layout
 record_1_2,signoff,95.8,0.0,15.8,0,0,,,release 1.2 figures recorded (signoff --record --only bench size placement routing power slack exceptions constrained); hold +15.8 ps worst of all modes
 release_1_2,signoff,95.8,0.0,15.8,0,0,16723,65975,make signoff at the release bars from a clean clone at 4ce448e (release 1.2): SIGNOFF PASS danube_acq (31 passed; frozen ports pins pin order and outline against release 1.1's placed layout unchanged); own scripts all passed (sign-off failures: none; exit 0 in 4660 s); hold +15.8 ps in func and shift at FF; clock report 33.4 ps skew and 301.1 ps insertion
+gated_leaf_choice,route,87.0,0.0,15.8,0,0,,,release 1.3 RTL (each memory behind its own gate) through the 1.2 tree choice with the gate in the macro pin's place: seven fold gates on one leaf-level net (46 ps edge once routed); own clock report 62.0 ps skew / 331.7 ps insertion (a fold register on that net last); rules report failed (clknet_leaf_12_clk_smp 0.524 um on M5)
+gated_slowed_loads,route,86.5,0.0,15.7,0,0,,,each candidate charged for the ps it adds to its own loads' latest arrival: the same choice; clock report 62.3 / 331.5 ps
+gated_one_per_net,route,86.5,0.0,11.5,0,0,,,one memory gate per leaf-level net: fold memories on late nets; clock report 70.5 / 338.6 ps (u_fold_ram5 last)
+gated_tree_nets,route,81.7,0.0,15.7,0,0,,,every net of the tree a candidate at its pin nearest the memory, one gate each: clock report 62.3 / 330.3 ps
+gated_two_per_net,route,98.4,0.0,16.2,0,0,,,two memory gates per net at most: clock report 51.4 / 320.0 ps; rules report still failed (CFAR_SCALE gate's pin under an M6 strap pair, 0.524 um on M5 through three rounds of routing)
+gated_strap_access,route,83.6,0.0,16.2,0,0,16643,65154,trunk cells whose pin lies under the middle of an M6 strap pair moved two rows (36 cells): rules report 0 / 0 um / 0; clock report 50.1 / 319.1 ps; the release 1.3 layout
+record_1_3,signoff,89.9,0.0,15.5,0,0,16643,65154,release 1.3 figures recorded by a whole sign-off run with --record on the working build at 884ab2b's sources (SIGNOFF PASS danube_acq: 30 passed); power 65.1 mW against the 70.0 mW goal (82.3 mW in 1.2); hold +15.5 ps in func and shift at FF; own clock report 50.1 ps skew and 319.1 ps insertion; rules report 0 / 0 um / 0
