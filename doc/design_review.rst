@@ -5,8 +5,8 @@ Design review
 This table keeps the faults found by reading the plan before any design work. Each fault was shown with a
 concrete failing case. Rows R1 to R10 come from the first reading and rows S1 to S6 from a second reading of
 the fixed plan. Rows E1 to E4 come from a reading of the release 1.1 change, the CFAR floor made as an ECO on
-the 1.0 routed database. Rows P1 and P2 come from a reading of the release 1.2 plan, and rows Q1 and Q2 from
-the records of release 1.1. Every fix is now part of the specification. Bench runs are named by their plusargs.
+the 1.0 routed database. Rows P1 to P5 come from a reading of the release 1.2 and 1.3 plan, rows Q1 and Q2 from
+the records of release 1.1, and rows Q3 to Q5 from the records of release 1.2. Every fix is now part of the specification. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,33 @@ the records of release 1.1. Every fix is now part of the specification. Bench ru
        floor test from all ones and all zeros.
      - ``make floor-beam-mutant``, which fails a run for the compare made P > F in each beam alone;
        ``+test=reset_reg``; ``make sim-start``
+   * - P3
+     - The release 1.2 tree script takes each macro clock pin off its net, builds the tree and then looks for
+       the leaf buffers below that net. With a gate driving the pin, the pin's net has no buffer below it, the
+       mean arrival divides 0.0 by 0 and the stage stops. A repair that started at the gate's input would hang
+       the macro on an ungated buffer, keep 2.69 mW a macro and miss the 70.0 mW goal. CI stops at global
+       placement, so only ``make signoff`` would show it.
+     - serious
+     - The gate's clock input takes the macro pin's place: it is off its net while the tree is built and is
+       then joined to a tree net near its memory, the arrival still judged at the macro pin. A memory pin that
+       no gate drives stops the stage with an error.
+     - the own clock report, which lists each memory pin behind its own gate; the power goal (run record
+       "Release 1.3")
+   * - P4
+     - The macro clock pin is 25 fF with a 227 ps transition limit. The x1 gate at SS gives about 144 ps of
+       delay and 291 ps of edge into it, so the electrical check fails on all ten pins, and fed from a leaf
+       net the pin arrives near 380 ps against the 350 ps insertion limit.
+     - serious
+     - The strong buffer of release 1.0 stays between the gate and the macro pin.
+     - the sign-off's electrical check and the own clock report's memory edges (run record "Release 1.3")
+   * - P5
+     - The bench runs are listed in the design description, which the lock did not hold, so deleting
+       ``+test=wrap`` left every locked file equal. A failing run could also be listed under the locked
+       pending row ``*``, and CI accepts a partial verdict.
+     - moderate
+     - The design description is locked with the testbench and the cases for release 1.3. A pending row can
+       still list a miss, as the project's rules require, but the release bars pass nothing that is open.
+     - the lock check in CI; the release 1.3 release run at the release bars
    * - Q1
      - Release 1.1's setup margin was +25.8 ps against 1.0's +79.7 ps, through the read multiplexer, then the
        ECO's join, into ``held_rdata[3]``. The own clock report read 74.7 ps of skew and 333.5 ps of insertion
@@ -212,3 +239,32 @@ the records of release 1.1. Every fix is now part of the specification. Bench ru
      - The floor ECO stage is retired from the head, so the file is gone. It stays as it was in commit
        d2e5607, which ``make release RELEASE=1.1`` rebuilds.
      - none at the head
+   * - Q3
+     - The frozen table holds ports, pins, pin order and outline, and the macros' places and orientations
+       were compared once with release 1.1's by ``diff``. A floorplan edit that moved a macro would pass
+       every check.
+     - moderate
+     - The floorplan check holds each macro's place, orientation and status, the rows and the tracks to the
+       plan's values (section "Floorplan").
+     - ``make check-floorplan-macro-selftest``, which fails the check with one fold macro moved by one site;
+       CI's floorplan step
+   * - Q4
+     - The memories' clock choice counted each um beyond 40 um as a ps, a weight set from ``u_fold_ram0``
+       alone. With a gate and a buffer ahead of each pin the arrival at every candidate net shifts, and the
+       choice is made again.
+     - moderate
+     - The choice was made again with the gates. Their 60 ps called for nets above the leaf level, so every
+       tree net is a candidate. The first trial put seven fold gates on one net, whose registers then came
+       last, so a candidate is charged for what it delays its own loads and takes two gates at most. The 40 um
+       weight is kept (run record "Release 1.3", section "Memory clocks").
+     - the own clock report and the sign-off's electrical check on the 1.3 database; the memories' clock table
+       of the run record
+   * - Q5
+     - In the idle sweep of ``reset_reg`` every CFAR_FLOOR write cut off by the clk_reg reset was still
+       performed, so a port that dropped such a write half done is not shown by this register. The bench is
+       locked.
+     - minor
+     - It stays a listed weakness of the locked bench. A stand-in bench outside the lock sweeps the reset over
+       the whole request and sees both outcomes.
+     - ``make regport-cut`` and ``make regport-cut-mutant`` (testbench notes); the README's open items
+

@@ -118,35 +118,35 @@ constraints' on-chip-variation derates.
    * - clk_smp
      - SS
      - 140
-     - 236.3
-     - 275.8
-     - 262.6
-     - 253.7
+     - 252.1
+     - 282.2
+     - 273.1
+     - 272.3
    * - clk_smp
      - FF
      - 140
-     - 150.7
-     - 176.2
-     - 167.1
-     - 163.6
+     - 164.7
+     - 183.1
+     - 175.9
+     - 177.0
    * - clk_reg
      - SS
      - 81
-     - 95.4
-     - 102.7
-     - 101.7
-     - 99.1
+     - 110.9
+     - 117.9
+     - 117.4
+     - 116.1
    * - clk_reg
      - FF
      - 81
-     - 56.8
-     - 61.6
-     - 60.7
-     - 59.5
+     - 68.7
+     - 73.5
+     - 72.6
+     - 72.5
 
 The last column is the mean arrival at the port registers in the sign-off's own timing, with its own
-extraction. The two readings differ by up to 8.9 ps. The clk_smp insertion delay over every register is
-at most 350 ps by target: 301.1 ps at SS in the project's clock report.
+extraction. The two readings differ by up to 1.3 ps. The clk_smp insertion delay over every register and
+memory clock pin is at most 350 ps by target: 319.1 ps at SS in the project's clock report.
 
 Resets
 ======
@@ -206,7 +206,7 @@ flow's report of the chains. Every chain is shifted through end to end on the fi
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.2/``, with the
+``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.3/``, with the
 clock arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists
 each file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
 timing models committed under ``views/`` equal to the built ones. ``make release`` checks an earlier
@@ -283,6 +283,24 @@ byte the 1.1 abstract. What changes at the boundary:
 - Reset pins. The bounds that the chip must add (section "Timing models") are 784.1 ps on ``rst_smp_n`` and
   950.1 ps on ``rst_reg_n`` at SS, and 855.4 and 964.1 ps at FF (1.1: 785.1, 938.4, 858.0 and 957.0 ps).
 
+Release 1.3
+-----------
+
+Release 1.3 clocks each memory macro through a gate of its own and lays the block out again in the same
+outline. The function, the ports, the pins and their order, the supply straps and the reserved M7 tracks are
+those of 1.2, and the 1.3 abstract is byte for byte the 1.2 abstract. What changes at the boundary:
+
+- Clock arrivals at the port registers (nominal means from the packages): clk_smp 273.1 ps at SS and
+  175.9 ps at FF (1.2: 262.6 and 167.1 ps), clk_reg 117.4 ps at SS and 72.6 ps at FF (1.2: 101.7 and
+  60.7 ps). The tree was built anew, and its latency grew by about 10 ps on clk_smp and 16 ps on clk_reg.
+- Timing models. Every arc is written anew from the new layout, so the chip must be timed again with the 1.3
+  models. At SS the setup of ``smp_data`` fell by up to 109 ps and its hold grew by up to 58 ps, and the
+  clock-to-output of ``rpt_valid`` and ``rpt_data`` grew by up to 22 and 38 ps. The register port's figures
+  moved by up to 200 ps either way within its 3.6 ns budget, and the clocks' insertion in the models grew by
+  16 ps (clk_smp) and 32 ps (clk_reg). The sign-off's port checks hold every port to its budget.
+- Reset pins. The bounds that the chip must add (section "Timing models") are 779.5 ps on ``rst_smp_n`` and
+  921.8 ps on ``rst_reg_n`` at SS, and 852.7 and 947.8 ps at FF (1.2: 784.1, 950.1, 855.4 and 964.1 ps).
+
 Timing models
 =============
 
@@ -292,7 +310,7 @@ timing figures that rest on the SRAM macros' typical-only Liberty views are esti
 
 ``make check-models`` compares every setup, hold and clock-to-output figure of every port, and each
 clock's insertion delay and minimum period, with the routed block's own timing at the same corner, and
-then times each model in a top of its ports with the constraints below. Every figure of both 1.2 models
+then times each model in a top of its ports with the constraints below. Every figure of both 1.3 models
 lies within 1 ps of the block's where the model is looser and 2 ps where it is stricter (872 figures a
 corner, no miss; the method is in the run record "Timing models against the routed block"). ``make check-models-selftest`` plants faults in
 copies of a model and must see each found.
@@ -319,20 +337,20 @@ the chip must add the bound.
      - constraint the chip must apply
    * - ``rst_smp_n``
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` to ``u_rst_smp.stage1*/D``
-     - setup to clk_smp of -58.4 ps at SS and -61.2 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 784.1 ps at SS and 855.4 ps at FF, and
+     - setup to clk_smp of -89.4 ps at SS and -76.3 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 779.5 ps at SS and 852.7 ps at FF, and
        ``set_false_path -hold``, both to the pin
    * - ``rst_reg_n``
      - the same to ``u_rst_reg.stage1*/D``
-     - setup to clk_reg of 38.1 ps at SS and 10.4 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 950.1 ps at SS and 964.1 ps at FF, and
+     - setup to clk_reg of 13.7 ps at SS and -3.6 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 921.8 ps at SS and 947.8 ps at FF, and
        ``set_false_path -hold``, both to the pin
 
 Setup and hold figures are for a rising pin. The timer subtracts the model's setup arc from a
 ``set_max_delay`` to the pin, so each value is the latest arrival that the block's bound allows at the
 pin, counted from the reset's source with clock latency ignored, plus that arc. The latest arrivals are
-842.6 ps on ``rst_smp_n`` and 912.0 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
-path from the pin to the first stage with its setup time (157.4 ps and 88.0 ps). A chip with one set of
+868.9 ps on ``rst_smp_n`` and 908.1 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
+path from the pin to the first stage with its setup time (131.1 ps and 91.9 ps). A chip with one set of
 constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
 prints these values for the current layout.
 

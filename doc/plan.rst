@@ -318,8 +318,9 @@ two clk_smp cycles, and the CFAR waits while it is pending.
 
 Read data are valid in the cycle after a read with ``ce_in`` high, a write returns the old data, and
 ``rd_out`` holds while ``ce_in`` is low. The project has its own model of each macro, because
-fakeram7_128x64 ships only an empty stub and the shipped fakeram_256x128 model ORs writes. A reset does not
-clear either memory. Neither is read before it is written in a run. The Liberty views of both macros are
+fakeram7_128x64 ships only an empty stub and the shipped fakeram_256x128 model ORs writes. Since release 1.3
+each macro is clocked through a gate of its own in its wrapper, enabled by the term that drives its ``ce_in``,
+because the Liberty views charge the clock pin's energy on every edge. A reset does not clear either memory. Neither is read before it is written in a run. The Liberty views of both macros are
 typical only, so the 10% derate applies and every figure that rests on them is an estimate.
 
 
@@ -485,6 +486,8 @@ Gating never changes function.
      - a CFAR ends and its reports are staged
    * - each configuration register
      - its write is performed
+   * - each fold and power memory macro
+     - the macro is accessed (the term that drives its ``ce_in``)
 
 Scan
 ----
@@ -830,7 +833,8 @@ report, a review or a failing test.
 Since the freeze only the guards of the four assertions have changed, because an RTL simulation from an
 all-ones start failed at the first clk_smp edge. ``make synth`` gave the same netlist byte for byte before and
 after the change (md5 4bb3105a50a267661190a3f7c015bc24). Release 1.1 left the frozen sources as they were.
-The freeze was lifted once, for release 1.2, to take release 1.1's change into the sources, and holds again.
+The freeze was lifted once, for release 1.2, to take release 1.1's change into the sources, and once more for
+release 1.3, whose memory clock gates the power figure called for. It holds again.
 
 Release 1.1
 -----------
@@ -870,3 +874,34 @@ The function is exactly 1.1's.
 
 The run record "Release 1.2 layout" gives the figures of each step, and the bench's new structure is in the
 testbench's notes.
+
+Release 1.3
+-----------
+
+Release 1.3 clocks each memory only in the cycles that access it. The function, ports, pins and outline are
+release 1.2's, and the testbench, its cases and its runs are locked as 1.2 left them.
+
+- Power. On the workload release 1.2 reads 82.3 mW, of which 58.3 mW is in the ten macros: 30.0 mW is the IR
+  figure that the sign-off adds to each macro whatever it does, 26.9 mW is clock-pin energy (1.345 pJ an edge
+  in each macro's view, ``ce_in`` high or not, 2.69 mW a macro on the ungated clock) and 1.3 mW is leakage.
+  Over one group a bank of the filling fold buffer is accessed in about 23% of the cycles, a bank of the read
+  buffer in about 81% and a power memory in about 6%. Clocking each macro only then saves about 15 mW, which
+  brings the block near 67 mW against the release's goal of 70.0 mW.
+- Gates. Each wrapper (``acq_sram_fold``, ``acq_sram_power``) clocks its macro through its own
+  ``acq_clock_gate``, enabled by the wrapper's access enable, which still drives ``ce_in``. Test enable and
+  reset are those of every other gate, so no RTL file is added. The fold enables are a decode of the stage
+  valids and addresses, and the power enables are registered.
+- Clock tree. The gate's clock input takes the macro pin's place in the tree script: it is off its net while
+  the tree is built and then joined to the tree net that brings the macro pin nearest the registers' mean
+  arrival, the gate's and the buffer's delays counted. The gate adds about 60 ps ahead of the pin, so every
+  net of the tree is a candidate, at its pin nearest the memory, not only the leaf buffers' nets. A candidate
+  is charged for what it delays its own loads, and takes two memory gates at most, since seven fold gates on
+  one net once slowed its edge to 46 ps. The BUFx12f stays between the gate and the macro pin, because an x1
+  gate alone gives about 290 ps of edge into the 25 fF pin at SS against the macro's 227 ps limit.
+- Checks. The floorplan check holds each macro's place and orientation, the rows and the tracks to the table
+  in section "Floorplan". The power table (``make power-table``) sums the sign-off's power by unit and by kind
+  (clock, sequential, combinational, macro) and names the next largest consumers.
+
+The flop polarity inverters stay: synthesis keeps every register's polarity so that equivalence holds, and the
+kit's scan flops have only an inverted output. The run record "Release 1.3" gives the power table, the
+memories' clock table, the gates' enable paths and the trials.
