@@ -898,6 +898,9 @@ release 1.2's, and the testbench, its cases and its runs are locked as 1.2 left 
   is charged for what it delays its own loads, and takes two memory gates at most, since seven fold gates on
   one net once slowed its edge to 46 ps. The BUFx12f stays between the gate and the macro pin, because an x1
   gate alone gives about 290 ps of edge into the 25 fF pin at SS against the macro's 227 ps limit.
+- Trunk pin access. A trunk cell whose pin lies under the middle of a pair of M6 supply straps is more
+  than the rules report's 0.5 um of pin access from a free M6 track, which routing again cannot mend. The
+  tree stage moves each such cell two rows, out from under the pair, before routing.
 - Checks. The floorplan check holds each macro's place and orientation, the rows and the tracks to the table
   in section "Floorplan". The power table (``make power-table``) sums the sign-off's power by unit and by kind
   (clock, sequential, combinational, macro) and names the next largest consumers.
