@@ -6,7 +6,48 @@ Sign-off from a clean checkout
 which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
 abstract's check and the clock report's read-back of the extraction; at commit bf50a31, which adds
 the ECO stage (not on the sign-off's path) and documents; at commit 09c20be, release 1.0, at the
-release bars; at commit d2e5607, release 1.1, on both levels; and at commit 4ce448e, release 1.2.
+release bars; at commit d2e5607, release 1.1, on both levels; at commit 4ce448e, release 1.2; and at
+commit 95106be, release 1.3.
+
+Release 1.3 run (commit 95106be)
+--------------------------------
+
+Commit 95106be holds release 1.3: the memory clock gates in the RTL, the tree script that hangs each gate in
+its macro pin's place, the trunk cells moved out from under M6 strap pairs, the power goal, the floorplan
+check of the macros, rows and tracks, the power table and the views of the gated layout (run record
+"Release 1.3"). The clone lay beside the project's locked files, so the lock check compared them, and its
+build folder was empty. The flow to GDS took about three minutes (synthesis 9 s, placement 44 s, tree 51 +
+7 s, global route 22 s, detailed route 32 s, GDS 13 s), then the hand-off package and release 1.1's placed
+layout for the frozen table. The run took 3,659 s::
+
+    sign-off command: exit 0 in 3293 s, SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna,
+    levels, faults
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_surface_cycles=8128 synth_cells=53116 die_area_um2=34711 core_area_um2=33086
+    cell_area_um2=10832 wire_length_um=4.7004e+05 power_mw=65.111 period_ns=1.0016
+    setup_slack_ns=0.089935 hold_slack_ns=0.015503 timed_endpoints=68576 exceptions=20
+    rules report: pass
+    clk_smp_skew_ps 50.1 limit 80 pass
+    clk_smp_insertion_ps 319.1 limit 350 pass
+    slvt_percent 6.75 limit 35 pass
+    SCAN PASS 18 chains
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    floorplan check: pass
+    abstract check: PASS
+    model check: PASS at SS and FF, as Liberty and in a top
+    GROUP array register to register: slack 91.0 ps (setup, func SS)
+    power_table: pass
+    sign-off failures: none
+    make signoff exit 0 in 3659 s
+
+The report's release flag is set and its verdict PASS, with the power goal met (65.111 mW, at most 70). The
+final DEF is byte for byte the working build's, and the package's manifest equals the working build's in every
+file but the GDS, which carries its time of writing. The figures equal those of the recorded run (``runs.csv``
+row ``record_1_3``), and the record check passed on all 16 figures. CI ran on a second clean clone of the same
+commit, beside the first hour of this run, with an empty HOME: 16 passed, 0 failed in 688 s, with the lock
+check comparing the locked testbench, cases and design description (3 of 3 items).
 
 Release 1.2 run (commit 4ce448e)
 --------------------------------

@@ -37,3 +37,4 @@ gated_tree_nets,route,81.7,0.0,15.7,0,0,,,every net of the tree a candidate at i
 gated_two_per_net,route,98.4,0.0,16.2,0,0,,,two memory gates per net at most: clock report 51.4 / 320.0 ps; rules report still failed (CFAR_SCALE gate's pin under an M6 strap pair, 0.524 um on M5 through three rounds of routing)
 gated_strap_access,route,83.6,0.0,16.2,0,0,16643,65154,trunk cells whose pin lies under the middle of an M6 strap pair moved two rows (36 cells): rules report 0 / 0 um / 0; clock report 50.1 / 319.1 ps; the release 1.3 layout
 record_1_3,signoff,89.9,0.0,15.5,0,0,16643,65154,release 1.3 figures recorded by a whole sign-off run with --record on the working build at 884ab2b's sources (SIGNOFF PASS danube_acq: 30 passed); power 65.1 mW against the 70.0 mW goal (82.3 mW in 1.2); hold +15.5 ps in func and shift at FF; own clock report 50.1 ps skew and 319.1 ps insertion; rules report 0 / 0 um / 0
+release_1_3,signoff,89.9,0.0,15.5,0,0,16643,65154,make signoff at the release bars from a clean clone at 95106be (release 1.3): SIGNOFF PASS danube_acq (31 passed; power 65.1 mW against the 70.0 mW goal; frozen ports pins pin order and outline unchanged; record 16 of 16); own scripts all passed (sign-off failures: none; exit 0 in 3659 s); final DEF byte for byte the working build's; clock report 50.1 ps skew and 319.1 ps insertion

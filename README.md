@@ -9,14 +9,15 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 ![Standard-cell density of the routed layout, macros in grey: the array at the west of its stripes, an empty strip before the west power macro](doc/density.png)
 
-**Release 1.2 is commit 4ce448e.** It takes the CFAR_FLOOR register of release 1.1 into the RTL and lays the
-block out afresh in the frozen outline, with the function of release 1.1. `make signoff`, run from a clean
-checkout of that commit with an empty build folder, rebuilt the block to GDS with its hand-off package and
-ran the sign-off command at the release bars: `SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna,
-levels, faults` (4,209 s; 4,660 s for the whole `make signoff`), with every script of the project's own
-passing (run record "Sign-off from a clean checkout", `runs.csv` row `release_1_2`). CI on a clean checkout
-with an empty HOME passed all 14 steps in 732 s. Later commits change only this README, the integration
-notes, wording in the plan and the review, and the run records, which cite these runs.
+**Release 1.3 is commit 95106be.** It clocks each of the ten memory macros through a gate of its own,
+enabled by the memory's access, and lays the block out again in the frozen outline, with the function,
+ports, pins and abstract of release 1.2. Power on the workload falls from 82.3 mW to 65.1 mW, against the
+release's goal of 70.0 mW. `make signoff`, run from a clean checkout of that commit with an empty build
+folder, rebuilt the block to GDS with its hand-off package and ran the sign-off command at the release bars:
+`SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults` (3,293 s; 3,659 s for the
+whole `make signoff`), with every script of the project's own passing (run record "Sign-off from a clean checkout", `runs.csv` row `release_1_3`). CI on a clean
+checkout with an empty HOME passed all 16 steps in 688 s. Later commits change only this README, one
+paragraph of the plan and the run records, which cite these runs.
 
 ## Releases
 
@@ -27,34 +28,40 @@ checks release N's commit out into `build/releases/N` as a worktree and runs its
 |---|---|---|---|
 | 1.0 | 09c20be | the first release, signed off at the release bars | `make release RELEASE=1.0 RELEASE_TARGET=gds` |
 | 1.1 | d2e5607 | CFAR_FLOOR added as an ECO on the 1.0 routed database, signed off at two levels | `make release RELEASE=1.1 RELEASE_TARGET=eco-floor` |
-| 1.2 | 4ce448e | 1.1's function in the RTL, laid out afresh in the frozen outline | `make signoff` at that commit |
+| 1.2 | 4ce448e | 1.1's function in the RTL, laid out afresh in the frozen outline | `make release RELEASE=1.2 RELEASE_TARGET=signoff` |
+| 1.3 | 95106be | the memory clocks gated by access, laid out again in the frozen outline | `make signoff` at that commit |
 
-`make release RELEASE=1.1` was tried as far as synthesis and placement: its synthesized netlist is the 1.0
-netlist, md5 4bb3105a50a267661190a3f7c015bc24, and its placed layout gives the pins that release 1.2 keeps
-and the start of the sign-off's frozen table. The whole `signoff` target of the earlier releases was not run
-through it.
+`make release RELEASE=1.2` was tried as far as synthesis: its netlist is the one of the 1.2 release run, md5
+204347c28daff976dedb20fcd84394e1. `make release RELEASE=1.1` was tried as far as placement, which gives the
+start of the sign-off's frozen table (its netlist is the 1.0 netlist, md5 4bb3105a50a267661190a3f7c015bc24).
+The whole `signoff` target of the earlier releases was not run through it.
 
 ## Release notes
 
-Release 1.2 has the function, ports, registers, pins and abstract of release 1.1.
+Release 1.3 has the function, ports, registers, pins and abstract of release 1.2, and its testbench, cases
+and bench runs are locked as 1.2 left them.
 
-- The RTL, model, testbench and cases hold the CFAR floor, as release 1.1's patches made them, and the plan
-  and "Danube-ACQ ports and registers" describe CFAR_FLOOR as part of the design. The RTL freeze was lifted
-  for this change alone and holds again.
-- The testbench runs each test in a process of its own, so that the simulator builds it in about a minute
-  (`--only design,bench` 957 s before, 48 s after; largest generated file 32.0 MB before, 1.4 MB after). A
-  new test `floor_beams` puts a candidate at exactly the floor at every beam with the other floor tests,
-  `reset_reg` cuts CFAR_FLOOR writes off, and the start-state runs cover every floor test. The twelve runs
-  and every check of 1.1 are kept (testbench notes).
-- The floor ECO stage, its patches, scripts, sign-off configuration and views are retired from the head.
-  `make release` rebuilds an earlier release from its commit.
-- The layout is new: the same die, core, macro places and orientations and floorplan scripts, the pins of
-  release 1.1 (now fixed by `flow/frozen_pins.tcl`), and a new clock tree. Each memory is hung on the tree
-  net that brings its clock pin nearest the registers' mean arrival, setup is repaired with 70 ps in hand
-  after routing, and a trunk net with a long lower-layer pin access is routed again (run record "Release 1.2
-  layout").
-- The 1.2 abstract is byte for byte the 1.1 abstract. The timing models, clock arrivals at the port
-  registers and the reset pins' chip constraints change (integration notes, section "Release 1.2").
+- Each memory wrapper clocks its macro through its own `acq_clock_gate`, enabled by the term that drives the
+  macro's `ce_in`, with `scan_en` as test enable and the domain's reset opening it like every other gate. The
+  RTL freeze was lifted for this change alone, with the power figure as its reason, and holds again. The
+  netlist is proved equal to the RTL in one job.
+- The tree script hangs each gate, in the macro pin's place, on the tree net that brings the pin nearest the
+  registers' mean arrival, with the gate and the BUFx12f behind it counted. Every tree net is now a candidate,
+  a net feeds two memory gates at most, and a candidate is charged for what it delays its own loads. A trunk
+  cell whose pin lies under the middle of an M6 strap pair is moved two rows, since no routing reaches it
+  within the rules report's 0.5 um (run record "Release 1.3").
+- Power on the workload is 65.1 mW (82.3 mW in 1.2): the macros' clock-pin energy fell from 26.9 to 10.1 mW.
+  `make power-table` gives the power by unit and kind and holds it to the sign-off's figures.
+- The floorplan check holds each macro's place and orientation, the rows and the tracks to the plan's
+  values, and fails with one macro moved by one site.
+- A stand-in bench outside the locked one (`make regport-cut`) sweeps a clk_reg reset over a CFAR_FLOOR write
+  and sees both outcomes of "whole or not at all", which the locked `reset_reg` run sees only whole.
+- The 1.3 abstract is byte for byte the 1.2 abstract. The timing models, clock arrivals at the port registers
+  and the reset pins' chip constraints change (integration notes, section "Release 1.3").
+
+Release 1.2 took the CFAR_FLOOR register of release 1.1 into the RTL, restructured the testbench so that it
+builds in about a minute, retired the floor ECO stage, and laid the block out afresh with release 1.1's pins
+(run record "Release 1.2 layout").
 
 Release 1.1 added CFAR_FLOOR at word address 0x007 (RW, [15:0] floor F, reset 1): a cell is a candidate only
 when its power reaches F, as well as every rule of 1.0, so F = 0 and F = 1 give release 1.0's reports. A
@@ -62,7 +69,7 @@ write while BUSY is refused with WRITE_ERR, and a clk_smp reset returns F to 1. 
 at 0x007, reads 0 there and ignores writes without an error. Release 1.1 made the change as an ECO on the 1.0
 routed database (run record "Release 1.1 ECO").
 
-`make handoff` builds the package that chip integration receives, `build/handoff/1.2/`: the GDS, the final
+`make handoff` builds the package that chip integration receives, `build/handoff/1.3/`: the GDS, the final
 netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock arrivals at
 the port registers at SS and FF, and the rules report, with a `MANIFEST` of each file's SHA-256 and size. The
 abstract and the models are also committed under `views/`, and the sign-off holds them equal to the built
@@ -71,80 +78,108 @@ ones.
 What the integrator must know first (integration notes):
 
 - Each reset pin needs a constraint at the chip that no Liberty arc can carry: `set_max_delay
-  -ignore_clock_latency` of 784.1 ps (`rst_smp_n`) and 950.1 ps (`rst_reg_n`) at SS to the pin, and
+  -ignore_clock_latency` of 779.5 ps (`rst_smp_n`) and 921.8 ps (`rst_reg_n`) at SS to the pin, and
   `set_false_path -hold`. Each reset must stay low for at least four cycles of its running clock.
 - The models' delays are nominal: derate them by 0.95 and 1.05 as any cell's, and leave their checks
   without a derate.
 - Every third M7 track, pitch 0.192 um from x = 0.032 um at the west edge, is free for the chip's routing
   over the block; M8 and M9 are free between the block's supply straps, which are its supply pins.
-- The port budgets count from the clocks' arrival at the port registers: clk_smp 262.6 ps at SS and
-  167.1 ps at FF, clk_reg 101.7 and 60.7 ps, nominal means (section "Clocks").
-- The block uses 2.10% of its 2.5% static IR budget with its top straps fed ideally.
+- The port budgets count from the clocks' arrival at the port registers: clk_smp 273.1 ps at SS and
+  175.9 ps at FF, clk_reg 117.4 and 72.6 ps, nominal means (section "Clocks").
+- The block uses 1.56% of its 2.5% static IR budget with its top straps fed ideally.
 - Timing into and out of the memories rests on their typical-only views and is an estimate.
 - The 18 scan chains invert at every flop.
 
 ## Targets and results
 
-"Release run" is `make signoff` at the release bars from a clean checkout of commit 4ce448e (run record
-"Sign-off from a clean checkout"). The `make` targets named in the last column ran within it, on the same
-database. The 1.1 figures are those of the 1.1 release run at commit d2e5607 on its ECO database.
+"Release run" is `make signoff` at the release bars from a clean checkout of commit 95106be (run record
+"Sign-off from a clean checkout"). The `make` targets named in the last column ran on the same layout, on the
+working build whose sign-off run recorded the figures (`runs.csv` row `record_1_3`), and the release run
+rebuilt that layout. The 1.2 figures are those of the 1.2 release run at commit 4ce448e.
 
-| target (specification) | limit | 1.1 (ECO) | 1.2 | run |
+| target (specification) | limit | 1.2 | 1.3 | run |
 |---|---|---|---|---|
-| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +25.8 ps (func), +768.9 ps (shift) | +95.8 ps (func), +664.7 ps (shift) | release run |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.8 ps (shift, FF); +15.4 ps func FF | +15.8 ps (func and shift, FF) | release run |
-| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 15.7 ps (func) and 48.9 ps (shift) at SS | met; within 15.4 ps (func) and 23.5 ps (shift) at SS | release run |
-| clk_smp skew | 80 ps | 65.5 ps (sign-off), 74.7 ps (own clock report, SS) | 32.8 ps (sign-off), 33.4 ps (own clock report, SS; 46.6 ps margin) | release run; `make clock-report` |
-| clk_smp insertion delay | 350 ps | 333.5 ps latest at SS (own clock report); 256.5 ps mean | 301.1 ps latest at SS (own clock report; 48.9 ps margin); 253.7 ps mean (sign-off) | `make clock-report`; release run |
-| SLVT share of cells | 35% | 9.9% (6,369 of 64,613) | 10.4% (6,484 of 62,095) | `make slvt-share` |
-| static IR drop per rail | 2.5% | 2.11% (VDD), 1.20% (VSS) | 2.10% (VDD), 1.19% (VSS) | release run |
-| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um; 0 | 0; 0 um (163 trunk nets); 0 | `make rules-report` |
-| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.0 abstract | the same, byte for byte the 1.1 abstract | `make check-abstract` |
-| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | | 0 changes on each | release run (frozen) |
-| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) | the same | `make check-models` |
+| power on the sustained workload (release goal) | 70.0 mW | 82.3 mW, of which 58.3 mW in the macros | 65.1 mW, of which 41.6 mW in the macros | release run; `make power-table` |
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +95.8 ps (func), +664.7 ps (shift) | +89.9 ps (func), +778.5 ps (shift) | release run |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.8 ps (func and shift, FF) | +15.5 ps (func and shift, FF) | release run |
+| memory gate enables, setup at SS and hold at FF | slack >= 0 | | fold +243.5 / +161.1 ps, power +440.2 / +141.0 ps | `make worst-paths` |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 15.4 ps (func) and 23.5 ps (shift) at SS | met; within 8.8 ps (func) and 24.2 ps (shift) at SS | release run |
+| clk_smp skew | 80 ps | 32.8 ps (sign-off), 33.4 ps (own clock report, SS; 46.6 ps margin) | 40.4 ps (sign-off), 50.1 ps (own clock report, SS; 29.9 ps margin) | release run; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 301.1 ps latest at SS (own clock report; 48.9 ps margin); 253.7 ps mean (sign-off) | 319.1 ps latest at SS (own clock report; 30.9 ps margin); 272.3 ps mean (sign-off) | `make clock-report`; release run |
+| memory clock pins: edge at SS (macro limit 227 ps) | met | 24.1 to 26.5 ps | 23.8 to 26.7 ps, each behind its own gate | `make clock-report`; release run (electrical) |
+| SLVT share of cells | 35% | 10.4% (6,484 of 62,095) | 6.75% (4,138 of 61,274) | `make slvt-share` |
+| static IR drop per rail | 2.5% | 2.10% (VDD), 1.19% (VSS) | 1.56% (VDD), 0.86% (VSS) | release run |
+| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um (163 trunk nets); 0 | 0; 0 um (197 trunk nets); 0 | `make rules-report` |
+| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.1 abstract | the same, byte for byte the 1.2 abstract | `make check-abstract` |
+| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | 0 changes on each | 0 changes on each | release run (frozen) |
+| macro places and orientations, rows and tracks against the plan | unchanged | compared once by `diff` | held by the floorplan check; fails with a macro moved one site | `make check-floorplan`, `make check-floorplan-macro-selftest` |
+| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) | the same (872 figures a corner, no miss) | `make check-models` |
 | surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | 8,128 | release run (bench `+test=workload`) |
 | die area, fixed at RTL freeze | 34,711 um2 | 34,710.9 um2 (227.136 x 152.820 um) | the same | release run; `make check-floorplan` |
-| starting utilization, aspect | 48%, about 1.5:1 | 48.0%, 1.500 | 47.9% on the new netlist, 1.500 | `make check-floorplan` |
-| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,077 synthesized (patched RTL), 64,613 placed | 53,077 synthesized, 62,095 placed | release run |
+| starting utilization, aspect | 48%, about 1.5:1 | 47.9%, 1.500 | 47.9%, 1.500 | `make check-floorplan` |
+| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,077 synthesized, 62,095 placed | 53,116 synthesized, 61,274 placed | release run |
 | DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | release run |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | release run |
-| floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied` (every beam) | fails `floor_tied`; each beam alone fails a floor run | `make floor-mutant`, `make floor-beam-mutant` |
-| equivalence of the netlist with the RTL | proved | in two steps | in one job (placed netlist, 25 s) | `make equiv` |
-| testbench build (`--only design,bench`) | a few minutes | 821 s to 957 s | 48 s | testbench notes |
-| CI on a clean checkout | 20 min | 2,237 s | 732 s | CI trial at 4ce448e |
-| power on the sustained workload | none | 82.4 mW, of which 58.4 mW in the macros | 82.3 mW, of which 58.3 mW in the macros | release run |
+| floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied`; each beam alone fails a floor run | the same | `make floor-mutant`, `make floor-beam-mutant` |
+| CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole only seen | whole 131, not at all 30 of 161 offsets; a half write fails the bench | `make regport-cut`, `make regport-cut-mutant` |
+| equivalence of the netlist with the RTL | proved | in one job (placed netlist, 25 s) | in one job (placed netlist, 25 s) | `make equiv` |
+| CI on a clean checkout | 20 min | 732 s | 688 s | CI trial at 95106be |
+
+Power by kind, from the sign-off's own figures (`make power-table` reads the same run's instances and equals
+each figure to 0.0001 mW):
+
+| kind | 1.2 (mW) | 1.3 (mW) |
+|---|---|---|
+| clock (gates and tree buffers) | 4.42 | 4.33 |
+| sequential | 13.04 | 12.98 |
+| combinational | 6.50 | 6.22 |
+| macros: Liberty (nearly all clock-pin energy in 1.2) | 28.35 | 11.59 |
+| macros: the specification's IR figure, 2.5 and 5 mW a macro | 30.00 | 30.00 |
+| total | 82.31 | 65.11 |
+
+The next largest consumers after the macros are `u_beam`'s registers (8.0 mW), the clock tree's buffers
+(4.2 mW) and `u_dft`'s registers (2.9 mW). No further change was made in this release.
 
 The run is repeatable, since every stage pins its thread count. Timing through the SRAM macros rests on
-their typical-only Liberty views with a 10% derate, so those figures are estimates. The memories have no
-layout in the kit and are black boxes in the GDS. The block is one flat level, so flat timing across a
-hierarchy does not apply. What bounds each margin is in the run record "Release 1.2 layout".
+their typical-only Liberty views with a 10% derate, so those figures, and the power of the macros, are
+estimates. The memories have no layout in the kit and are black boxes in the GDS. The block is one flat
+level, so flat timing across a hierarchy does not apply. What bounds each margin is in the run record
+"Release 1.3".
 
 ## Open items and known weaknesses
 
-Release 1.2:
+Release 1.3:
 
-- The frozen table holds ports, pins, pin order and outline to release 1.1's placed layout. The macro places
-  and orientations, rows and tracks were compared once with release 1.1's floorplan DEF and found equal (run
-  record "Release 1.2 layout"), but no check holds them.
-- The memories' clock choice counts each um beyond 40 um as a ps of arrival. That weight was set from one
-  case (the west fold memory) and serves this layout; another placement may need it read again.
-- The route stage routes a trunk net again when a lower-layer pin access exceeds 0.5 um, up to three rounds.
-  One net needed it here. If one were left, only the rules report would show it.
-- The timing models changed at every port (integration notes, section "Release 1.2"), so the chip must be
-  timed again with the 1.2 views, and its clk_reg balance follows an arrival 9.7 ps earlier.
-- In the idle sweep of `reset_reg` every CFAR_FLOOR write cut off by the reset was still performed, so the
-  sweep sees only the whole side of "whole or not at all" for this register.
-- The testbench's build times were measured on a machine shared with layout runs.
-- `make release` was tried on release 1.1 as far as synthesis and placement only.
+- The own clock report's margins are smaller than 1.2's (skew 50.1 against 33.4 ps, insertion 319.1 against
+  301.1 ps). The tree builder placed the registers about 17 ps later on the new netlist's placement, and two
+  fold memory pins lie up to 4.1 ps before the earliest register.
+- The memories' clock choice now weighs the gate's load on its net and allows two gates a net. Both were set
+  from the trials of this one layout, where placement estimates read the pins 31 to 37 ps later than the
+  extracted wires; another placement may need them read again. The 40 um distance weight no longer decided
+  any choice.
+- A trunk cell whose pin lies under the middle of an M6 strap pair is moved two rows by the tree stage (36
+  cells here). A repair or legalization after the tree could move one back; only the rules report would
+  show it.
+- The path out of a fold memory lost 82 ps of setup (+156.1 ps), because the memory pins now come after the
+  capturing registers in `u_fold`. It rests on the typical-only view.
+- The locked `reset_reg` run still sees only the whole side of "whole or not at all" for CFAR_FLOOR. The
+  stand-in bench shows both sides. A port that cleared its held write data on a clk_reg reset cannot be told
+  apart at these clocks: the clk_smp side takes the data within about three of its cycles, before a clk_reg
+  reset can act, so that change survives the stand-in too.
+- The timing models changed at every port (integration notes, section "Release 1.3"), so the chip must be
+  timed again with the 1.3 views; its clk_smp balance follows an arrival about 10 ps later, and clk_reg 16 ps
+  later.
+- CI's time was measured on a machine shared with the release run.
+- `make release` was tried on release 1.2 as far as synthesis, and on release 1.1 as far as placement.
 
-Carried from release 1.0 and 1.1:
+Carried from releases 1.0 to 1.2:
 
 - The timing models cannot hold the reset pins' 1,000 ps bound, which counts from no clock, so the chip
   must add it (release notes). Late clock-to-output delays of long output wires read up to 1 ps above the
   block's, for a reason not traced. Both models rest on one extraction with the kit's typical RC rules, and
   only the layout tool has read them.
-- The clock arrivals in the hand-off package come from the layout tool's extraction and read up to 8.9 ps
-  above the sign-off's mean at the port registers (clk_smp at SS).
+- The clock arrivals in the hand-off package come from the layout tool's extraction and read up to 1.3 ps
+  from the sign-off's mean at the port registers (clk_reg at SS).
 - One mutant survives: `u_dft0.product_valid` inverted. It only delays a word that feeds delay 508, which is
   discarded at LANES = 10, so no test at the ports can show it.
 - Random starts run on the netlists in the sign-off; the RTL runs from all-ones and all-zeros starts only.
@@ -184,13 +219,16 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: model checks, the function checks of the sign-off, the flow through global placement, equivalence, the early sign-off, the floorplan check, the RTL runs at an odd lane count and from all-ones and all-zeros starts, and the bench's own checks |
+| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, and the bench's own checks |
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
-| `make eco` | the scripted repair stage on the routed database (nothing to repair on it) |
+| `make eco` | the scripted repair stage on the routed database; on the 1.3 database it found nothing to repair (flow timing +83.6 ps setup, +16.2 ps hold), so the sign-off reads the final database |
 | `make floor-mutant`, `make floor-beam-mutant`, `make bench-model` | the floor compare made > in every beam and in each beam alone must fail a bench run; the model, the cases and their second generation agree |
-| `make handoff` | the hand-off package in `build/handoff/1.2/` with its manifest, and the abstract's check |
+| `make handoff` | the hand-off package in `build/handoff/1.3/` with its manifest, and the abstract's check |
 | `make check-models` | the hand-off timing models against the routed block's own timing at SS and FF |
-| `make worst-paths` | the worst path of each group, timed with a sign-off run's extraction and constraints |
+| `make worst-paths` | the worst path of each group, the memory gates' enables among them, timed with a sign-off run's extraction and constraints |
+| `make power-table` | the sign-off run's power by unit and kind, held to its own figures (`POWER_BASELINE=DIR` prints another run beside it) |
+| `make clock-report` | the clk_smp skew and insertion delay at SS on extracted wires, with each memory pin's arrival and edge |
+| `make regport-cut`, `make regport-cut-mutant` | the stand-in bench of CFAR_FLOOR writes cut off by a clk_reg reset, and its mutant that must fail it |
 | `make picture` | the layout and density pictures in `doc/` |
 | `make release RELEASE=N` | release N rebuilt from its commit in `build/releases/N` (`RELEASE_TARGET`, default `synth`) |
 | `make frozen-pins` | the pins of release 1.1's placed layout written to `flow/frozen_pins.tcl` |
