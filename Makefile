@@ -642,7 +642,7 @@ doc/density.png: $(BUILD)/final.odb flow/density_picture.py
 # stamp holds their hashes and is rewritten only when these differ.
 INPUTS_synth := $(RTL) tools/synth.tcl $(FUNC_SDC)
 SETTINGS_synth := $(PARAMETERS) $(UNITS) $(SYNTH_VT) $(SYNTH_EFFORT)
-INPUTS_floorplan := $(NETLIST) $(RULES) flow/setup.tcl flow/floorplan.tcl flow/frozen_pins.tcl flow/pdn.tcl flow/scan.tcl \
+INPUTS_floorplan := $(NETLIST) $(RULES) flow/setup.tcl flow/floorplan.tcl flow/frozen_pins.tcl flow/pdn.tcl flow/spares.tcl flow/scan.tcl \
 	flow/stage_floorplan.tcl $(FUNC_SDC)
 INPUTS_place := $(BUILD)/floorplan.def $(RULES) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/stage_place.tcl \
 	$(FUNC_SDC)

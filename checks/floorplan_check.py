@@ -439,7 +439,10 @@ def check_chains(layout, chains):
         for inst, pin in connections:
             if pin in ("QN", "Y") and inst in components:
                 output_net[inst] = net
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops (spare_*, the spare cells of section "Release 1.4" of the plan) stay off the chains; they are
+    # counted apart and none may be on a chain.
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and name.startswith("spare_")}
     # The next stage of a chain: the SI pins and ports that a net reaches through buffers and inverters.
     def reached(net):
         frontier, visited, stages, ports = [net], set(), [], set()
@@ -452,7 +455,7 @@ def check_chains(layout, chains):
                 for inst, pin in loads.get(current, []):
                     if inst == "PIN":
                         ports.add(pin)
-                    elif pin == "SI" and inst in scan_flops:
+                    elif pin == "SI" and (inst in scan_flops or inst in spare_flops):
                         stages.append(inst)
                     elif pin == "A" and inst in components and components[inst]["master"].startswith(("BUF", "INV")):
                         following.append(output_net.get(inst))
@@ -490,7 +493,9 @@ def check_chains(layout, chains):
             fault("scan: chain %d holds %d flops, over %d" % (chain, len(members), MAX_CHAIN))
         seen.update(members)
         lengths.append(len(members))
-    if seen != scan_flops:
+    if seen & spare_flops:
+        fault("scan: %d spare flops are on a chain" % len(seen & spare_flops))
+    if seen - spare_flops != scan_flops:
         fault("scan: %d of %d scan flops are on no chain" % (len(scan_flops - seen), len(scan_flops)))
     if len(components) and not scan_flops:
         fault("scan: no scan flops")
@@ -498,6 +503,7 @@ def check_chains(layout, chains):
     if flops:
         fault("scan: %d flops are not scan flops, such as %s" % (len(flops), flops[0]))
     print("scan: %d chains of %s flops" % (len(lengths), " ".join(str(n) for n in lengths)))
+    print("scan: %d spare flops, on no chain" % len(spare_flops - seen))
 
 
 def main():

@@ -9,6 +9,9 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
 PORT_BUS = re.compile(r"^\s*(input|output)\s+\[(\d+):(\d+)\]\s+(\w+)\s*;", re.M)
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$")
+SPARE_LINE = re.compile(r"^spare_flops\s+(\d+)\s*$")
+# Spare cells for metal-only changes: their flops stay off the chains, on their cluster's tie net.
+SPARE = re.compile(r"^spare_")
 
 # Single-input stages that a chain may pass between two flops, and whether each inverts.
 STAGES = [(re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$"), 0), (re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$"), 1)]
@@ -103,10 +106,16 @@ def trace(instances, chains):
 
 
 def read_report(path):
+    """The chains of the flow's report, and its count of spare flops left out of them."""
     chains = {}
+    spares = None
     with open(path) as handle:
         for line in handle:
             if not line.strip():
+                continue
+            spare = SPARE_LINE.match(line)
+            if spare and spares is None:
+                spares = int(spare.group(1))
                 continue
             match = CHAIN_LINE.match(line)
             if not match:
@@ -115,7 +124,9 @@ def read_report(path):
             chains[int(chain)] = (domain, int(length), clean(first.replace("\\", "")), clean(last.replace("\\", "")))
     if not chains:
         sys.exit("scan chains: no chain in %s" % path)
-    return chains
+    if spares is None:
+        sys.exit("scan chains: no spare_flops line in %s" % path)
+    return chains, spares
 
 
 def main():
@@ -135,7 +146,7 @@ def main():
     if "scan_in" not in ports or "scan_out" not in ports:
         sys.exit("scan chains: %s has no scan_in or scan_out bus" % args.netlist)
     chains = ports["scan_in"][1] - ports["scan_in"][2] + 1
-    report = read_report(args.report)
+    report, report_spares = read_report(args.report)
     if sorted(report) != list(range(chains)):
         sys.exit("scan chains: the report lists chains %s, the netlist has %d" % (sorted(report), chains))
 
@@ -153,9 +164,15 @@ def main():
         on_chains.update(members)
         print("chain %d %s %d flops, %s" % (chain, domain, len(members), "inverting" if inversion else "not inverting"))
         lines.append("%08x" % ((inversion << 31) | length))
-    flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and not SPARE.match(name)}
+    spares = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and SPARE.match(name)}
     if flops - on_chains:
         faults.append("%d scan flops are on no chain" % len(flops - on_chains))
+    if spares & on_chains:
+        faults.append("%d spare flops are on a chain" % len(spares & on_chains))
+    if len(spares) != report_spares:
+        faults.append("%d spare flops in the netlist, the report says %d" % (len(spares), report_spares))
+    print("spare flops: %d, on no chain" % len(spares - on_chains))
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for text in faults:

@@ -234,6 +234,18 @@ foreach entry $macro_clock_pins {
 global_connect
 detailed_placement
 
+# SPARE FLOPS
+# The tree builder has taken the spare flops' clocks as sinks of the ungated clk_smp tree; from here on they
+# are kept from repair, like the rest of each spare cluster.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops kept from repair"
+
 # TIMING AFTER THE TREE
 # The port delays count from the tree's mean arrival, so the constraints are read again with the
 # clocks propagated.

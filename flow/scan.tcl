@@ -100,11 +100,35 @@ proc scan_connect {order in_port out_port} {
     }
 }
 
-# Tie cells that drove the unstitched scan outputs and now drive nothing.
-proc scan_remove_idle_ties {} {
+# Tie cells that drive the scan outputs before stitching, directly or through a buffer; spare ties are not
+# among them.
+proc scan_output_ties {} {
+    set block [ord::get_db_block]
+    set ties {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set net [[$inst findITerm A] getNet]
+                if {$net eq "NULL"} continue
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} { set inst [$driver getInst] }
+                }
+                set master [[$inst getMaster] getName]
+            }
+            if {[string match TIE* $master] && ![string match spare_* [$inst getName]]} { lappend ties $inst }
+        }
+    }
+    return [lsort -unique $ties]
+}
+
+# Those of the tie cells TIES that now drive nothing.
+proc scan_remove_idle_ties {ties} {
     set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach inst $ties {
         set busy 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
@@ -127,25 +151,40 @@ proc scan_stitch_chains {} {
     set chains [llength [get_ports scan_in*]]
     set smp_flops {}
     set reg_flops {}
+    # Spare flops (spare_*) are left out of the chains: they stay on their tie net until a metal change.
+    set spares 0
     foreach cell [all_registers -clock clk_smp -cells] {
         set inst [sta::sta_to_db_inst $cell]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             lappend smp_flops [list $inst {*}[scan_center $inst]]
         }
     }
     foreach cell [all_registers -clock clk_reg -cells] {
         set inst [sta::sta_to_db_inst $cell]
+        if {[string match spare_* [$inst getName]]} {
+            error "scan: spare flop [$inst getName] is clocked by clk_reg"
+        }
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             lappend reg_flops [list $inst {*}[scan_center $inst]]
         }
     }
     set total 0
+    set spare_total 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} { incr spare_total } else { incr total }
     }
     if {$total != [llength $smp_flops] + [llength $reg_flops]} {
         error "scan: $total scan flops, of which [llength $smp_flops] on clk_smp and [llength $reg_flops] on clk_reg"
     }
+    if {$spare_total != $spares} {
+        error "scan: $spare_total spare flops, of which $spares on clk_smp"
+    }
+    set ties [scan_output_ties]
 
     set report [open $::report_dir/scan_chains.txt w]
     set smp_chains [expr {$chains - 1}]
@@ -161,6 +200,7 @@ proc scan_stitch_chains {} {
     set order [scan_order $reg_flops]
     scan_connect $order scan_in\[$smp_chains\] scan_out\[$smp_chains\]
     puts $report "chain $smp_chains clk_reg [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+    puts $report "spare_flops $spares"
     close $report
-    puts "scan: $chains chains stitched, [scan_remove_idle_ties] idle tie cells removed"
+    puts "scan: $chains chains stitched, $spares spare flops left out, [scan_remove_idle_ties $ties] idle tie cells removed"
 }

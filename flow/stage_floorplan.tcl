@@ -6,5 +6,6 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
 source $::env(FLOW_DIR)/floorplan.tcl
 source $::env(FLOW_DIR)/pdn.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 save_stage floorplan
