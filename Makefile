@@ -237,7 +237,7 @@ check-floorplan-selftest: $(BUILD)/place.odb
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
 SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract check-models \
-	worst-paths power-table
+	worst-paths power-table spare-report
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_BROKEN_CHAIN := 5
 SLVT_MAX_PERCENT := 35
@@ -680,3 +680,4 @@ FORCE:
 
 # The bench's own checks.
 include tests/bench.mk
+include checks/spares.mk
