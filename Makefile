@@ -14,7 +14,7 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
-PACKAGE := build/handoff/1.3
+PACKAGE := build/handoff/1.4
 FROZEN_START := build/releases/1.1/build/flow/place.def
 VIEWS_DIR := views
 RULES := $(BUILD)/rules.tcl
@@ -439,6 +439,7 @@ eco-selftest: $(BUILD)/final.odb
 RELEASE_COMMIT_1.0 := 09c20be69ec841d405f773747a66d40a3721e6f1
 RELEASE_COMMIT_1.1 := d2e5607b09558d580766f0c829f70eb00d81621c
 RELEASE_COMMIT_1.2 := 4ce448e0ffe80bb2e58fc172755e26b7db9bb137
+RELEASE_COMMIT_1.3 := 95106be8d7c26893c562d85190e21236932c4bc7
 RELEASE_TARGET := synth
 RELEASE_DIR = build/releases/$(RELEASE)
 
