@@ -498,13 +498,15 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.li
 handoff: $(PACKAGE)/MANIFEST check-abstract
 
 # The package that chip integration receives: the views, the clock arrivals at the port registers at SS
-# and FF, and the rules report on the routed database, with a manifest of each file's size and SHA-256.
+# and FF, and the rules report and the spare report (the spare clusters' places and cells) on the routed
+# database, with a manifest of each file's size and SHA-256.
 PACKAGE_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/clock_arrival_SS.txt $(HANDOFF)/clock_arrival_FF.txt
 
 $(PACKAGE)/MANIFEST: $(HANDOFF)/stamp
 	@rm -rf $(PACKAGE) && mkdir -p $(PACKAGE)
 	cp $(PACKAGE_FILES) $(PACKAGE)/
 	$(RULES_REPORT) $(FINAL_DEF) > $(PACKAGE)/rules_report.txt
+	$(SPARE_REPORT) $(FINAL_DEF) > $(PACKAGE)/spare_report.txt
 	@cd $(PACKAGE) && files=$$(ls | sort) && for file in $$files; do \
 		printf '%s  %12d  %s\n' "$$(sha256sum $$file | cut -d ' ' -f 1)" "$$(stat -c %s $$file)" "$$file"; \
 	done > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
