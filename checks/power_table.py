@@ -18,7 +18,8 @@ Kinds, each instance in the first that takes it:
 Rows are the units, the first component of the instance name (u_beam[3] and u_dft0 count as u_beam and
 u_dft unless --split), and rows of their own for the clock tree's buffers, the memories' clock buffers,
 the cells whose names carry no unit (repair, hold and port buffers: hold*, rebuffer*, input*, output*,
-load_slew*, remap*, _NNNN_) and fill and tap cells. Exit 0 on pass, 1 on any failure with the reasons,
+load_slew*, remap*, _NNNN_), the spare cells (spare_*, whose flops are counted apart from the registers,
+since the sign-off does not count a flop that drives nothing) and fill and tap cells. Exit 0 on pass, 1 on any failure with the reasons,
 2 when it cannot start (arguments).
 """
 
@@ -40,9 +41,9 @@ KINDS = ["clock", "sequential", "combinational", "macro"]
 # The units in the order of the design's data path, then the rows without a unit.
 UNITS = ["u_input", "u_fold", "u_dft", "u_seq", "u_beam", "u_power", "u_cfar", "u_regs", "u_regport",
          "u_rst_smp", "u_rst_reg"]
-TREE, MEMORY_CLOCK, NO_UNIT, FILL = ("clock tree buffers", "memory clock buffers",
-                                     "no unit: repair, hold, port", "fill and tap cells")
-OWN_ROWS = [TREE, MEMORY_CLOCK, NO_UNIT, FILL]
+TREE, MEMORY_CLOCK, NO_UNIT, SPARE, FILL = ("clock tree buffers", "memory clock buffers",
+                                            "no unit: repair, hold, port", "spare cells", "fill and tap cells")
+OWN_ROWS = [TREE, MEMORY_CLOCK, NO_UNIT, SPARE, FILL]
 REPORT_KINDS = {"clock": "clock_power_mw", "sequential": "sequential_power_mw",
                 "combinational": "combinational_power_mw", "macro": "macro_power_mw"}
 REPORT_PARTS = {"internal": "internal_power_mw", "switching": "switching_power_mw",
@@ -58,6 +59,8 @@ def row_of(instance, cell, split):
     """The table row of one instance: its unit, or one of the rows without a unit."""
     if PHYSICAL.match(cell):
         return FILL
+    if instance.startswith("spare_"):
+        return SPARE
     if instance.startswith("clkbuf_macro_"):
         return MEMORY_CLOCK
     if instance.startswith("clkbuf_") or instance.startswith("clkload"):
@@ -95,7 +98,7 @@ class Run:
         self.macros = []        # (instance, row, cell, internal, switching, leakage, ir) in mW
         self.largest = []       # (mW, instance, cell, row, kind), macros aside
         self.count = 0
-        self.counts = {"sequential": 0, "placed": 0, "fill": 0, "macro": 0}
+        self.counts = {"sequential": 0, "spare_sequential": 0, "placed": 0, "fill": 0, "macro": 0}
         self.figures = {}
         self.read_report(report)
         self.read_table(instances, macro_mw, split)
@@ -205,7 +208,9 @@ class Run:
                 self.counts["fill"] += 1
             else:
                 self.counts["placed"] += 1
-        if kind == "sequential":
+        if kind == "sequential" and row == SPARE:
+            self.counts["spare_sequential"] += 1
+        elif kind == "sequential":
             self.counts["sequential"] += 1
         cell_sum = self.rows.setdefault(row, {}).setdefault(kind, [0, 0.0])
         cell_sum[0] += 1
@@ -296,6 +301,9 @@ def verify(run, tolerance, out):
     line("power_mw (grand total)", run.total(), "power_mw")
     for part in ("internal", "switching", "leakage"):
         line("%s_power_mw (Liberty, tsv)" % part, run.parts[part], REPORT_PARTS[part])
+    # Spare flops drive nothing, so they are not among the sign-off's registers; they are counted apart.
+    out.append("%-34s %12d %12s %11s  %s" % ("spare flops (not registers)", run.counts["spare_sequential"], "-", "",
+                                             "counted apart, in the row '%s'" % SPARE))
     counts = [("registers (sequential cells)", run.counts["sequential"], "registers"),
               ("placed_cells (no fill, tap, macro)", run.counts["placed"], "placed_cells")]
     for name, ours, key in counts:
