@@ -6,7 +6,10 @@ This table keeps the faults found by reading the plan before any design work. Ea
 concrete failing case. Rows R1 to R10 come from the first reading and rows S1 to S6 from a second reading of
 the fixed plan. Rows E1 to E4 come from a reading of the release 1.1 change, the CFAR floor made as an ECO on
 the 1.0 routed database. Rows P1 to P5 come from a reading of the release 1.2 and 1.3 plan, rows Q1 and Q2 from
-the records of release 1.1, and rows Q3 to Q5 from the records of release 1.2. Every fix is now part of the specification. Bench runs are named by their plusargs.
+the records of release 1.1, and rows Q3 to Q5 from the records of release 1.2. Every fix is now part of the
+specification. Bench runs are named by their plusargs. Rows Q6 to Q8, from the records of release 1.3, and a
+second series S1 to S7, from the plan of release 1.4, stand in the section "Release 1.4" below; there, and in
+the release 1.4 records, S1 to S7 name that section's rows.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +271,92 @@ the records of release 1.1, and rows Q3 to Q5 from the records of release 1.2. E
        the whole request and sees both outcomes.
      - ``make regport-cut`` and ``make regport-cut-mutant`` (testbench notes); the README's open items
 
+
+Release 1.4
+===========
+
+Rows Q6 to Q8 come from the records of release 1.3, and rows S1 to S7 from a reading of the plan of release
+1.4 (spare cells for metal-only changes) against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q6
+     - The own clock report's margins fell in 1.3 to 29.9 ps (skew 50.1 ps) and 30.9 ps (insertion 319.1 ps),
+       against 46.6 and 48.9 ps in 1.2. The registers sat about 17 ps later behind one more tree level, and the
+       earliest sink was a memory pin (``u_fold_ram5``, 4.1 ps before the earliest register). A later metal
+       change spends these margins.
+     - moderate
+     - Release 1.4 aims at 1.3's margins at least and names the sinks that set each end.
+     - the own clock report on the 1.4 database (run record "Release 1.4", section "Clock report")
+   * - Q7
+     - The memories' clock choice (a gate's load charged to its net, two gates a net) was set from the trials of
+       one placement; fixed spares change the placement.
+     - moderate
+     - The choice is made again on the 1.4 placement by the same rules, and its table recorded.
+     - the memories' clock table of the run record "Release 1.4"; the sign-off's electrical check
+   * - Q8
+     - The tree stage moves trunk cells two rows out from under M6 strap pairs after the tree is built. A spare
+       cluster fixed in those rows would leave the move no site, or legalization would push a trunk cell
+       elsewhere, and the rules report would fail on trunk length off M6 and M7.
+     - moderate
+     - Clusters keep off the rows under each M6 strap pair and two rows beyond each side of it.
+     - the rules report on the 1.4 routed database
+   * - S1
+     - A spare flop whose clock pin is tied low has no clock in the constraints, an unclocked endpoint, and a
+       later change that joins it to a leaf net adds an unbalanced sink to that net.
+     - moderate
+     - The spare flops' clocks hang on the clk_smp tree as ordinary sinks, balanced with the registers; their
+       data, scan and scan-enable inputs are tied low.
+     - the constraints check of every stage and of CI's early sign-off; the own clock report, which counts
+       them among its sinks; the spare report's clock trace
+   * - S2
+     - Taps are placed at the floorplan, so a cluster fixed at a raw grid point overlaps a tap or leaves its
+       padding no free site, and legalization fails or moves a tap.
+     - moderate
+     - A cluster takes the free place nearest its point, clear of taps, end cells and the band inside each
+       edge's span of frozen pins; the spare report gives the real places and the moves.
+     - the spare report and its self-test; the sign-off's tap check
+   * - S3
+     - The [frozen] base_layers check keeps every cell in its place, fill included, so a metal change whose
+       repair buffers a net fails it.
+     - moderate
+     - A metal-only change repairs nothing by insertion; a buffer it needs is a cluster's spare buffer (plan,
+       section "Metal-only changes").
+     - the [frozen] check of the metal-only level, when a change is made
+   * - S4
+     - The stitch stage ended by destroying every tie cell whose output net had at most one pin, matched by
+       master over the whole block. Each spare TIEHI's output is open, so all would go.
+     - serious
+     - The removal takes only the tie cells that drove the scan outputs before stitching, and never a spare.
+     - the spare report, which fails on any master count that differs from the cluster table
+   * - S5
+     - On a grid from the core's corner the points stop short of the east and north edges; on the centred
+       grid a column at x = 63.558 um lies inside the east fold halo, and dropping its points breaks the 35 um
+       reach.
+     - moderate
+     - The grid's origin is stated (plan, section "Release 1.4"), and a point in a halo, a removed row piece, a
+       blocked row or a port band moves to the nearest free place; only a point inside a macro itself has no
+       cluster.
+     - the spare report's reach (at most 35 um) and its self-test, which leaves one cluster out
+   * - S6
+     - A register added by a metal change on a gated leaf captures only with that gate's enable, and a cluster
+       near the register port could be taken for clk_reg; the crossing and RTL checks then fail.
+     - moderate
+     - Every spare flop hangs on the ungated clk_smp tree; a change that needs an enable builds a hold
+       multiplexer from a spare AOI22, and a change in the clk_reg domain takes no spare flop.
+     - the spare report's trace of each spare flop's clock to clk_smp through no gate
+   * - S7
+     - The 1.3 trials gave 50.1 to 70.5 ps of skew and 319.1 to 338.6 ps of insertion, so a new placement may
+       miss 1.3's margins while meeting the locked 80 and 350 ps; and the port registers have no place yet when
+       the spares go in.
+     - minor
+     - The locked limits bind, and a miss of 1.3's margins is recorded with its cause and what was tried. The
+       keep-out is a band 10 um deep inside each edge's span of frozen signal pins.
+     - the own clock report; the spare report's distances from the bands

@@ -59,7 +59,7 @@ Signals of the block use M1 to M7, and its supply straps M8 and M9. Every third 
    * - M1 to M6
      - nothing; the abstract obstructs them over the die but for a window at each pin
 
-The rules report in the hand-off package shows no block shape on a reserved track (0 of 14,434 M7 shapes),
+The rules report in the hand-off package shows no block shape on a reserved track (0 of 14,255 M7 shapes in release 1.4),
 and ``make check-abstract`` shows every reserved track open in the abstract.
 
 Supply
@@ -118,35 +118,37 @@ constraints' on-chip-variation derates.
    * - clk_smp
      - SS
      - 140
-     - 252.1
-     - 282.2
-     - 273.1
-     - 272.3
+     - 241.4
+     - 268.3
+     - 265.6
+     - 258.8
    * - clk_smp
      - FF
      - 140
-     - 164.7
-     - 183.1
-     - 175.9
-     - 177.0
+     - 156.4
+     - 172.3
+     - 168.5
+     - 166.6
    * - clk_reg
      - SS
      - 81
-     - 110.9
-     - 117.9
-     - 117.4
-     - 116.1
+     - 96.5
+     - 103.4
+     - 102.6
+     - 100.3
    * - clk_reg
      - FF
      - 81
-     - 68.7
-     - 73.5
-     - 72.6
-     - 72.5
+     - 57.5
+     - 61.9
+     - 61.2
+     - 60.3
 
-The last column is the mean arrival at the port registers in the sign-off's own timing, with its own
-extraction. The two readings differ by up to 1.3 ps. The clk_smp insertion delay over every register and
-memory clock pin is at most 350 ps by target: 319.1 ps at SS in the project's clock report.
+The last column is the sign-off's own mean arrival over all the clock's registers, with its own extraction,
+against which it holds each port register (release 1.4: the farthest clk_smp port register 8.6 ps from it
+at SS, clk_reg 0.8 ps). The clk_smp port registers sit up to 6.8 ps later than that mean. The figures are
+those of release 1.4. The clk_smp insertion delay over every register and memory clock pin is at most 350 ps
+by target: 306.9 ps at SS in the project's clock report.
 
 Resets
 ======
@@ -206,8 +208,9 @@ flow's report of the chains. Every chain is shifted through end to end on the fi
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.3/``, with the
-clock arrivals at the port registers, the rules report on the routed database and a ``MANIFEST`` that lists
+``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.4/``, with the
+clock arrivals at the port registers, the rules report and the spare report on the routed database and a
+``MANIFEST`` that lists
 each file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
 timing models committed under ``views/`` equal to the built ones. ``make release`` checks an earlier
 release's commit out under the build folder and runs its own make there, whose ``make handoff`` builds that
@@ -247,6 +250,10 @@ release's packages.
    * - rules report
      - ``rules_report.txt``
      - reserved-track shapes, clock trunk length off M6 and M7, and missing padding on the routed DEF, each 0
+   * - spare report
+     - ``spare_report.txt``
+     - the spare clusters on the routed DEF: each cluster's box, centre and cells, each spare flop's clock
+       net, the ties, and the largest distance from a placed cell to its nearest cluster
 
 ``make check-abstract`` holds the abstract to the routed DEF (size, every pin and its shapes) and to the
 track rule (nothing within spacing of a reserved M7 track, every free track obstructed), and fails on the
@@ -301,6 +308,34 @@ those of 1.2, and the 1.3 abstract is byte for byte the 1.2 abstract. What chang
 - Reset pins. The bounds that the chip must add (section "Timing models") are 779.5 ps on ``rst_smp_n`` and
   921.8 ps on ``rst_reg_n`` at SS, and 852.7 and 947.8 ps at FF (1.2: 784.1, 950.1, 855.4 and 964.1 ps).
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells for metal-only changes and lays the block out again in the same outline. The
+function, the ports, the pins and their order, the supply straps and the reserved M7 tracks are those of 1.3,
+and the 1.4 abstract is byte for byte the 1.3 abstract: the spare cells lie inside the core, under the same
+obstructions. What changes at the boundary:
+
+- Clock arrivals at the port registers (nominal means from the packages): clk_smp 265.6 ps at SS and
+  168.5 ps at FF (1.3: 273.1 and 175.9 ps), clk_reg 102.6 ps at SS and 61.2 ps at FF (1.3: 117.4 and
+  72.6 ps). The tree was built anew, about 8 ps earlier on clk_smp and 12 to 15 ps earlier on clk_reg.
+- Timing models. Every arc is written anew from the new layout, so the chip must be timed again with the 1.4
+  models. At SS the setup of ``smp_data`` grew by up to 73 ps and its hold fell by up to 40 ps; the
+  clock-to-output of ``rpt_valid`` moved by under 2 ps and that of ``rpt_data`` by -48 to +20 ps. The
+  register port's figures moved by up to 150 ps either way within its 3.6 ns budget, and the clocks'
+  insertion in the models fell by 16 ps (clk_smp) and 32 ps (clk_reg). The sign-off's port checks hold every
+  port to its budget.
+- Reset pins. The bounds that the chip must add (section "Timing models") are 795.4 ps on ``rst_smp_n`` and
+  949.7 ps on ``rst_reg_n`` at SS, and 864.6 and 963.8 ps at FF (1.3: 779.5, 921.8, 852.7 and
+  947.8 ps).
+- Spare cells. 46 clusters of 20 cells (two SDFHx1 flops, three each of NAND2x1, NOR2x1 and INVx1, two each of
+  AOI22x1, OAI22x1 and XOR2x1, a BUFx4, a TIELO and a TIEHI, on LVT) stand on a grid of 25.002 by 25.110 um
+  over the standard-cell area; no placed cell is more than 32.8 um from one. Their inputs are tied low, their
+  outputs open, and their flops hang on the clk_smp tree. ``spare_report.txt`` in the hand-off package gives
+  each cluster's box and cells. The chip sees them only as leakage and 92 more clk_smp sinks inside the block;
+  a later metal-only change to the block uses them (plan, section "Metal-only changes") and keeps the base
+  layers, the pins and the abstract.
+
 Timing models
 =============
 
@@ -310,7 +345,7 @@ timing figures that rest on the SRAM macros' typical-only Liberty views are esti
 
 ``make check-models`` compares every setup, hold and clock-to-output figure of every port, and each
 clock's insertion delay and minimum period, with the routed block's own timing at the same corner, and
-then times each model in a top of its ports with the constraints below. Every figure of both 1.3 models
+then times each model in a top of its ports with the constraints below. Every figure of both 1.4 models
 lies within 1 ps of the block's where the model is looser and 2 ps where it is stricter (872 figures a
 corner, no miss; the method is in the run record "Timing models against the routed block"). ``make check-models-selftest`` plants faults in
 copies of a model and must see each found.
@@ -337,20 +372,20 @@ the chip must add the bound.
      - constraint the chip must apply
    * - ``rst_smp_n``
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` to ``u_rst_smp.stage1*/D``
-     - setup to clk_smp of -89.4 ps at SS and -76.3 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 779.5 ps at SS and 852.7 ps at FF, and
+     - setup to clk_smp of -88.7 ps at SS and -73.2 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 795.4 ps at SS and 864.6 ps at FF, and
        ``set_false_path -hold``, both to the pin
    * - ``rst_reg_n``
      - the same to ``u_rst_reg.stage1*/D``
-     - setup to clk_reg of 13.7 ps at SS and -3.6 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 921.8 ps at SS and 947.8 ps at FF, and
+     - setup to clk_reg of 38.1 ps at SS and 10.4 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 949.7 ps at SS and 963.8 ps at FF, and
        ``set_false_path -hold``, both to the pin
 
 Setup and hold figures are for a rising pin. The timer subtracts the model's setup arc from a
 ``set_max_delay`` to the pin, so each value is the latest arrival that the block's bound allows at the
 pin, counted from the reset's source with clock latency ignored, plus that arc. The latest arrivals are
-868.9 ps on ``rst_smp_n`` and 908.1 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
-path from the pin to the first stage with its setup time (131.1 ps and 91.9 ps). A chip with one set of
+884.1 ps on ``rst_smp_n`` and 911.5 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
+path from the pin to the first stage with its setup time (115.9 ps and 88.5 ps). A chip with one set of
 constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
 prints these values for the current layout.
 

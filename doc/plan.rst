@@ -802,7 +802,7 @@ appended to seven of the runs above: ``basic,floor_none``, ``ready,floor_between
 Each test runs in a process of its own, so that the simulator builds the bench in about a minute (the
 testbench's notes give the figures).
 
-Six checks of our own stand beside the sign-off:
+Seven checks of our own stand beside the sign-off:
 
 - ``make sim-odd`` runs the testbench's ``basic``, ``workload`` and ``wrap`` runs on the RTL at L = 11.
 - ``make sim-start`` runs the testbench's basic, reset_smp and reset_reg tests and every floor test on the RTL with every register
@@ -819,6 +819,8 @@ Six checks of our own stand beside the sign-off:
   every beam and in one beam chosen at run time, and require a run of the bench to fail on each beam.
 - ``make bench-model`` runs the model's tests, checks every case against the model and generates the cases
   again, which must be identical.
+- ``make spare-report`` holds the spare clusters of the routed layout to their table, grid, ties, clocks and
+  reach (section "Release 1.4"), and ``make spare-report-placed`` does so on the placed layout in CI.
 
 
 RTL freeze
@@ -908,3 +910,116 @@ release 1.2's, and the testbench, its cases and its runs are locked as 1.2 left 
 The flop polarity inverters stay: synthesis keeps every register's polarity so that equivalence holds, and the
 kit's scan flops have only an inverted output. The run record "Release 1.3" gives the power table, the
 memories' clock table, the gates' enable paths and the trials.
+
+
+Release 1.4
+-----------
+
+Release 1.4 spreads clusters of spare cells over the standard-cell area, so that a fix after the chip's base
+layers are committed can be made in metal alone (section "Metal-only changes"), and lays the block out again in
+the frozen outline. Function, RTL, ports, pins, outline, abstract and macro places are release 1.3's, and the
+testbench, its cases, the design description and the pending list stay locked as 1.3 left them.
+
+- Grid. Columns 463 sites (25.002 um) and rows 93 rows (25.110 um) apart, nine columns and six rows, centred
+  on the core to whole sites and rows: the first column 11.394 um inside the west core edge (x = 13.554 um)
+  and the last as far inside the east edge, the first row 11.610 um inside the south edge (y = 13.770 um) and
+  the last 11.340 um inside the north edge. A point is the centre of its cluster, on the line between the cluster's
+  two rows.
+- Places. A cluster takes two adjacent rows over its 5.184 um width. It keeps off the macros and their halos
+  and the removed row pieces (no rows stand there), the taps and end cells, the rows under each M6 supply-strap
+  pair and two rows beyond each side of it (where the tree stage moves trunk cells, section "Release 1.3"),
+  and a band 10 um deep inside each edge's span of frozen pins, where the port registers go. A point whose own
+  place is not free takes the free place nearest to it; none is dropped. The eight points that fall inside a
+  macro itself, where no row can stand (four in the west fold column and four in the east power memory), have
+  no cluster, which leaves 46 clusters.
+- Cells. Each cluster holds the table of section "Metal-only changes", 20 cells and 2.507 um2, on LVT; the
+  flops are the design's scan flop, SDFHx1. Every logic input and the flops' D, SI and SE hang on the
+  cluster's TIELO, the outputs and the TIEHI's are open, and the flops' clocks are sinks of the ungated
+  clk_smp tree, balanced with the registers. Names are ``spare_c<column>_r<row>_<kind><index>`` (column 0 at
+  the west, row 0 at the south), and the tie net is ``spare_c<column>_r<row>_lo``.
+- Stage. ``flow/spares.tcl`` places every cluster FIXED after the floorplan, its taps and the power grid, and
+  before global placement, with one free site on each side of a padded master inside the cluster and unpadded
+  cells at its ends. The logic cells and the tie nets are marked do-not-touch at once; the flops once the
+  tree stands, since the tree builder must rewire their clocks. The scan stitching leaves the spare flops out
+  of the chains, and removes only the tie cells that drove the scan outputs before stitching, never a spare.
+- Checks. The spare report (``make spare-report``, in the sign-off's own scripts; ``make spare-report-placed``
+  in CI on the placed database) lists the clusters, their cells by master and their places, each spare flop's
+  clock net traced to clk_smp through no gate, the ties and open outputs, and the largest distance from a
+  placed standard cell to its nearest cluster, and fails above 35 um, on a grid point without its cluster, on
+  any master count that differs from the table and on a cluster in a port band. ``make spare-report-selftest``
+  leaves one cluster out and requires it to fail. The scan checks count the spare flops apart from the chains.
+
+In the release 1.4 layout the 46 clusters hold 920 cells and 115.4 um2; the clusters moved up to 4.05 um
+from their points, and no placed cell is farther than 32.8 um from a cluster. The spares add 0.116 mW on the
+workload, nearly all of it the spare flops' clock pins. The run record "Release 1.4" gives the spare table,
+the targets against release 1.3, the clock report's ends and the memories' clock table.
+
+
+Metal-only changes
+------------------
+
+From release 1.4 on, a functional fix to a block whose base layers the chip has committed is made in metal
+alone, on the routed database of the release it changes, with that release's spare cells.
+
+What a change may do:
+
+- take a spare cell's input off its cluster's tie net (``spare_c<column>_r<row>_lo``) and join it to a net of
+  the change;
+- join a spare cell's output to the loads it must drive, taking those loads off their old nets;
+- use a cluster's TIEHI output as a constant one.
+
+It inserts, removes, moves, resizes and swaps no cell, fill and taps included, so no timing repair may add or
+size a buffer: a buffer the change needs is a cluster's BUFx4 (or two of its inverters), and a miss is met by
+another choice of spares or of their places. A register is a spare flop. Every spare flop already hangs on the
+ungated clk_smp tree, so a register that needs an enable takes it from a hold multiplexer built of a spare
+AOI22 and an inverter ahead of its D; a change in the clk_reg domain takes no spare flop, since joining one to
+another domain's leaf would break the crossing and clock checks. The spare flops' SI and SE stay tied low, so
+the chains keep their 18 lengths and a register added by a change is not scanned; the change's record lists
+that test gap.
+
+Layers. The cells and every layer up to M1 stay as they are. A change rewires on the signal layers M2 to M7
+and their vias V1 to V6, M7 only on its free tracks (every third track stays reserved), and leaves the M8 and
+M9 grid and the supply straps as they are.
+
+How it is made. A scripted stage reads the routed database with the sign-off's parasitics, edits the
+connections, destroys the wires of each net whose pins changed, and routes them again incrementally
+(global_route -start_incremental and -end_incremental, then detailed_route). No detailed_placement,
+repair_design or repair_timing runs, and fill stays in place. The RTL, model, case and bench changes are
+patches that make applies to a copy, so the frozen sources and the locked testbench stay as they are.
+
+How it is judged. The change has a sign-off level of its own, ``danube_acq_metal``, with the limits of
+``danube_acq`` and a [frozen] table whose start is the routed DEF of the release it changes (rebuilt by
+``make release``) and whose keep list is base_layers (the same cells in the same places, fill included),
+ports, pins, pin_order and outline. Equivalence proves the changed netlist equal to the patched RTL, the
+clock checks and the own clock report hold the tree, and the spare report, run on the changed database, lists
+which spares the change took.
+
+The cluster table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cells
+     - count
+     - use
+   * - SDFHx1_ASAP7_75t_L
+     - 2
+     - a register or a pipeline stage, on the ungated clk_smp tree
+   * - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L, INVx1_ASAP7_75t_L
+     - 3 each
+     - decode and polarity
+   * - AOI22x1_ASAP7_75t_L, OAI22x1_ASAP7_75t_L
+     - 2 each
+     - a multiplexer leg, a hold multiplexer or a compare
+   * - XOR2x1_ASAP7_75t_L
+     - 2
+     - a counter or a compare bit
+   * - BUFx4_ASAP7_75t_L
+     - 1
+     - a longer wire of the change
+   * - TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L
+     - 1 each
+     - the tie of the cluster's inputs; a constant one for the change (its output is open)
+
+The places of the clusters are those of the spare report on the release's routed database.
