@@ -1,13 +1,56 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` was run five times from a fresh clone, each with an empty build folder: at commit
+``make signoff`` was run from a fresh clone, each time with an empty build folder: at commit
 2e0b8f1 (the fourth route's flow, with ``runs/signoff.csv`` from the recorded run); at commit 6716731,
 which adds the hand-off views, the ``rebuilt`` entries for the committed abstract and models, the
 abstract's check and the clock report's read-back of the extraction; at commit bf50a31, which adds
 the ECO stage (not on the sign-off's path) and documents; at commit 09c20be, release 1.0, at the
-release bars; at commit d2e5607, release 1.1, on both levels; at commit 4ce448e, release 1.2; and at
-commit 95106be, release 1.3.
+release bars; at commit d2e5607, release 1.1, on both levels; at commit 4ce448e, release 1.2; at
+commit 95106be, release 1.3; and at commit 93fa33a, release 1.4.
+
+Release 1.4 run (commit 93fa33a)
+--------------------------------
+
+Commit 93fa33a holds release 1.4: the spare-cell stage, the stitching that leaves the spares out, the spare
+report and its self-tests, the scan and power checks that count the spares apart, the views of the spare-cell
+layout and ``make release RELEASE=1.3`` (run record "Release 1.4"). The clone lay beside the project's locked
+files, so the lock check compared them, and its build folder was empty. The flow to GDS took about four
+minutes (synthesis 13 s, floorplan with the spares 3 s, placement 57 s, tree 89 + 11 s, global route 27 s,
+detailed route 40 s, GDS 15 s), then the hand-off package and release 1.1's placed layout for the frozen
+table. The run took 5,770 s::
+
+    sign-off command: exit 0 in 5135 s, SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna,
+    levels, faults
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_surface_cycles=8128 synth_cells=53116 die_area_um2=34711 core_area_um2=33086
+    cell_area_um2=10941 wire_length_um=4.7178e+05 power_mw=65.552 period_ns=1.0016
+    setup_slack_ns=0.087964 hold_slack_ns=0.015122 timed_endpoints=68576 exceptions=20
+    rules report: pass
+    clk_smp_skew_ps 49.0 limit 80 pass
+    clk_smp_insertion_ps 306.9 limit 350 pass
+    slvt_percent 9.76 limit 35 pass
+    SCAN PASS 18 chains
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    floorplan check: pass
+    abstract check: PASS
+    model check: PASS at SS and FF, as Liberty and in a top
+    GROUP array register to register: slack 88.7 ps (setup, func SS)
+    power_table: pass
+    reach_um 32.751 (output5233, nearest cluster spare_c8_r5)
+    spare report: pass
+    sign-off failures: none
+    make signoff exit 0 in 5770 s
+
+The report's release flag is set and its verdict PASS, with the power goal met (65.552 mW, at most 70). The
+final DEF is byte for byte the working build's, and the package's manifest equals the working build's in every
+file but the GDS, which carries its time of writing. The figures equal those of the recorded run (``runs.csv``
+row ``record_1_4``), and the record check passed on all 16 figures. CI ran on a second clean clone of the
+same commit, alone on the machine and before this run, with an empty HOME: 17 passed, 0 failed in 635 s, with
+the lock check comparing the locked testbench, cases and design description (3 of 3 items) and the spare
+report on the placed layout with its self-tests.
 
 Release 1.3 run (commit 95106be)
 --------------------------------

@@ -41,3 +41,4 @@ release_1_3,signoff,89.9,0.0,15.5,0,0,16643,65154,make signoff at the release ba
 spares_band_skip,route,88.5,0.0,15.7,0,0,,,release 1.4 first spare layout: 46 clusters placed FIXED after the floorplan; a cluster whose snapped place touched a port band skipped its span (spare_c8_r5 14.4 um west past a tap) and the spare report failed the reach at 43.3 um; own clock report 35.4 / 304.9 ps; rules report 0; SLVT 10.46%; make eco-selftest left every spare in place
 spares_band_slide,route,84.1,0.0,15.9,0,0,16752,66101,bands cut out of the free spans and built from signal pins alone: spare_c8_r5 1.24 um from its point; spare report reach 32.8 um; own clock report 49.0 / 306.9 ps; rules report 0 (28 trunk cells moved); the release 1.4 layout
 record_1_4,signoff,88.0,0.0,15.1,0,0,16752,66101,release 1.4 figures recorded by a whole sign-off run with --record on the working build of the layout sources of commit 5d7c2a8, unchanged since (SIGNOFF PASS danube_acq: 30 passed); power 65.55 mW against the 70.0 mW goal (spares 0.116 mW); hold +15.1 ps in func and shift at FF; 62221 placed cells of which 920 spares; own clock report 49.0 ps skew and 306.9 ps insertion; spare report pass
+release_1_4,signoff,88.0,0.0,15.1,0,0,16752,66101,make signoff at the release bars from a clean clone at 93fa33a (release 1.4): SIGNOFF PASS danube_acq (31 passed; power 65.6 mW against the 70.0 mW goal; frozen ports pins pin order and outline unchanged; record 16 of 16); own scripts all passed with the spare report (reach 32.8 um; sign-off failures: none; exit 0 in 5770 s); final DEF byte for byte the working build's; clock report 49.0 ps skew and 306.9 ps insertion

@@ -9,15 +9,15 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 ![Standard-cell density of the routed layout, macros in grey: the array at the west of its stripes, an empty strip before the west power macro](doc/density.png)
 
-**Release 1.3 is commit 95106be.** It clocks each of the ten memory macros through a gate of its own,
-enabled by the memory's access, and lays the block out again in the frozen outline, with the function,
-ports, pins and abstract of release 1.2. Power on the workload falls from 82.3 mW to 65.1 mW, against the
-release's goal of 70.0 mW. `make signoff`, run from a clean checkout of that commit with an empty build
-folder, rebuilt the block to GDS with its hand-off package and ran the sign-off command at the release bars:
-`SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults` (3,293 s; 3,659 s for the
-whole `make signoff`), with every script of the project's own passing (run record "Sign-off from a clean checkout", `runs.csv` row `release_1_3`). CI on a clean
-checkout with an empty HOME passed all 16 steps in 688 s. Later commits change only this README, one
-paragraph of the plan and the run records, which cite these runs.
+**Release 1.4 is commit 93fa33a.** It spreads 46 clusters of spare cells (920 cells) over the
+standard-cell area, so that a fix after the chip's base layers are committed can be made in metal alone, and
+lays the block out again in the frozen outline, with the function, RTL, ports, pins, abstract and macro places
+of release 1.3. `make signoff`, run from a clean checkout of that commit with an empty build folder, rebuilt
+the block to GDS with its hand-off package and ran the sign-off command at the release bars:
+`SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults` (5,135 s; 5,770 s for the whole `make signoff`), with every script of the project's own
+passing (run record "Sign-off from a clean checkout", `runs.csv` row `release_1_4`). CI on a clean checkout
+with an empty HOME passed all 17 steps in 635 s. Later commits change only this README and the run
+records, which cite these runs.
 
 ## Releases
 
@@ -29,14 +29,43 @@ checks release N's commit out into `build/releases/N` as a worktree and runs its
 | 1.0 | 09c20be | the first release, signed off at the release bars | `make release RELEASE=1.0 RELEASE_TARGET=gds` |
 | 1.1 | d2e5607 | CFAR_FLOOR added as an ECO on the 1.0 routed database, signed off at two levels | `make release RELEASE=1.1 RELEASE_TARGET=eco-floor` |
 | 1.2 | 4ce448e | 1.1's function in the RTL, laid out afresh in the frozen outline | `make release RELEASE=1.2 RELEASE_TARGET=signoff` |
-| 1.3 | 95106be | the memory clocks gated by access, laid out again in the frozen outline | `make signoff` at that commit |
+| 1.3 | 95106be | the memory clocks gated by access, laid out again in the frozen outline | `make release RELEASE=1.3 RELEASE_TARGET=signoff` |
+| 1.4 | 93fa33a | spare cells for metal-only changes, laid out again in the frozen outline | `make signoff` at that commit |
 
-`make release RELEASE=1.2` was tried as far as synthesis: its netlist is the one of the 1.2 release run, md5
-204347c28daff976dedb20fcd84394e1. `make release RELEASE=1.1` was tried as far as placement, which gives the
+`make release RELEASE=1.3` was tried as far as synthesis: its netlist, md5 612bd3f4e38e4ca78e1df27dae54ee88
+(53,126 cells in the synthesis log, 53,116 as the sign-off counts them), is the netlist of release 1.4, whose
+synthesis inputs are byte for byte 1.3's. The 1.3 release run's netlist checksum was not recorded and its build
+folder is gone, so the comparison with that run rests on its recorded cell count, 53,116 synthesized cells,
+which this netlist equals. `make release RELEASE=1.2` was tried as far as synthesis: its netlist is the one of
+the 1.2 release run, md5 204347c28daff976dedb20fcd84394e1. `make release RELEASE=1.1` was tried as far as placement, which gives the
 start of the sign-off's frozen table (its netlist is the 1.0 netlist, md5 4bb3105a50a267661190a3f7c015bc24).
 The whole `signoff` target of the earlier releases was not run through it.
 
 ## Release notes
+
+Release 1.4 has the function, RTL, synthesized netlist, ports, pins, abstract and macro places of release 1.3,
+and its testbench, cases, design description and pending list are locked as 1.3 left them.
+
+- Spare cells. `flow/spares.tcl` places 46 clusters FIXED after the floorplan and before global placement, on
+  a grid 25.002 by 25.110 um apart centred on the core, each of two SDFHx1 flops, three NAND2, three NOR2,
+  three inverters, two AOI22, two OAI22, two XOR2, a BUFx4, a TIELO and a TIEHI, on LVT (plan, section
+  "Release 1.4"). Their inputs are tied low from the cluster's TIELO, their outputs are open, and the flops'
+  clocks are sinks of the ungated clk_smp tree. Clusters keep off halos, taps, end cells, the rows beside the
+  M6 strap pairs where the tree stage moves trunk cells, and a 10 um band inside each edge's pin span; a point
+  whose place is taken moves to the nearest free place, and the eight points inside macros have none.
+- The scan stitching leaves the spare flops out of the 18 chains, whose lengths stay 1.3's, and removes only
+  the tie cells that drove the scan outputs. Repair, hold fixing and the ECO stage leave the spares as they are.
+- `make spare-report` (in the sign-off's own scripts, and on the placed layout in CI) holds the clusters to
+  their table, grid, ties, clocks and the port bands, and the largest distance from a placed cell to a cluster
+  to 35 um (32.8 um here); it fails with one cluster left out. The scan checks count the spare flops apart.
+- The plan's section "Metal-only changes" says how a later change uses them: inputs taken off their tie net,
+  outputs joined, no cell inserted, M2 to M7, judged by a level of its own with a [frozen] table that keeps
+  the base layers, ports, pins, pin order and outline.
+- Power on the workload is 65.6 mW (65.1 mW in 1.3), 0.12 mW of it the spares. The own clock report reads
+  49.0 ps of skew and 306.9 ps of insertion, inside 1.3's 50.1 and 319.1 ps.
+- The 1.4 abstract is byte for byte the 1.3 abstract. The timing models, the clock arrivals at the port
+  registers and the reset pins' chip constraints change (integration notes, section "Release 1.4"), and the
+  package holds the spare report.
 
 Release 1.3 has the function, ports, registers, pins and abstract of release 1.2, and its testbench, cases
 and bench runs are locked as 1.2 left them.
@@ -69,108 +98,127 @@ write while BUSY is refused with WRITE_ERR, and a clk_smp reset returns F to 1. 
 at 0x007, reads 0 there and ignores writes without an error. Release 1.1 made the change as an ECO on the 1.0
 routed database (run record "Release 1.1 ECO").
 
-`make handoff` builds the package that chip integration receives, `build/handoff/1.3/`: the GDS, the final
+`make handoff` builds the package that chip integration receives, `build/handoff/1.4/`: the GDS, the final
 netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock arrivals at
-the port registers at SS and FF, and the rules report, with a `MANIFEST` of each file's SHA-256 and size. The
+the port registers at SS and FF, the rules report and the spare report, with a `MANIFEST` of each file's SHA-256 and size. The
 abstract and the models are also committed under `views/`, and the sign-off holds them equal to the built
 ones.
 
 What the integrator must know first (integration notes):
 
 - Each reset pin needs a constraint at the chip that no Liberty arc can carry: `set_max_delay
-  -ignore_clock_latency` of 779.5 ps (`rst_smp_n`) and 921.8 ps (`rst_reg_n`) at SS to the pin, and
+  -ignore_clock_latency` of 795.4 ps (`rst_smp_n`) and 949.7 ps (`rst_reg_n`) at SS to the pin, and
   `set_false_path -hold`. Each reset must stay low for at least four cycles of its running clock.
 - The models' delays are nominal: derate them by 0.95 and 1.05 as any cell's, and leave their checks
   without a derate.
 - Every third M7 track, pitch 0.192 um from x = 0.032 um at the west edge, is free for the chip's routing
   over the block; M8 and M9 are free between the block's supply straps, which are its supply pins.
-- The port budgets count from the clocks' arrival at the port registers: clk_smp 273.1 ps at SS and
-  175.9 ps at FF, clk_reg 117.4 and 72.6 ps, nominal means (section "Clocks").
+- The port budgets count from the clocks' arrival at the port registers: clk_smp 265.6 ps at SS and
+  168.5 ps at FF, clk_reg 102.6 and 61.2 ps, nominal means (section "Clocks").
 - The block uses 1.56% of its 2.5% static IR budget with its top straps fed ideally.
 - Timing into and out of the memories rests on their typical-only views and is an estimate.
 - The 18 scan chains invert at every flop.
+- The block holds 46 clusters of spare cells for a later metal-only change; the package's spare report gives
+  their places.
 
 ## Targets and results
 
-"Release run" is `make signoff` at the release bars from a clean checkout of commit 95106be (run record
+"Release run" is `make signoff` at the release bars from a clean checkout of commit 93fa33a (run record
 "Sign-off from a clean checkout"). The `make` targets named in the last column ran on the same layout, on the
-working build whose sign-off run recorded the figures (`runs.csv` row `record_1_3`), and the release run
-rebuilt that layout. The 1.2 figures are those of the 1.2 release run at commit 4ce448e.
+working build whose sign-off run recorded the figures (`runs.csv` row `record_1_4`), and the release run
+rebuilt that layout. The 1.3 figures are those of the 1.3 record and release runs at commit 95106be.
 
-| target (specification) | limit | 1.2 | 1.3 | run |
+| target (specification) | limit | 1.3 | 1.4 | run |
 |---|---|---|---|---|
-| power on the sustained workload (release goal) | 70.0 mW | 82.3 mW, of which 58.3 mW in the macros | 65.1 mW, of which 41.6 mW in the macros | release run; `make power-table` |
-| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +95.8 ps (func), +664.7 ps (shift) | +89.9 ps (func), +778.5 ps (shift) | release run |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.8 ps (func and shift, FF) | +15.5 ps (func and shift, FF) | release run |
-| memory gate enables, setup at SS and hold at FF | slack >= 0 | | fold +243.5 / +161.1 ps, power +440.2 / +141.0 ps | `make worst-paths` |
-| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 15.4 ps (func) and 23.5 ps (shift) at SS | met; within 8.8 ps (func) and 24.2 ps (shift) at SS | release run |
-| clk_smp skew | 80 ps | 32.8 ps (sign-off), 33.4 ps (own clock report, SS; 46.6 ps margin) | 40.4 ps (sign-off), 50.1 ps (own clock report, SS; 29.9 ps margin) | release run; `make clock-report` |
-| clk_smp insertion delay | 350 ps | 301.1 ps latest at SS (own clock report; 48.9 ps margin); 253.7 ps mean (sign-off) | 319.1 ps latest at SS (own clock report; 30.9 ps margin); 272.3 ps mean (sign-off) | `make clock-report`; release run |
-| memory clock pins: edge at SS (macro limit 227 ps) | met | 24.1 to 26.5 ps | 23.8 to 26.7 ps, each behind its own gate | `make clock-report`; release run (electrical) |
-| SLVT share of cells | 35% | 10.4% (6,484 of 62,095) | 6.75% (4,138 of 61,274) | `make slvt-share` |
-| static IR drop per rail | 2.5% | 2.10% (VDD), 1.19% (VSS) | 1.56% (VDD), 0.86% (VSS) | release run |
-| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um (163 trunk nets); 0 | 0; 0 um (197 trunk nets); 0 | `make rules-report` |
-| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.1 abstract | the same, byte for byte the 1.2 abstract | `make check-abstract` |
+| power on the sustained workload (release goal) | 70.0 mW | 65.1 mW, of which 41.6 mW in the macros | 65.6 mW, of which 41.6 mW in the macros and 0.12 mW in the spares | release run; `make power-table` |
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +89.9 ps (func), +778.5 ps (shift) | +88.0 ps (func), +738.9 ps (shift) | release run |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.5 ps (func and shift, FF) | +15.1 ps (func and shift, FF) | release run |
+| memory gate enables, setup at SS and hold at FF | slack >= 0 | fold +243.5 / +161.1 ps, power +440.2 / +141.0 ps | fold +251.8 / +105.3 ps, power +412.2 / +137.0 ps | `make worst-paths` |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 8.8 ps (func) and 24.2 ps (shift) at SS | met; within 8.6 ps (func) and 18.2 ps (shift) at SS | release run |
+| clk_smp skew | 80 ps | 40.4 ps (sign-off), 50.1 ps (own clock report, SS; 29.9 ps margin) | 44.0 ps (sign-off), 49.0 ps (own clock report, SS; 31.0 ps margin) | release run; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 319.1 ps latest at SS (own clock report; 30.9 ps margin); 272.3 ps mean (sign-off) | 306.9 ps latest at SS (own clock report; 43.1 ps margin); 258.8 ps mean (sign-off) | `make clock-report`; release run |
+| memory clock pins: edge at SS (macro limit 227 ps) | met | 23.8 to 26.7 ps | 23.9 to 27.0 ps | `make clock-report`; release run (electrical) |
+| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | none | 46 clusters of 20 cells, each as the table; 32.8 um | `make spare-report` |
+| SLVT share of cells | 35% | 6.75% (4,138 of 61,274) | 9.76% (6,071 of 62,221) | `make slvt-share` |
+| static IR drop per rail | 2.5% | 1.56% (VDD), 0.86% (VSS) | 1.56% (VDD), 0.87% (VSS) | release run |
+| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um (197 trunk nets); 0 | 0; 0 um (193 trunk nets); 0 | `make rules-report` |
+| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.2 abstract | the same, byte for byte the 1.3 abstract | `make check-abstract` |
 | frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | 0 changes on each | 0 changes on each | release run (frozen) |
-| macro places and orientations, rows and tracks against the plan | unchanged | compared once by `diff` | held by the floorplan check; fails with a macro moved one site | `make check-floorplan`, `make check-floorplan-macro-selftest` |
-| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) | the same (872 figures a corner, no miss) | `make check-models` |
+| macro places and orientations, rows and tracks against the plan | unchanged | held by the floorplan check | the same | `make check-floorplan`, `make check-floorplan-macro-selftest` |
+| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) | the same (882 and 872 figures a corner, no miss) | `make check-models` |
+| scan: 18 chains, lengths, spare flops on no chain | met | 18 chains of 970, 971 and 131 flops | the same; 92 spare flops counted apart | `make check-floorplan`, `make scan-shift` |
 | surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | 8,128 | release run (bench `+test=workload`) |
 | die area, fixed at RTL freeze | 34,711 um2 | 34,710.9 um2 (227.136 x 152.820 um) | the same | release run; `make check-floorplan` |
 | starting utilization, aspect | 48%, about 1.5:1 | 47.9%, 1.500 | 47.9%, 1.500 | `make check-floorplan` |
-| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,077 synthesized, 62,095 placed | 53,116 synthesized, 61,274 placed | release run |
+| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,116 synthesized, 61,274 placed | 53,116 synthesized (the same netlist), 62,221 placed: 61,301 and 920 spares | release run |
 | DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | release run |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | release run |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | the same | release run |
 | floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied`; each beam alone fails a floor run | the same | `make floor-mutant`, `make floor-beam-mutant` |
-| CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole only seen | whole 131, not at all 30 of 161 offsets; a half write fails the bench | `make regport-cut`, `make regport-cut-mutant` |
-| equivalence of the netlist with the RTL | proved | in one job (placed netlist, 25 s) | in one job (placed netlist, 25 s) | `make equiv` |
-| CI on a clean checkout | 20 min | 732 s | 688 s | CI trial at 95106be |
+| CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole 131, not at all 30 of 161 offsets; a half write fails the bench | the same (RTL unchanged) | `make regport-cut`, `make regport-cut-mutant` |
+| equivalence of the netlist with the RTL | proved | in one job (placed netlist, 25 s) | in one job, spares in (placed netlist, 32 to 50 s) | `make equiv` |
+| CI on a clean checkout | 20 min | 688 s | 635 s | CI trial at 93fa33a |
 
 Power by kind, from the sign-off's own figures (`make power-table` reads the same run's instances and equals
 each figure to 0.0001 mW):
 
-| kind | 1.2 (mW) | 1.3 (mW) |
+| kind | 1.3 (mW) | 1.4 (mW) |
 |---|---|---|
-| clock (gates and tree buffers) | 4.42 | 4.33 |
-| sequential | 13.04 | 12.98 |
-| combinational | 6.50 | 6.22 |
-| macros: Liberty (nearly all clock-pin energy in 1.2) | 28.35 | 11.59 |
+| clock (gates and tree buffers) | 4.33 | 4.54 |
+| sequential | 12.98 | 13.12 |
+| combinational | 6.22 | 6.31 |
+| macros: Liberty (nearly all clock-pin energy) | 11.59 | 11.58 |
 | macros: the specification's IR figure, 2.5 and 5 mW a macro | 30.00 | 30.00 |
-| total | 82.31 | 65.11 |
+| total | 65.11 | 65.55 |
 
-The next largest consumers after the macros are `u_beam`'s registers (8.0 mW), the clock tree's buffers
-(4.2 mW) and `u_dft`'s registers (2.9 mW). No further change was made in this release.
+The spare cells take 0.116 mW, nearly all of it their flops' clock pins; the rest of the 0.44 mW added is the
+new layout's tree and repair.
 
-The run is repeatable, since every stage pins its thread count. Timing through the SRAM macros rests on
-their typical-only Liberty views with a 10% derate, so those figures, and the power of the macros, are
-estimates. The memories have no layout in the kit and are black boxes in the GDS. The block is one flat
-level, so flat timing across a hierarchy does not apply. What bounds each margin is in the run record
-"Release 1.3".
+The run is repeatable, since every stage pins its thread count: the working build's flow, run twice, gave the
+same final DEF byte for byte. Timing through the SRAM macros rests on their typical-only Liberty views with a
+10% derate, so those figures, and the power of the macros, are estimates. The memories have no layout in the
+kit and are black boxes in the GDS. The block is one flat level, so flat timing across a hierarchy does not
+apply. What bounds each margin is in the run record "Release 1.4".
 
 ## Open items and known weaknesses
 
-Release 1.3:
+Release 1.4:
 
-- The own clock report's margins are smaller than 1.2's (skew 50.1 against 33.4 ps, insertion 319.1 against
-  301.1 ps). The tree builder placed the registers about 17 ps later on the new netlist's placement, and two
-  fold memory pins lie up to 4.1 ps before the earliest register.
-- The memories' clock choice now weighs the gate's load on its net and allows two gates a net. Both were set
-  from the trials of this one layout, where placement estimates read the pins 31 to 37 ps later than the
-  extracted wires; another placement may need them read again. The 40 um distance weight no longer decided
-  any choice.
-- A trunk cell whose pin lies under the middle of an M6 strap pair is moved two rows by the tree stage (36
-  cells here). A repair or legalization after the tree could move one back; only the rules report would
-  show it.
-- The path out of a fold memory lost 82 ps of setup (+156.1 ps), because the memory pins now come after the
-  capturing registers in `u_fold`. It rests on the typical-only view.
+- No metal-only change has been made on this database. The plan's section "Metal-only changes" describes
+  one, and the level `danube_acq_metal` with its [frozen] table is not yet written; a spare flop joined by a
+  change is not scanned, since the spare flops' scan inputs stay tied.
+- The own clock report's figures move with small changes of placement: the first spare layout, which differed
+  in one cluster's place, read 35.4 / 304.9 ps against this layout's 49.0 / 306.9 ps. The early end is one
+  leaf of `u_power.magnitude` registers (257.9 ps) and the late end `u_fold.write_data` (306.9 ps); nothing
+  was done about either, since both margins are inside 1.3's.
+- The memories' clock rules (a gate's load charged to its net, two gates a net, 40 um) were kept; on this
+  placement the two-gate bound decided three choices and the 40 um weight one (`u_fold_ram5`, 6.8 ps). The
+  rules are still set from two placements only.
+- The SLVT share rose from 6.75% to 9.76% with the new placement's repair (10.44% in 1.2), against 35%.
+- `spare_c8_r5` stands 0.044 um outside the east port band; the band's 10 um depth is the plan's choice, not a
+  measured need, and the port registers it keeps room for were placed after it.
+- The layout tool's repair warns on each of the 46 spare tie nets, which hold 43 pins on one TIELO. The
+  sign-off's electrical check passes them, since a tie net carries no transition; a second TIELO a cluster,
+  which the plan allows, was not needed.
+- CI took 635 s on its own. A trial before its bench checks were split into two lanes took 1,082 s, the
+  single bench lane being the whole of it, so the bench checks are the part of CI to watch.
+- The release run's sign-off command took 5,135 s against 3,293 s in 1.3, most of it in its gate-level
+  simulation (done at 4,661 s); the record run on the working build took about 3,400 s. The cause was not
+  traced.
+- The 1.3 release run's netlist checksum was not recorded; `make release RELEASE=1.3` is compared with it by
+  its recorded cell count.
+
+Carried from release 1.3:
+
+- The path out of a fold memory rests on the typical-only view (+207.5 ps setup in 1.4, +156.1 ps in 1.3).
 - The locked `reset_reg` run still sees only the whole side of "whole or not at all" for CFAR_FLOOR. The
   stand-in bench shows both sides. A port that cleared its held write data on a clk_reg reset cannot be told
   apart at these clocks: the clk_smp side takes the data within about three of its cycles, before a clk_reg
   reset can act, so that change survives the stand-in too.
-- The timing models changed at every port (integration notes, section "Release 1.3"), so the chip must be
-  timed again with the 1.3 views; its clk_smp balance follows an arrival about 10 ps later, and clk_reg 16 ps
-  later.
-- CI's time was measured on a machine shared with the release run.
-- `make release` was tried on release 1.2 as far as synthesis, and on release 1.1 as far as placement.
+- The timing models changed at every port again (integration notes, section "Release 1.4"), so the chip must
+  be timed again with the 1.4 views; clk_smp arrives about 8 ps earlier and clk_reg about 15 ps earlier.
+- A trunk cell whose pin lies under the middle of an M6 strap pair is moved two rows by the tree stage (28
+  cells here). A repair or legalization after the tree could move one back; only the rules report would
+  show it.
 
 Carried from releases 1.0 to 1.2:
 
@@ -205,8 +253,8 @@ Carried from releases 1.0 to 1.2:
 | `model/` | the bit-exact reference model, its schedule check and the case generator |
 | `tb/`, `tests/` | the self-checking testbench and its notes; the cases it reads; the project's own small benches and the bench's own checks (`tests/bench.mk`) |
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
-| `flow/` | the layout scripts, in OpenROAD commands, the frozen pins, the ECO stage and the generator of the product rules |
-| `checks/` | the project's own checks: floorplan and scan targets, rules report, clock and cell-mix figures, the hand-off abstract and timing models |
+| `flow/` | the layout scripts, in OpenROAD commands, the spare-cell stage, the frozen pins, the ECO stage and the generator of the product rules |
+| `checks/` | the project's own checks: floorplan and scan targets, rules report, clock and cell-mix figures, the power table, the spare report, the hand-off abstract and timing models |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `views/` | the committed hand-off abstract and timing models (generated by `make handoff`, copied by `make views`) |
 | `runs/` | the table of runs (its columns in `runs/README.rst`) and a record of each run that decided something |
@@ -219,14 +267,15 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, and the bench's own checks |
+| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, the spare report on it, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, and the bench's own checks |
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
-| `make eco` | the scripted repair stage on the routed database; on the 1.3 database it found nothing to repair (flow timing +83.6 ps setup, +16.2 ps hold), so the sign-off reads the final database |
+| `make eco` | the scripted repair stage on the routed database; on the 1.4 database it found nothing to repair (flow timing +84.1 ps setup, +15.9 ps hold), so the sign-off reads the final database |
 | `make floor-mutant`, `make floor-beam-mutant`, `make bench-model` | the floor compare made > in every beam and in each beam alone must fail a bench run; the model, the cases and their second generation agree |
-| `make handoff` | the hand-off package in `build/handoff/1.3/` with its manifest, and the abstract's check |
+| `make handoff` | the hand-off package in `build/handoff/1.4/` with its manifest, and the abstract's check |
 | `make check-models` | the hand-off timing models against the routed block's own timing at SS and FF |
 | `make worst-paths` | the worst path of each group, the memory gates' enables among them, timed with a sign-off run's extraction and constraints |
 | `make power-table` | the sign-off run's power by unit and kind, held to its own figures (`POWER_BASELINE=DIR` prints another run beside it) |
+| `make spare-report`, `make spare-report-placed`, `make spare-report-selftest` | the spare clusters of the routed or placed layout against their table, grid, ties, clocks, port bands and 35 um reach; the self-test leaves one cluster out |
 | `make clock-report` | the clk_smp skew and insertion delay at SS on extracted wires, with each memory pin's arrival and edge |
 | `make regport-cut`, `make regport-cut-mutant` | the stand-in bench of CFAR_FLOOR writes cut off by a clk_reg reset, and its mutant that must fail it |
 | `make picture` | the layout and density pictures in `doc/` |
