@@ -213,9 +213,15 @@ sim-start-selftest: $(START)/obj/sim
 	@$(call start_run,$(START_OLD)/obj/sim,$(START_OLD)/ones_basic,1,+start=1 +test=basic)
 	@$(call start_fails,$(START_OLD)/ones_basic,Assertion failed)
 
-check-floorplan: $(BUILD)/place.odb $(RULES)
-	python3 checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
-		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS)
+# The metal level checks its routed layout against the 1.4 floorplan, with the change's chain report.
+CHECK_FLOORPLAN_DEF := $(BUILD)/floorplan.def
+CHECK_PLACED_DB := $(BUILD)/place.odb
+CHECK_PLACED_DEF := $(BUILD)/place.def
+CHECK_FLOORPLAN_OPTIONS :=
+
+check-floorplan: $(CHECK_PLACED_DB) $(RULES)
+	python3 checks/floorplan_check.py --floorplan $(CHECK_FLOORPLAN_DEF) --placed $(CHECK_PLACED_DEF) \
+		--lef-dir $(KIT_LEF) --rules $(RULES) --flow-dir flow --chains $(SCAN_CHAINS) $(CHECK_FLOORPLAN_OPTIONS)
 
 # The check must refuse a layout whose fold macro faces away from its channel.
 check-floorplan-selftest: $(BUILD)/place.odb
@@ -254,15 +260,27 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
-signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START)
-	@mkdir -p $(CHECKS)
-	@failed=""; start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml --release -j $(THREADS) > $(CHECKS)/signoff.log 2>&1; code=$$?; \
-	last=$$(tail -n 1 $(CHECKS)/signoff.log); \
-	echo "sign-off command: exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
-	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="signoff"; \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+# Release 1.5 adds the metal level: the same command on signoff/$(TOP)_metal.toml, and the same scripts through
+# METAL_MAKE (flow/metal.mk) on the changed layout, with the level's own checks after them.
+# signoff_level CONFIG LOG MAKE CHECKS: the sign-off command at the release bars on CONFIG, then each script of
+# CHECKS through MAKE; failures are added to the shell variable failed.
+define signoff_level
+	start=$$(date +%s); signoff run $(1) --release -j $(THREADS) > $(2) 2>&1; code=$$?; last=$$(tail -n 1 $(2)); \
+	echo "sign-off command: $(1): exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
+	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="$$failed $(1)"; \
+	for check in $(4); do \
+		$(3) $$check || failed="$$failed $(notdir $(basename $(1))):$$check"; \
+	done
+endef
+
+signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START) $(METAL_DIR)/final.gds $(METAL_NETLIST) $(METAL_SRC)/stamp
+	@$(METAL_MAKE) handoff-package
+	@mkdir -p $(CHECKS) $(METAL_DIR)/checks
+	@failed=""; \
+	$(call signoff_level,signoff/$(TOP).toml,$(CHECKS)/signoff.log,$(MAKE) --no-print-directory,$(SIGNOFF_CHECKS)); \
+	$(call signoff_level,signoff/$(TOP)_metal.toml,$(METAL_DIR)/checks/signoff.log,$(METAL_MAKE),$(SIGNOFF_CHECKS)); \
+	for check in $(METAL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $(TOP)_metal:$$check"; \
 	done; \
 	echo "sign-off failures: $${failed:-none}"; test -z "$$failed"
 
@@ -440,6 +458,7 @@ RELEASE_COMMIT_1.0 := 09c20be69ec841d405f773747a66d40a3721e6f1
 RELEASE_COMMIT_1.1 := d2e5607b09558d580766f0c829f70eb00d81621c
 RELEASE_COMMIT_1.2 := 4ce448e0ffe80bb2e58fc172755e26b7db9bb137
 RELEASE_COMMIT_1.3 := 95106be8d7c26893c562d85190e21236932c4bc7
+RELEASE_COMMIT_1.4 := 93fa33a1044d572034a82c2de96e8f2c73655567
 RELEASE_TARGET := synth
 RELEASE_DIR = build/releases/$(RELEASE)
 
@@ -497,10 +516,13 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.li
 
 handoff: $(PACKAGE)/MANIFEST check-abstract
 
+.PHONY: handoff-package
+handoff-package: $(PACKAGE)/MANIFEST
+
 # The package that chip integration receives: the views, the clock arrivals at the port registers at SS
 # and FF, and the rules report and the spare report (the spare clusters' places and cells) on the routed
 # database, with a manifest of each file's size and SHA-256.
-PACKAGE_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/clock_arrival_SS.txt $(HANDOFF)/clock_arrival_FF.txt
+PACKAGE_FILES := $(HANDOFF_VIEWS) $(HANDOFF)/clock_arrival_SS.txt $(HANDOFF)/clock_arrival_FF.txt $(PACKAGE_EXTRA)
 
 $(PACKAGE)/MANIFEST: $(HANDOFF)/stamp
 	@rm -rf $(PACKAGE) && mkdir -p $(PACKAGE)
@@ -683,4 +705,7 @@ FORCE:
 
 # The bench's own checks.
 include tests/bench.mk
+include flow/metal.mk
 include checks/spares.mk
+include tests/metal_bench.mk
+include checks/gds_layers.mk
