@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import scan_chains
+
 UTILIZATION = (0.47, 0.49)
 ASPECT = (1.45, 1.55)
 DIE_WIDTH_GRID = 192  # database units, three M7 pitches
@@ -428,7 +430,7 @@ def check_layers(layout, rules, flow_dir):
         fault("layers: no set_routing_layers -signal in %s" % flow_dir)
 
 
-def check_chains(layout, chains):
+def check_chains(layout, chains, chained=None):
     components = layout["components"]
     loads = {}
     for net, (connections, _) in layout["nets"].items():
@@ -440,7 +442,7 @@ def check_chains(layout, chains):
             if pin in ("QN", "Y") and inst in components:
                 output_net[inst] = net
     # Spare flops (spare_*, the spare cells of section "Release 1.4" of the plan) stay off the chains; they are
-    # counted apart and none may be on a chain.
+    # counted apart and none may be on a chain, but for those that a metal-only change's chain report lists.
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_")}
     spare_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and name.startswith("spare_")}
     # The next stage of a chain: the SI pins and ports that a net reaches through buffers and inverters.
@@ -464,6 +466,7 @@ def check_chains(layout, chains):
 
     seen = set()
     lengths = []
+    places = {}
     for chain in range(chains):
         port = "scan_in[%d]" % chain
         net = next((n for n, (conn, _) in layout["nets"].items() if ("PIN", port) in conn), None)
@@ -493,8 +496,20 @@ def check_chains(layout, chains):
             fault("scan: chain %d holds %d flops, over %d" % (chain, len(members), MAX_CHAIN))
         seen.update(members)
         lengths.append(len(members))
-    if seen & spare_flops:
-        fault("scan: %d spare flops are on a chain" % len(seen & spare_flops))
+        for index, name in enumerate(members):
+            if name in spare_flops:
+                places[name] = (chain, members[index - 1] if index else port)
+    chained = chained or {}
+    unlisted = sorted(name for name in places if name not in chained)
+    if unlisted:
+        fault("scan: %d spare flops are on a chain without a spare_chained line, such as %s on chain %d after %s"
+              % ((len(unlisted), unlisted[0]) + places[unlisted[0]]))
+    for name, (chain, after) in sorted(chained.items()):
+        if name not in spare_flops:
+            fault("scan: the chain report's spare_chained names %s, which is not a spare flop" % name)
+        elif places.get(name) != (chain, after):
+            where = "on chain %d after %s" % places[name] if name in places else "on no chain"
+            fault("scan: %s is listed on chain %d after %s, and is %s" % (name, chain, after, where))
     if seen - spare_flops != scan_flops:
         fault("scan: %d of %d scan flops are on no chain" % (len(scan_flops - seen), len(scan_flops)))
     if len(components) and not scan_flops:
@@ -503,7 +518,11 @@ def check_chains(layout, chains):
     if flops:
         fault("scan: %d flops are not scan flops, such as %s" % (len(flops), flops[0]))
     print("scan: %d chains of %s flops" % (len(lengths), " ".join(str(n) for n in lengths)))
-    print("scan: %d spare flops, on no chain" % len(spare_flops - seen))
+    if places:
+        print("scan: %d spare flops, %d on no chain, %d on a chain: %s" %
+              (len(spare_flops), len(spare_flops - seen), len(places), " ".join(sorted(places))))
+    else:
+        print("scan: %d spare flops, on no chain" % len(spare_flops - seen))
 
 
 def main():
@@ -514,6 +533,8 @@ def main():
     parser.add_argument("--rules", required=True, help="the generated rules Tcl")
     parser.add_argument("--flow-dir", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--chain-report", help="a metal-only change's chain report, whose spare_chained lines put spare "
+                        "flops on chains")
     args = parser.parse_args()
 
     masters = read_lef_masters(args.lef_dir)
@@ -530,7 +551,13 @@ def main():
         check_keepouts(placed, masters, macros)
     check_pins(placed)
     check_layers(placed, rules, args.flow_dir)
-    check_chains(placed, args.chains)
+    chained = None
+    if args.chain_report:
+        chained = {}
+        report, _ = scan_chains.read_report(args.chain_report, chained)
+        if sorted(report) != list(range(args.chains)):
+            fault("scan: the chain report lists chains %s, not %d" % (sorted(report), args.chains))
+    check_chains(placed, args.chains, chained)
     for text in faults:
         print("FAIL %s" % text)
     print("floorplan check: %s" % ("FAIL, %d faults" % len(faults) if faults else "pass"))

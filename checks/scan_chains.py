@@ -10,8 +10,12 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
 PORT_BUS = re.compile(r"^\s*(input|output)\s+\[(\d+):(\d+)\]\s+(\w+)\s*;", re.M)
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$")
 SPARE_LINE = re.compile(r"^spare_flops\s+(\d+)\s*$")
-# Spare cells for metal-only changes: their flops stay off the chains, on their cluster's tie net.
+CHAINED_LINE = re.compile(r"^spare_chained\s+(\S+)\s+chain\s+(\d+)\s+after\s+(\S+)\s*$")
+# Spare cells for metal-only changes: their flops stay off the chains, on their cluster's tie net, except
+# where a change's chain report puts one on a chain with a spare_chained line.
 SPARE = re.compile(r"^spare_")
+SCAN_ENABLE_PORT = "scan_en"
+SPARE_DOMAIN = "clk_smp"
 
 # Single-input stages that a chain may pass between two flops, and whether each inverts.
 STAGES = [(re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$"), 0), (re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$"), 1)]
@@ -105,8 +109,10 @@ def trace(instances, chains):
     return results, faults
 
 
-def read_report(path):
-    """The chains of the flow's report, and its count of spare flops left out of them."""
+def read_report(path, chained=None):
+    """The chains of the flow's report, and its count of spare flops left out of them. A change's report may
+    also put spare flops on chains; they are collected into chained (spare: (chain, predecessor)) where given,
+    and refused otherwise."""
     chains = {}
     spares = None
     with open(path) as handle:
@@ -116,6 +122,14 @@ def read_report(path):
             spare = SPARE_LINE.match(line)
             if spare and spares is None:
                 spares = int(spare.group(1))
+                continue
+            listed = CHAINED_LINE.match(line)
+            if listed and chained is not None:
+                name, chain, after = clean(listed.group(1).replace("\\", "")), int(listed.group(2)), \
+                    clean(listed.group(3).replace("\\", ""))
+                if name in chained:
+                    sys.exit("scan chains: %s is listed twice in %s" % (name, path))
+                chained[name] = (chain, after)
                 continue
             match = CHAIN_LINE.match(line)
             if not match:
@@ -129,10 +143,69 @@ def read_report(path):
     return chains, spares
 
 
+def scan_enable(net, instances):
+    """The inversion from the port scan_en to net through buffers and inverters, or what stopped the trace."""
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        if stage_inversion(master) is not None and pins.get("Y"):
+            drivers.setdefault(pins["Y"], []).append(name)
+    inversion = 0
+    seen = set()
+    while net != SCAN_ENABLE_PORT:
+        if net is None:
+            return None, "a stage without input"
+        if net in seen:
+            return None, "a loop at %s" % net
+        seen.add(net)
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return None, "net %s, which no single buffer or inverter drives" % net
+        master, pins = instances[found[0]]
+        inversion ^= stage_inversion(master)
+        net = pins.get("A")
+    return inversion, None
+
+
+def check_chained(results, report, chained, spares, instances):
+    """Faults of the spare flops on chains: each must be listed at its place, on a clk_smp chain, with its SE
+    on the scan enable; a listed one must be there."""
+    faults = []
+    places = {}
+    for chain, members, _, _ in results:
+        for index, name in enumerate(members):
+            if name in spares:
+                places[name] = (chain, members[index - 1] if index else "scan_in[%d]" % chain)
+    unlisted = sorted(name for name in places if name not in chained)
+    if unlisted:
+        faults.append("%d spare flops are on a chain without a spare_chained line: %s" %
+                      (len(unlisted), ", ".join("%s on chain %d after %s" % ((name,) + places[name]) for name in unlisted)))
+    for name, (chain, after) in sorted(chained.items()):
+        if name not in spares:
+            faults.append("spare_chained names %s, which is not a spare flop of the netlist" % name)
+            continue
+        if chain not in report:
+            faults.append("spare_chained puts %s on chain %d, which the report does not have" % (name, chain))
+            continue
+        if report[chain][0] != SPARE_DOMAIN:
+            faults.append("spare_chained puts %s on chain %d of %s; spare flops hang on %s" %
+                          (name, chain, report[chain][0], SPARE_DOMAIN))
+        if name not in places:
+            faults.append("%s is listed on chain %d after %s, and is on no chain" % (name, chain, after))
+            continue
+        if places[name] != (chain, after):
+            faults.append("%s is listed on chain %d after %s, and is on chain %d after %s" % ((name, chain, after) + places[name]))
+        inversion, stop = scan_enable(instances[name][1].get("SE"), instances)
+        if inversion is None:
+            faults.append("SE of %s does not come from %s through buffers and inverters: %s" % (name, SCAN_ENABLE_PORT, stop))
+        elif inversion:
+            faults.append("SE of %s is %s inverted" % (name, SCAN_ENABLE_PORT))
+    return places, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("--report", required=True, help="the flow's scan chain report")
+    parser.add_argument("--report", required=True, help="the flow's scan chain report, or a metal-only change's")
     parser.add_argument("-o", "--output", required=True, help="table for the testbench: one hex word {inversion, length} per chain")
     parser.add_argument("--stubs", help="empty modules for the masters that have no connection, such as taps, for simulation")
     args = parser.parse_args()
@@ -146,7 +219,8 @@ def main():
     if "scan_in" not in ports or "scan_out" not in ports:
         sys.exit("scan chains: %s has no scan_in or scan_out bus" % args.netlist)
     chains = ports["scan_in"][1] - ports["scan_in"][2] + 1
-    report, report_spares = read_report(args.report)
+    chained = {}
+    report, report_spares = read_report(args.report, chained)
     if sorted(report) != list(range(chains)):
         sys.exit("scan chains: the report lists chains %s, the netlist has %d" % (sorted(report), chains))
 
@@ -163,16 +237,23 @@ def main():
             faults.append("chain %d shares flops with an earlier chain" % chain)
         on_chains.update(members)
         print("chain %d %s %d flops, %s" % (chain, domain, len(members), "inverting" if inversion else "not inverting"))
-        lines.append("%08x" % ((inversion << 31) | length))
+        # The traced length where the chain reaches its port; a broken chain keeps the report's.
+        lines.append("%08x" % ((inversion << 31) | (len(members) if ended else length)))
     flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and not SPARE.match(name)}
     spares = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and SPARE.match(name)}
     if flops - on_chains:
         faults.append("%d scan flops are on no chain" % len(flops - on_chains))
-    if spares & on_chains:
-        faults.append("%d spare flops are on a chain" % len(spares & on_chains))
+    places, chained_faults = check_chained(results, report, chained, spares, instances)
+    faults += chained_faults
     if len(spares) != report_spares:
         faults.append("%d spare flops in the netlist, the report says %d" % (len(spares), report_spares))
-    print("spare flops: %d, on no chain" % len(spares - on_chains))
+    if places:
+        print("spare flops: %d, %d on no chain, %d on a chain:" % (len(spares), len(spares - on_chains), len(places)))
+        for name in sorted(places):
+            listed = "listed" if chained.get(name) == places[name] else "listed elsewhere" if name in chained else "not listed"
+            print("spare_chained %s chain %d after %s (%s)" % ((name,) + places[name] + (listed,)))
+    else:
+        print("spare flops: %d, on no chain" % len(spares - on_chains))
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for text in faults:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of a placed or routed DEF against their table, grid, reach, ties, clocks and port keep-out."""
+"""Spare cell clusters of a placed or routed DEF against their table, grid, reach, ties, clocks and port keep-out,
+and on a metal-only change's DEF the spares it took."""
 
 import argparse
 import math
@@ -375,7 +376,9 @@ def grid_points(layout, masters, grid, clusters, dbu, faults, lines):
     return max(moves) if moves else None, dropped
 
 
-def connections(layout, masters, clusters, faults):
+def connections(layout, masters, clusters, faults, change=False):
+    """Every spare's inputs against its cluster's TIELO net and its outputs against loads. On a metal-only
+    change's DEF a spare with an input off the tie or an output with a load is taken, not a fault."""
     pin_net = {}
     for net, joined in layout["nets"].items():
         for instance, pin in joined:
@@ -386,6 +389,7 @@ def connections(layout, masters, clusters, faults):
             members[name] = cluster["name"]
     inputs = 0
     outputs = 0
+    taken = {}
     for cluster in clusters.values():
         ties = [name for name, (kind, _, _) in cluster["cells"].items() if kind == TIE_KIND]
         tie_nets = {pin_net.get((name, TIE_PIN)) for name in ties} - {None}
@@ -397,22 +401,34 @@ def connections(layout, masters, clusters, faults):
             if strangers:
                 faults.append("TIELO net %s of %s also reaches %s" % (tie_net, cluster["name"], strangers[0]))
         for name, (kind, master, _) in sorted(cluster["cells"].items()):
+            cell_faults = []
+            used = False
             for pin in sorted(masters[master]["inputs"]):
                 if kind == FLOP_KIND and pin == FLOP_CLOCK_PIN:
                     continue
-                inputs += 1
                 net = pin_net.get((name, pin))
                 if net is None or net != tie_net:
-                    faults.append("input %s/%s is on %s, not on its cluster's TIELO net" % (name, pin, net or "no net"))
+                    cell_faults.append("input %s/%s is on %s, not on its cluster's TIELO net" % (name, pin, net or "no net"))
+                    used = used or net is not None
             for pin in sorted(masters[master]["outputs"]):
                 if kind == TIE_KIND and pin == TIE_PIN:
                     continue
-                outputs += 1
                 net = pin_net.get((name, pin))
                 if net is not None and len(layout["nets"][net]) > 1:
                     others = [entry for entry in layout["nets"][net] if entry != (name, pin)]
-                    faults.append("output %s/%s is not open: net %s reaches %s/%s" % (name, pin, net, *others[0]))
-    return pin_net, inputs, outputs
+                    cell_faults.append("output %s/%s is not open: net %s reaches %s/%s" % (name, pin, net, *others[0]))
+                    used = True
+            if change and used:
+                # A taken cell's other inputs may stay on the tie, but one on no net fails.
+                taken[name] = cluster["name"]
+                faults.extend("input %s/%s of a taken spare is on no net" % (name, pin)
+                              for pin in sorted(masters[master]["inputs"])
+                              if pin_net.get((name, pin)) is None and not (kind == FLOP_KIND and pin == FLOP_CLOCK_PIN))
+                continue
+            faults.extend(cell_faults)
+            inputs += sum(1 for pin in masters[master]["inputs"] if not (kind == FLOP_KIND and pin == FLOP_CLOCK_PIN))
+            outputs += sum(1 for pin in masters[master]["outputs"] if not (kind == TIE_KIND and pin == TIE_PIN))
+    return pin_net, inputs, outputs, taken
 
 
 def net_drivers(layout, masters):
@@ -499,8 +515,13 @@ def port_bands(layout, core, dbu):
     return bands, counts, supplies
 
 
-def reach(layout, masters, clusters, dbu):
-    centres = [(cluster["centre"], cluster["name"]) for cluster in clusters.values() if cluster["centre"]]
+def reach(layout, masters, clusters, dbu, names=None):
+    """The largest distance from a placed standard cell to its nearest cluster, of those named where names
+    is given."""
+    centres = [(cluster["centre"], cluster["name"]) for cluster in clusters.values()
+               if cluster["centre"] and (names is None or cluster["name"] in names)]
+    if not centres:
+        return (-1, None, None), 0, 0, 0
     worst = (-1, None, None)
     limit = REACH_LIMIT_UM * dbu
     above = 0
@@ -527,6 +548,71 @@ def reach(layout, masters, clusters, dbu):
     return worst, cells, skipped, above
 
 
+def print_taken(layout, masters, clusters, pin_net, taken):
+    """The taken cells by cluster, each with its input nets and what its outputs drive; then the free cells by
+    cluster and kind."""
+    print()
+    print("TAKEN SPARES (an input off the cluster's TIELO net, or an output with a load)")
+    print("%-14s %-20s %-9s %s" % ("cluster", "cell", "master", "inputs; outputs (net, first load)"))
+    for key in sorted(clusters, key=lambda k: (k[1], k[0])):
+        cluster = clusters[key]
+        tie = {pin_net.get((name, TIE_PIN)) for name, (kind, _, _) in cluster["cells"].items() if kind == TIE_KIND} - {None}
+        for name, (kind, master, _) in sorted(cluster["cells"].items()):
+            if name not in taken:
+                continue
+            ins = []
+            for pin in sorted(masters[master]["inputs"]):
+                net = pin_net.get((name, pin))
+                ins.append("%s=%s" % (pin, "tie" if net in tie else net or "none"))
+            outs = []
+            for pin in sorted(masters[master]["outputs"]):
+                net = pin_net.get((name, pin))
+                loads = [entry for entry in layout["nets"][net] if entry != (name, pin)] if net else []
+                if loads:
+                    more = " and %d more" % (len(loads) - 1) if len(loads) > 1 else ""
+                    outs.append("%s=%s (%s/%s%s)" % (pin, net, loads[0][0], loads[0][1], more))
+                else:
+                    outs.append("%s open" % pin)
+            print("%-14s %-20s %-9s %s; %s" % (cluster["name"], name, master.replace("_ASAP7_75t_L", ""), " ".join(ins),
+                                              " ".join(outs)))
+    if not taken:
+        print("none")
+    print()
+    print("FREE SPARES (free cells of each kind by cluster; the TIELO is never taken)")
+    kinds = [kind for kind, _, _ in CLUSTER_TABLE if kind != TIE_KIND]
+    print("%-14s %s" % ("cluster", " ".join("%5s" % kind for kind in kinds)))
+    for key in sorted(clusters, key=lambda k: (k[1], k[0])):
+        cluster = clusters[key]
+        free = {}
+        for name, (kind, _, _) in cluster["cells"].items():
+            if name not in taken:
+                free[kind] = free.get(kind, 0) + 1
+        print("%-14s %s" % (cluster["name"], " ".join("%5d" % free.get(kind, 0) for kind in kinds)))
+
+
+def free_reach(layout, masters, clusters, dbu, taken):
+    """The reach of each kind but the TIELO, counting only the clusters that still hold a free cell of it."""
+    free = {}
+    for cluster in clusters.values():
+        for name, (kind, _, _) in cluster["cells"].items():
+            if kind != TIE_KIND and name not in taken:
+                free.setdefault(kind, set()).add(cluster["name"])
+    results = {}
+    measured = {}
+    gates = [names for kind, names in free.items() if kind != "tiehi"]
+    names = frozenset(set().union(*gates)) if gates else frozenset()
+    results["any"] = (len(names), reach(layout, masters, clusters, dbu, names)[0] if names else None)
+    measured[names] = results["any"][1]
+    for kind, _, _ in CLUSTER_TABLE:
+        if kind == TIE_KIND:
+            continue
+        names = frozenset(free.get(kind, ()))
+        if names not in measured:
+            measured[names] = reach(layout, masters, clusters, dbu, names)[0] if names else None
+        results[kind] = (len(names), measured[names])
+    return results
+
+
 # REPORT
 
 def main():
@@ -534,9 +620,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", required=True, help="a cell or macro LEF file")
+    parser.add_argument("--metal-change", action="store_true",
+                        help="the DEF is a metal-only change's: list the spares it took and the reach of the free ones")
     args = parser.parse_args()
 
     faults = []
+    notes = []
     try:
         tech_units = read_tech(args.tech_lef)
         masters, sites, inferred = read_masters(args.lef)
@@ -557,7 +646,7 @@ def main():
         core, grid = core_and_grid(layout, sites, dbu)
         grid_lines = []
         largest_move, dropped = grid_points(layout, masters, grid, clusters, dbu, faults, grid_lines)
-        pin_net, inputs, outputs = connections(layout, masters, clusters, faults)
+        pin_net, inputs, outputs, taken = connections(layout, masters, clusters, faults, args.metal_change)
         drivers = net_drivers(layout, masters)
         clock_lines = []
         for cluster in sorted(clusters.values(), key=lambda c: c["name"]):
@@ -570,6 +659,7 @@ def main():
                     faults.append("clock of %s does not reach %s through buffers alone: %s" % (name, CLOCK_PORT, stop))
         bands, pin_counts, supply_pins = port_bands(layout, core, dbu)
         worst, reach_cells, reach_skipped, reach_above = reach(layout, masters, clusters, dbu)
+        free_reaches = free_reach(layout, masters, clusters, dbu, taken) if args.metal_change else None
     except (Unreadable, OSError, IndexError, ValueError, KeyError) as error:
         print("FAIL cannot read: %s: %s" % (type(error).__name__, error))
         print("spare report: FAIL")
@@ -609,7 +699,11 @@ def main():
 
     print()
     print("CONNECTIONS")
-    print("inputs on their cluster's TIELO net checked: %d; outputs checked open: %d" % (inputs, outputs))
+    if args.metal_change:
+        print("free cells: inputs on their cluster's TIELO net checked: %d; outputs checked open: %d" % (inputs, outputs))
+        print_taken(layout, masters, clusters, pin_net, taken)
+    else:
+        print("inputs on their cluster's TIELO net checked: %d; outputs checked open: %d" % (inputs, outputs))
 
     print()
     print("FLOP CLOCKS (net < driving net ... up to the port)")
@@ -652,6 +746,26 @@ def main():
             faults.append("reach %s um above %.1f um: %s is %s um from its nearest cluster %s" %
                           (um(worst[0], dbu), REACH_LIMIT_UM, worst[1], um(worst[0], dbu), worst[2]))
 
+    if args.metal_change:
+        print()
+        print("FREE REACH (as the reach above, but each cell to the nearest cluster that still holds a free cell: a free "
+              "gate or flop, where the limit of %.1f um applies, and of each kind, as figures)" % REACH_LIMIT_UM)
+        print("%-6s %-8s %-9s %s" % ("kind", "clusters", "reach_um", "farthest cell, nearest cluster with a free one"))
+        for kind, (count, result) in free_reaches.items():
+            if result is None or result[1] is None:
+                print("%-6s %-8d %-9s -" % (kind, count, "-"))
+                faults.append("no free %s left" % kind)
+                continue
+            print("%-6s %-8d %-9s %s, %s" % (kind, count, um(result[0], dbu), result[1], result[2]))
+            if result[0] > REACH_LIMIT_UM * dbu and kind == "any":
+                faults.append("free reach %s um above %.1f um: %s is %s um from %s, the nearest cluster with a free cell" %
+                              (um(result[0], dbu), REACH_LIMIT_UM, result[1], um(result[0], dbu), result[2]))
+            elif result[0] > REACH_LIMIT_UM * dbu:
+                notes.append("free %s cells are farther than %.1f um from %s (%s um, nearest free one in %s)" %
+                             (kind, REACH_LIMIT_UM, result[1], um(result[0], dbu), result[2]))
+        for text in notes:
+            print("note: " + text)
+
     print()
     print("SUMMARY")
     totals = {}
@@ -662,8 +776,17 @@ def main():
             width, height = masters[master]["size"]
             area += width * height
     print("clusters %d of %d grid points (%d inside macros)" % (len(clusters), grid["columns"] * grid["rows"], dropped))
+    used = {}
+    for cluster in clusters.values():
+        for name, (_, master, _) in cluster["cells"].items():
+            if name in taken:
+                used[master] = used.get(master, 0) + 1
     for master in table_masters + sorted(set(totals) - set(table_masters)):
-        print("  %-22s %d" % (master, totals.get(master, 0)))
+        if args.metal_change:
+            print("  %-22s %d (taken %d, free %d)" % (master, totals.get(master, 0), used.get(master, 0),
+                                                    totals.get(master, 0) - used.get(master, 0)))
+        else:
+            print("  %-22s %d" % (master, totals.get(master, 0)))
     print("spare_cells %d" % sum(totals.values()))
     print("spare_area_um2 %.3f" % area)
     if largest_move:
@@ -671,6 +794,12 @@ def main():
     if worst[1] is not None:
         print("reach_um %s (%s, nearest cluster %s)" % (um(worst[0], dbu), worst[1], worst[2]))
     print("reach_limit_um %.1f" % REACH_LIMIT_UM)
+    if args.metal_change:
+        print("spare_taken %d" % len(taken))
+        print("spare_free %d" % (sum(totals.values()) - len(taken)))
+        for kind, (_, result) in free_reaches.items():
+            if result is not None and result[1] is not None:
+                print("free_reach_um %s %s (%s, nearest cluster %s)" % (kind, um(result[0], dbu), result[1], result[2]))
     for text in faults:
         print("FAIL %s" % text)
     print("spare report: %s" % ("FAIL" if faults else "pass"))
