@@ -38,14 +38,18 @@ lappend metal_rows {*}{
     spare_c1_r5_nor0  Y  metal_smp_gap_status        {}
     spare_c1_r5_buf0  A  metal_smp_gap_status        {}
     spare_c1_r5_buf0  Y  metal_smp_gap_status_east   {}
-    spare_c6_r5_nor0  A  _1711_                      {write access}
-    spare_c6_r5_nor0  B  net8364                     {not EXEC}
-    spare_c6_r5_nor0  Y  metal_read_exec             {}
     spare_c6_r5_oai0  A1 metal_smp_gap_status_east   {}
     spare_c6_r5_oai0  A2 metal_smp_gap_status_east   {}
-    spare_c6_r5_oai0  B1 metal_read_exec             {}
-    spare_c6_r5_oai0  B2 metal_read_exec             {}
-    spare_c6_r5_oai0  Y  metal_smp_gap_read_n        {}
+    spare_c6_r5_oai0  B1 _1622_                      {EXEC}
+    spare_c6_r5_oai0  B2 _1622_                      {}
+    spare_c6_r5_oai0  Y  metal_smp_gap_exec_n        {}
+    spare_c6_r5_inv2  A  metal_smp_gap_exec_n        {}
+    spare_c6_r5_inv2  Y  metal_smp_gap_exec          {}
+    spare_c6_r5_oai1  A1 metal_smp_gap_exec          {}
+    spare_c6_r5_oai1  A2 metal_smp_gap_exec          {}
+    spare_c6_r5_oai1  B1 _0594_                      {read access, access_we QN}
+    spare_c6_r5_oai1  B2 _0594_                      {}
+    spare_c6_r5_oai1  Y  metal_smp_gap_read_n        {}
     spare_c6_r5_inv1  A  _1921_                      {surface load}
     spare_c6_r5_inv1  Y  metal_surface_load_n        {}
     spare_c6_r5_nand0 A  metal_surface_load_n        {}
