@@ -133,6 +133,8 @@ equiv-selftest:
 SIM_TOOL := poppy
 KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
+RESET_SIM_PARAMETERS :=
+
 # run_reset_sim DIR NETLIST: tests/reset_x_tb.sv on NETLIST in four states, without delays, with the status left in
 # DIR/status. The kit models its RVT cells only, so the LVT and SLVT cells are wrappers written around them; the
 # clock gate and the memories take the project's own models.
@@ -143,7 +145,7 @@ define run_reset_sim
 	@{ echo tests/reset_x_tb.sv $(2) $(wildcard sram/*.sv) $(1)/cell_variants.v; \
 		for model in $(KIT_MODELS); do echo "-v $$model"; done; } > $(1)/files.f
 	@start=$$(date +%s); $(SIM_TOOL) sim -f $(1)/files.f -nospecify --timescale 1ns/1ps --top reset_x_tb \
-		-G SCAN_CHAINS=$(SCAN_CHAINS) --seed 1 --threads $(THREADS) > $(1)/sim.log 2>&1; \
+		-G SCAN_CHAINS=$(SCAN_CHAINS) $(RESET_SIM_PARAMETERS) --seed 1 --threads $(THREADS) > $(1)/sim.log 2>&1; \
 		echo $$? > $(1)/status; echo "reset simulation: exit $$(cat $(1)/status) in $$(( $$(date +%s) - start )) s"
 endef
 
