@@ -274,9 +274,10 @@ define signoff_level
 endef
 
 signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START) $(METAL_DIR)/final.gds $(METAL_NETLIST) $(METAL_SRC)/stamp
-	@$(METAL_MAKE) handoff-package
 	@mkdir -p $(CHECKS) $(METAL_DIR)/checks
 	@failed=""; \
+	$(MAKE) --no-print-directory gds-layers || failed="$(TOP)_metal:gds-layers"; \
+	$(METAL_MAKE) handoff-package || failed="$$failed $(TOP)_metal:handoff-package"; \
 	$(call signoff_level,signoff/$(TOP).toml,$(CHECKS)/signoff.log,$(MAKE) --no-print-directory,$(SIGNOFF_CHECKS)); \
 	$(call signoff_level,signoff/$(TOP)_metal.toml,$(METAL_DIR)/checks/signoff.log,$(METAL_MAKE),$(SIGNOFF_CHECKS)); \
 	for check in $(METAL_CHECKS); do \

@@ -20,7 +20,7 @@ METAL_MAKE := $(MAKE) --no-print-directory METAL_LEVEL=1 BUILD=$(METAL_DIR) CHEC
 	-o $(METAL_DIR)/final.odb -o $(METAL_DIR)/final.gds -o $(METAL_NETLIST)
 
 # The level's checks beyond the Makefile's scripts, run by make signoff after both levels.
-METAL_CHECKS := metal-equiv metal-sim-reset gds-layers metal-bench
+METAL_CHECKS := metal-equiv metal-sim-reset metal-abstract metal-bench
 
 # The equivalence proof pairs registers by name, and the flag's spare flop keeps its cluster's, so a copy of the
 # netlist gives it the name that synthesis gives the RTL's register; the pairing is then proved like any other.
@@ -104,9 +104,22 @@ metal-equiv: $(METAL_DIR)/final.odb $(METAL_NETLIST)
 	@$(MAKE) --no-print-directory METAL_LEVEL=1 BUILD=$(METAL_DIR) RTL="$(METAL_RTL)" -o $(METAL_DIR)/final.odb \
 		-o $(METAL_NETLIST) metal-equiv-run
 
-# The four-state reset simulation of the changed netlist.
+# The change's abstract must be byte for byte the one that the chip floorplan holds, release 1.4's in views/.
+.PHONY: metal-abstract
+metal-abstract:
+	@$(METAL_MAKE) $(METAL_DIR)/handoff/stamp
+	cmp $(METAL_DIR)/handoff/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef
+	@echo "metal abstract: byte for byte $(VIEWS_DIR)/$(TOP).lef"
+
+# The four-state reset simulation of the changed netlist. The routed netlist holds taps and fill, which get the
+# empty modules that the scan check writes for them, and its scan outputs are the chains' last flops, which no
+# reset sets, so they are left out of the check.
+metal-sim-reset: RESET_SIM_PARAMETERS := -G CHECK_SCAN_OUT=0
 metal-sim-reset: $(METAL_DIR)/final.odb
-	$(call run_reset_sim,$(METAL_DIR)/checks/reset_final,$(METAL_DIR)/final.v)
+	@mkdir -p $(METAL_DIR)/checks/reset_stubs
+	python3 checks/scan_chains.py $(METAL_DIR)/final.v --report $(METAL_DIR)/reports/scan_chains.txt \
+		-o $(METAL_DIR)/checks/reset_stubs/chains.hex --stubs $(METAL_DIR)/checks/reset_stubs/physical.v > /dev/null
+	$(call run_reset_sim,$(METAL_DIR)/checks/reset_final,$(METAL_DIR)/final.v $(METAL_DIR)/checks/reset_stubs/physical.v)
 	@cat $(METAL_DIR)/checks/reset_final/sim.log
 	@test "$$(cat $(METAL_DIR)/checks/reset_final/status)" -eq 0 && ! grep -q "RESET X FAIL" \
 		$(METAL_DIR)/checks/reset_final/sim.log && grep -q "^RESET X PASS" $(METAL_DIR)/checks/reset_final/sim.log

@@ -4,6 +4,7 @@ module reset_x_tb;
   timeprecision 1ps;
 
   parameter int SCAN_CHAINS = 18;
+  parameter bit CHECK_SCAN_OUT = 1'b1;  // 0 on a stitched netlist, whose chain ends have no reset
 
   localparam real SMP_PERIOD_NS = 1.0016;
   localparam real REG_PERIOD_NS = 8.0128;
@@ -101,7 +102,7 @@ module reset_x_tb;
       smp_checks++;
       if ($isunknown(rpt_valid)) unknown("rpt_valid", $sformatf("%b", rpt_valid));
       if ($isunknown(rpt_data)) unknown("rpt_data", $sformatf("%h", rpt_data));
-      if ($isunknown(scan_out)) unknown("scan_out", $sformatf("%b", scan_out));
+      if (CHECK_SCAN_OUT && $isunknown(scan_out)) unknown("scan_out", $sformatf("%b", scan_out));
     end
   end
 
