@@ -9,7 +9,8 @@ the 1.0 routed database. Rows P1 to P5 come from a reading of the release 1.2 an
 the records of release 1.1, and rows Q3 to Q5 from the records of release 1.2. Every fix is now part of the
 specification. Bench runs are named by their plusargs. Rows Q6 to Q8, from the records of release 1.3, and a
 second series S1 to S7, from the plan of release 1.4, stand in the section "Release 1.4" below; there, and in
-the release 1.4 records, S1 to S7 name that section's rows.
+the release 1.4 records, S1 to S7 name that section's rows. Rows G1 to G4, from the plan of release 1.5, stand
+in the section "Release 1.5".
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +361,68 @@ Rows Q6 to Q8 come from the records of release 1.3, and rows S1 to S7 from a rea
      - The locked limits bind, and a miss of 1.3's margins is recorded with its cause and what was tried. The
        keep-out is a band 10 um deep inside each edge's span of frozen signal pins.
      - the own clock report; the spare report's distances from the bands
+
+
+Release 1.5
+===========
+
+Rows G1 to G4 were raised against the plan of release 1.5 (the sample-gap flag and revision 2, made in metal
+alone on the 1.4 routed database) before any of its scripts was written. All four were fixed in the plan,
+whose section "Release 1.5" gives the change as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A SINGLE run (CTRL = 0x3, GROUPS = 0) takes its last sample and RUN falls, while BUSY stays 1 for about
+       7,160 cycles of correlation and CFAR. A flag qualified by BUSY, as first planned, is then set when the
+       front end drops ``smp_valid``, and the host reads STATUS = 0x030 for a run that was not stretched. A gap
+       in the up to 200 BUSY cycles after an abort does the same.
+     - serious
+     - The flag is set by RUN (``u_regs.cfg_run``) and no sample taken. The interface specification states
+       that RUN falls at the fourth edge after the edge that takes a single run's last sample, so a gap at
+       the first three edges still sets the flag.
+     - the patched bench's ``gap_single`` test (run ``+test=ready,floor_between,gap_single``): a gap from the
+       fourth edge after a single run's last sample, with BUSY 1, leaves SMP_GAP 0, and a gap at the third
+       edge sets it; ``gap_edges``, with a gap after an abort while BUSY is 1
+   * - G2
+     - Release 1.1's ECO saw the router move M6 and M7 wires of unchanged nets in five of six trials. The 1.5
+       keep list held no layers, and clock_tree compares sinks and gate places, not wires, so a moved clk_smp
+       trunk wire would pass every check and leave the clock figures unfounded. A trunk segment below M6
+       longer than 0.5 um fails the rules report, with no repair possible in metal.
+     - serious
+     - Every unchanged net is held as fixed special-net shapes, the changed nets are routed on M2 to M5 and
+       spliced back only if every component, every unchanged net and all M6 and M7 wiring equal the start
+       DEF's, and the [frozen] table keeps V5, M6, V6, M7 and V7. Release 1.1's way (unchanged nets held
+       below M6 in one incremental route) was tried first and moved unchanged pin access in two trials.
+     - the stage's splice check; the metal level's [frozen] check; the rules report and the clock report on
+       the changed database; the layer comparison (``make gds-layers``)
+   * - G3
+     - STATUS[5] and ID[9:8] are constants in 1.4, so any join sits in series ahead of the ``held_rdata`` D
+       pin, built of x1 spares. A series gate with about 30 um of wire on each side costs about 110 ps at SS,
+       against a block worst of +88.0 ps, and 1.1's join on the same multiplexer bound the block at +25.8 ps.
+       A nine-hop x1 decode at about 50 um a hop has -54.5 ps.
+     - serious
+     - 1.4's slack into ``held_rdata[5]``, ``[8]`` and ``[9]`` and at the flag's inputs is read first and
+       written into the plan as the budget. Bit 5 joins through the AND leg of its load gate, off the read
+       multiplexer's path. Bits 8 and 9 take two x1 gates at the load gates' outputs, since cutting bit 8's
+       address-0 leg would route two nets with M6 and M7 wiring anew. The change's gates sit in three clusters
+       and cross between them on a spare BUFx4.
+     - ``make metal-budget``; the new paths' setup at SS and hold at FF in the run record of the release
+       run; the metal level's timing checks
+   * - G4
+     - The plan's section "Metal-only changes" kept the spare flops' SI and SE tied, so an added register was
+       not scanned, and the scan and floorplan checks failed on any spare flop on a chain and on a chain
+       length other than 1.4's.
+     - moderate
+     - The used spare flop joins the nearest clk_smp chain in metal (chain 2, 970 to 971 flops), with a spare
+       inverter pair on the hop to the next flop for hold in shift. That section is amended, the stage writes
+       its own chain report, and the checks accept a spare flop on a chain only where that report lists it.
+     - the scan shift simulation through chain 2 on the changed netlist; ``make
+       scan-spares-chained-selftest`` and ``make floorplan-spares-chained-selftest``

@@ -336,6 +336,36 @@ obstructions. What changes at the boundary:
   a later metal-only change to the block uses them (plan, section "Metal-only changes") and keeps the base
   layers, the pins and the abstract.
 
+Release 1.5
+-----------
+
+Release 1.5 is made in metal alone on the 1.4 routed database, with 1.4's spare cells. The base layers are
+those of 1.4: every cell stands where 1.4 placed it, fill and taps included, and no layer below M1 changes.
+The ports, the pins and their order, the outline, the supply straps, the reserved M7 tracks, the clock tree
+and every M6 and M7 wire are those of 1.4, and the 1.5 abstract is byte for byte the 1.4 abstract. What
+changes at the boundary:
+
+- Registers. STATUS[5] is SMP_GAP (W1C, reset 0), set by a gap in ``smp_valid`` while RUN is 1, and ID[15:8]
+  reads 0x02 in place of 0x01, so that software can tell the revisions apart. STATUS still resets to 0x008.
+  The rules are in "Danube-ACQ ports and registers" as release 1.5 amends it.
+- Masks. The new wires are on M2 to M5, with vias down to the cell pins. The layers whose shapes differ from
+  1.4's, and so the masks to remake, are listed in ``gds_layers.txt``:
+
+  V1, M2, V2, M3, V3, M4, V4 and M5 (``make gds-layers`` in the working build). M1, V5 to M9 and every layer
+  below M1 are 1.4's.
+
+- Scan. The flag's register is a spare flop on chain 2, which holds 971 flops in place of 970. The clk_smp
+  chains hold 970 (14 chains) or 971 (3 chains), 16,493 flops in all. The added flop inverts like every
+  other, so chain 2 now inverts from ``scan_in[2]`` to ``scan_out[2]``. ``scan_chains.txt`` gives the chains
+  and the flop's place.
+- Timing models. The models are written anew from the changed layout. Against the 1.4 models the largest
+  change of any table value is 0.90 ps at SS (arcs of ``reg_rdata[1]``) and 0.38 ps at FF (working build).
+
+The package is ``build/handoff/1.5/`` (``make metal-handoff``), with the views and files of the 1.4 package and
+two more: ``scan_chains.txt``, the change's chain report, and ``gds_layers.txt``, the layer comparison against
+1.4. Its ``spare_report.txt`` lists the spares that the change took and the free ones left.
+
+
 Timing models
 =============
 

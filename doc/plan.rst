@@ -955,6 +955,226 @@ workload, nearly all of it the spare flops' clock pins. The run record "Release 
 the targets against release 1.3, the clock report's ends and the memories' clock table.
 
 
+Release 1.5
+-----------
+
+Release 1.5 adds a sticky status bit, SMP_GAP, that tells software whether a gap in ``smp_valid`` stretched a
+run, and raises the revision field of ID to 0x02 so that software can tell the two revisions apart. The chip's
+base layers are committed with release 1.4, so the change is made in metal alone, on the 1.4 routed database
+and with its spare cells (section "Metal-only changes"). The frozen sources, the 1.4 flow, the locked testbench
+and the level ``danube_acq`` stay as they are. The RTL, model, specification and bench changes are patches in
+``eco/``, which ``make metal-src`` applies to a copy in ``build/metal/src``.
+
+Function. STATUS[5] SMP_GAP (W1C, reset 0) is set one clk_smp cycle after an edge at which ``smp_valid`` is 0
+while RUN (CTRL[0], ``u_regs.cfg_run``) is 1. It follows RUN and not BUSY, because BUSY stays 1 through the
+correlation and CFAR after a single run's last sample, when a gap delays nothing (review row G1). A SINGLE run
+clears RUN at the fourth edge after the edge that takes its last sample (``seq_single_stop`` at the third), so
+a gap at the first, second or third edge after it still sets the flag. A STATUS write with bit 5 at 1 clears
+it, and a set wins over a clear at the same edge. A clk_smp reset clears the flag and a clk_reg reset leaves
+it. ID[15:8] reads 0x02. The interface specification, as the release's patch amends it, gives these rules in
+full. Every other register, every report and the surface are those of 1.4.
+
+Budget. STATUS[5] and ID[9:8] are constants in 1.4, so synthesis folded them away, and every join is built of
+x1 spares that nothing can size. A series x1 gate with about 30 um of wire on each side costs about 110 ps at
+SS, and about 70 ps with 15 um. Before choosing spares we timed the 1.4 routed database with the extraction
+and constraints of the 1.4 level's sign-off run (``make metal-budget``, ``flow/metal_budget.tcl``). For a pin
+the figure is the slack of the worst path through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint or pin
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``held_rdata[5]`` D
+     - +252.2
+     - +43.0
+   * - ``held_rdata[8]`` D
+     - +280.0
+     - +52.5
+   * - ``held_rdata[9]`` D
+     - +277.5
+     - +43.0
+   * - ``u_regs.cfg_run`` QN (RUN)
+     - 266.1
+     - 28.5
+   * - ``u_input.sample_valid`` QN
+     - 815.0
+     - 20.8
+   * - clk_smp reset net (output of ``u_cfar._09420_``)
+     - 235.0
+     - 66.7
+
+The stage times the new paths on its own extraction (``build/metal/reports/metal_paths.txt``; the sign-off's
+figures are in the run record "Release 1.5"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``held_rdata[5]`` D
+     - +250.4
+     - +46.4
+   * - ``held_rdata[8]`` D
+     - +203.4
+     - +83.8
+   * - ``held_rdata[9]`` D
+     - +212.8
+     - +60.9
+   * - flag flop D
+     - +419.6
+     - +44.5
+   * - scan input after the flag flop (shift)
+     - +9,820.2
+     - +16.4
+
+Logic. We read the 1.4 netlist for the terms the change needs. STATUS[5] is constant 0 in 1.4, so the read
+multiplexer has no STATUS leg for bit 5. The flag joins ``held_rdata[5]`` through the AND leg of its load gate
+``_3715_``, an AO21 (load_surface & surface_data[5] | B). Both A inputs are ORed with g = flag & (address ==
+STATUS) & read & EXEC, and (load_surface | g) & (surface_data[5] | g) = load_surface & surface_data[5] | g, so
+the read multiplexer's critical path into the B pin is left as it is.
+
+Review row G3 asks for bit 8's address-0 leg to be cut rather than a gate added in series. That leg is pin D
+of the AND4 ``_3723_``, on net ``_1787_`` (!(address == 0)). That net and bit 9's term net ``_1855_`` carry M6
+and M7 wiring, and a net that loses a pin is routed anew. In the first trial seven nets changed on M6 and M7.
+Both ID joins therefore sit at the load gates' outputs, ahead of the D pins, on the existing term ``_1933_``,
+!(read of address 0 in EXEC): bit 8 = ``next & _1933_`` and bit 9 = ``next | !_1933_``. That is two x1 gates
+in series on paths with 280.0 and 277.5 ps of budget.
+
+The spare flop ``spare_c1_r5_dff0`` holds the flag (D = next, QN = !flag), with next = !(rst | !(run & !sample)
+& (!flag | clear)). The change takes 21 of the 920 spares: ten in c1_r5, beside RUN, the sample register's
+reach and the write decode, eight in c6_r5, beside the access state, and three in c2_r5.
+``flow/metal_change.tcl`` holds every connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - spare
+     - function
+     - inputs
+   * - ``spare_c1_r5_nand0``
+     - set_n = !(RUN & no sample)
+     - ``_2704_`` (RUN), ``u_input._0351_`` (sample_valid QN)
+   * - ``spare_c1_r5_nand1``
+     - clear_n = !(STATUS write & wdata[5])
+     - ``_3158_`` (STATUS write in EXEC), ``_2251_`` (wdata[5])
+   * - ``spare_c1_r5_inv0``
+     - flag
+     - flop QN
+   * - ``spare_c1_r5_nand2``
+     - lost = !(flag & clear_n)
+     - flag, clear_n
+   * - ``spare_c1_r5_aoi0``
+     - next = !(rst | set_n & lost)
+     - ``u_cfar._02640_`` (clk_smp reset) on A1 and A2, set_n, lost
+   * - ``spare_c1_r5_dff0``
+     - the flag
+     - next, and SI and SE from chain 2
+   * - ``spare_c1_r5_nor0``
+     - flag & (address == STATUS)
+     - flop QN, ``_1759_`` (!(address == 2))
+   * - ``spare_c1_r5_buf0``
+     - that term east to c6_r5, about 125 um
+     - ``spare_c1_r5_nor0``
+   * - ``spare_c1_r5_inv1``, ``inv2``
+     - scan hop delay
+     - flop QN, then ``inv1``
+   * - ``spare_c6_r5_oai0``
+     - !(flag & (address == STATUS) & EXEC), as a NAND2 (A1 = A2, B1 = B2)
+     - ``spare_c1_r5_buf0``, ``_1622_`` (EXEC)
+   * - ``spare_c6_r5_inv2``
+     - flag & (address == STATUS) & EXEC
+     - ``spare_c6_r5_oai0``
+   * - ``spare_c6_r5_oai1``
+     - g_n, as a NAND2
+     - ``spare_c6_r5_inv2``, ``_0594_`` (access_we QN, the read)
+   * - ``spare_c6_r5_inv1``
+     - !load_surface
+     - ``_1921_`` (surface load)
+   * - ``spare_c6_r5_nand0``
+     - load_surface | g, to ``_3715_`` A1
+     - ``spare_c6_r5_inv1``, g_n
+   * - ``spare_c6_r5_nand1``
+     - surface_data[5] | g, to ``_3715_`` A2
+     - ``u_power._03080_`` (surface_data[5] QN), g_n
+   * - ``spare_c2_r5_nand0``, ``inv0``
+     - bit 8 = ``next & _1933_``, to ``held_rdata[8]`` D
+     - ``_1848_`` (bit 8 next), ``_1933_``
+   * - ``spare_c2_r5_buf0``
+     - ``_1933_`` east to c6_r5, about 100 um
+     - ``_1933_``
+   * - ``spare_c6_r5_inv0``, ``nand2``
+     - bit 9 = ``next | !_1933_``, to ``held_rdata[9]`` D
+     - ``_1857_`` (bit 9 next), ``spare_c2_r5_buf0``
+
+Scan. The flag's flop joins the nearest clk_smp chain in metal, chain 2, between
+``u_regs.g_code_word[2].value[4]`` and ``u_regs.g_code_word[0].value[4]``. Its SI takes the net that fed the
+next flop's SI and its SE that chain's scan-enable net, and the next flop's SI takes the flag's QN through the
+inverter pair ``spare_c1_r5_inv1`` and ``inv2``. Without the pair the hop had 6.8 ps of hold at FF in the
+stage's own timing, and 16.4 ps with it. Chain 2 grows from 970 to 971 flops, and the 18 chains stay, each in
+one domain.
+
+The stage writes its own chain report, ``build/metal/reports/scan_chains.txt``: the flow's report with chain 2
+one flop longer and a line ``spare_chained spare_c1_r5_dff0 chain 2 after ...``. The scan check
+(``checks/scan_chains.py``) and the floorplan check (``checks/floorplan_check.py``) accept a spare flop on a
+chain only where that report lists it. ``make scan-spares-chained-selftest`` and ``make
+floorplan-spares-chained-selftest`` (``checks/spares.mk``) splice a spare flop into copies of the 1.4 netlist
+and DEF, and require each check to pass with the listing and to fail without it or with the flop listed
+elsewhere.
+
+Routing. ``make metal`` (``flow/metal.mk``) runs the layout tool three times, about 70 s in all in our working
+build. No placement, repair, tree or fill step runs.
+
+- ``flow/stage_metal.tcl`` opens the 1.4 routed database, joins the pins of ``flow/metal_change.tcl``, puts the
+  flop on chain 2 and stops if a clock trunk net changed. A net that lost a pin loses its wires, since a wire
+  left on a pin that another net took would short the two, and a net that only gained a pin keeps them.
+- ``flow/metal_def.py hold`` writes every unchanged net (67,078) as a special net whose wires and vias are
+  fixed shapes. ``flow/stage_metal_route.tcl`` routes the 39 changed nets (20 new, 19 that gained or lost a
+  pin) below M6, global route and then detailed route on M2 to M5, with 0 violations.
+- ``flow/metal_def.py splice`` puts that routing back into the edited DEF and fails unless every component,
+  every unchanged net's text and all M6 and M7 wiring equal the start DEF's. ``flow/stage_metal_final.tcl``
+  then counts trunk segments below M6 longer than the rules report's 0.5 um, extracts, and times the
+  change's paths in both modes at both corners.
+
+Our first approach was release 1.1's: unchanged nets held below M6 and nets with M6 or M7 wiring giving way
+last, in one incremental route. In two trials it moved unchanged nets' pin access on M5, V5 and M6 (``_1048_``,
+``_1756_``, and a via moved by 0.19 um), which is why the held nets are now fixed shapes (review row G2).
+
+How it is judged. The change has its own level, ``danube_acq_metal``, with the limits of ``danube_acq``, the
+patched copy's design description and bench, and the patched RTL's synthesized netlist as the reference of
+equivalence. Its [frozen] table starts from the 1.4 routed DEF and keeps base_layers, clock_tree, ports, pins,
+pin_order and outline, and the layers V5, M6, V6, M7 and V7. ``make signoff`` runs the sign-off command on
+both levels. On the metal level it then runs the Makefile's own scripts on the changed layout through
+``METAL_MAKE`` (rules report, clock report, SLVT share, scan shift, reset simulation, floorplan, abstract,
+models, worst paths, power table, spare report) and four checks of the level:
+
+- ``make metal-equiv`` proves the changed netlist equal to the patched RTL. The proof pairs registers by name,
+  so a copy of the netlist gives ``spare_c1_r5_dff0`` the name that synthesis gives ``u_regs.smp_gap``.
+  Without it the proof ended without a result after 862 s.
+- ``make metal-sim-reset`` runs the four-state reset simulation on the changed netlist.
+- ``make gds-layers`` compares the 1.5 GDS with 1.4's, lists every layer whose shapes differ (the masks to
+  remake) and fails when any layer below M1 differs. ``make gds-layers-selftest`` moves one spare cell by one
+  site in a copy and requires that failure.
+- ``make metal-bench`` runs every run of the patched design description on the patched RTL.
+
+On the changed database the spare report (``--metal-change``) lists 21 spares taken and 899 free. Its 35 um
+bar applies to the reach over the clusters that still hold a free gate or flop, 32.751 um as in 1.4. The
+reach of each kind is a figure with a note: BUFx4 48.654 um, since c1_r5 and c2_r5 gave their only one, NAND2,
+INVx1 and OAI22 36.180 um, since c6_r5 gave all of them, and the other kinds 32.751 um.
+
+What is not checked:
+
+- No test patterns are generated for the new logic, as for the rest of the block. The scan shift simulation
+  shows only that chain 2 shifts through the flag's flop.
+- The reaches of a free BUFx4, NAND2 and INVx1 above 35 um are held to no bar. A later change near c1_r5 or
+  c2_r5 takes those cells from a farther cluster.
+- The change starts from the 1.4 layout as make rebuilds it from the unchanged flow, and the layer comparison
+  is made against that rebuild. Nothing compares it with the GDS of the 1.4 hand-off package.
+
+
 Metal-only changes
 ------------------
 
@@ -966,33 +1186,44 @@ What a change may do:
 - take a spare cell's input off its cluster's tie net (``spare_c<column>_r<row>_lo``) and join it to a net of
   the change;
 - join a spare cell's output to the loads it must drive, taking those loads off their old nets;
-- use a cluster's TIEHI output as a constant one.
+- use a cluster's TIEHI output as a constant one;
+- put a spare flop that it uses on a scan chain (below).
 
 It inserts, removes, moves, resizes and swaps no cell, fill and taps included, so no timing repair may add or
 size a buffer: a buffer the change needs is a cluster's BUFx4 (or two of its inverters), and a miss is met by
 another choice of spares or of their places. A register is a spare flop. Every spare flop already hangs on the
 ungated clk_smp tree, so a register that needs an enable takes it from a hold multiplexer built of a spare
 AOI22 and an inverter ahead of its D; a change in the clk_reg domain takes no spare flop, since joining one to
-another domain's leaf would break the crossing and clock checks. The spare flops' SI and SE stay tied low, so
-the chains keep their 18 lengths and a register added by a change is not scanned; the change's record lists
-that test gap.
+another domain's leaf would break the crossing and clock checks.
 
-Layers. The cells and every layer up to M1 stay as they are. A change rewires on the signal layers M2 to M7
-and their vias V1 to V6, M7 only on its free tracks (every third track stays reserved), and leaves the M8 and
-M9 grid and the supply straps as they are.
+Scan. A spare flop that a change uses joins the nearest clk_smp chain in metal: its SI takes the net that fed
+the next chain flop's SI, that flop's SI takes the spare's QN (through a spare inverter pair or buffer where
+the hop needs hold), and its SE takes that chain's scan-enable net. The chain grows by one flop and the 18
+chains stay, each in one domain. The change's stage writes its own chain report, the flow's report with that
+chain one flop longer and a ``spare_chained`` line for the flop, and the scan and floorplan checks accept a
+spare flop on a chain only where that report lists it. Every other spare flop keeps SI and SE on its tie net
+and stays off the chains.
 
-How it is made. A scripted stage reads the routed database with the sign-off's parasitics, edits the
-connections, destroys the wires of each net whose pins changed, and routes them again incrementally
-(global_route -start_incremental and -end_incremental, then detailed_route). No detailed_placement,
-repair_design or repair_timing runs, and fill stays in place. The RTL, model, case and bench changes are
-patches that make applies to a copy, so the frozen sources and the locked testbench stay as they are.
+Layers. The cells and every layer below M1 stay as they are. A change routes its new wires on M2 to M5, so
+that M6 and M7, where the clock trunks run, keep every wire with their vias, and it leaves the M8 and M9 grid
+and the supply straps as they are.
+
+How it is made. A scripted stage reads the routed database, edits the connections and destroys the wires of
+each net that lost a pin. Every net that the change leaves as it was is then written as a special net whose
+wires and vias are fixed shapes, so that the router cannot move it. The router routes only the changed nets,
+below M6 (global_route, then detailed_route), and their routing is spliced back into the edited DEF, which
+must keep every component, every unchanged net's text and all M6 and M7 wiring as the start DEF has them. No
+detailed_placement, repair_design or repair_timing runs, and fill stays in place. The RTL, model, case and
+bench changes are patches that make applies to a copy, so the frozen sources and the locked testbench stay as
+they are.
 
 How it is judged. The change has a sign-off level of its own, ``danube_acq_metal``, with the limits of
-``danube_acq`` and a [frozen] table whose start is the routed DEF of the release it changes (rebuilt by
-``make release``) and whose keep list is base_layers (the same cells in the same places, fill included),
-ports, pins, pin_order and outline. Equivalence proves the changed netlist equal to the patched RTL, the
-clock checks and the own clock report hold the tree, and the spare report, run on the changed database, lists
-which spares the change took.
+``danube_acq`` and a [frozen] table whose start is the routed DEF of the release it changes, as make rebuilds
+it, and whose keep list is base_layers (the same cells in the same places, fill included), clock_tree, ports,
+pins, pin_order and outline, with the layers V5 to V7, M6 and M7. Equivalence proves the changed netlist equal
+to the patched RTL, the clock checks and the own clock report hold the tree, the spare report, run on the
+changed database, lists which spares the change took, and a comparison of the GDS layers with the base
+release's fails when any layer below M1 differs.
 
 The cluster table:
 
