@@ -170,7 +170,7 @@ def compare(args, names):
 
     start = time.time()
     shapes, texts = compare_flat(base, base_top, changed, changed_top, keys, args.threads, args.tile_um)
-    print("flat XOR: %d layers, %d of them with texts, %d threads, %g um tiles, in %.0f s" % (
+    print("flat XOR: %d layers, %d of them with texts (compared by place, not by string), %d threads, %g um tiles, in %.0f s" % (
         len(keys), len(texts), args.threads, args.tile_um, time.time() - start))
     texts = {key: texts[key].pieces if key in texts else 0 for key in keys}
     return keys, shapes, texts, base.dbu

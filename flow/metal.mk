@@ -1,12 +1,9 @@
 # RELEASE 1.5: THE METAL-ONLY CHANGE (plan sections "Release 1.5" and "Metal-only changes")
 # The frozen sources stay as they are. The change's patches in eco/ are applied to a copy in build/metal/src, which
 # the metal level's bench, synthesis and sign-off read; the copy is remade when a patch or a source changes.
-METAL_DIR := build/metal
-METAL_SRC := $(METAL_DIR)/src
 METAL_PATCHES := $(sort $(wildcard eco/*.patch))
 METAL_COPIED := rtl tb model tests doc design.json
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(filter rtl/%,$(RTL)))
-METAL_NETLIST := $(METAL_DIR)/synth/$(TOP).v
 INPUTS_metal_src := $(METAL_PATCHES) $(sort $(shell find rtl tb model tests doc -type f)) design.json
 
 # The metal level's own make: the Makefile's scripts with the change's build folder in place of the 1.4 one,
