@@ -264,12 +264,21 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
 # Release 1.5 adds the metal level: the same command on signoff/$(TOP)_metal.toml, and the same scripts through
-# METAL_MAKE (flow/metal.mk) on the changed layout, with the level's own checks after them.
-# signoff_level CONFIG LOG MAKE CHECKS: the sign-off command at the release bars on CONFIG, then each script of
+# METAL_MAKE (flow/metal.mk) on the changed layout, with the level's own checks after them. The two commands run
+# side by side, each with its own pool of THREADS jobs: a run's length is its work over its pool (about
+# 5,100 s for one level at -j 4), so one after the other they took twice as long.
+# signoff_start CONFIG LOG: the sign-off command at the release bars on CONFIG in the background, its exit status
+# into LOG.status.
+define signoff_start
+	{ start=$$(date +%s); signoff run $(1) --release -j $(THREADS) > $(2) 2>&1; echo "$$? $$(( $$(date +%s) - start ))" \
+		> $(2).status; } &
+endef
+
+# signoff_level CONFIG LOG MAKE CHECKS: the verdict of CONFIG's command once it has ended, then each script of
 # CHECKS through MAKE; failures are added to the shell variable failed.
 define signoff_level
-	start=$$(date +%s); signoff run $(1) --release -j $(THREADS) > $(2) 2>&1; code=$$?; last=$$(tail -n 1 $(2)); \
-	echo "sign-off command: $(1): exit $$code in $$(( $$(date +%s) - start )) s, $$last"; \
+	read -r code seconds < $(2).status || code=1; last=$$(tail -n 1 $(2)); \
+	echo "sign-off command: $(1): exit $$code in $$seconds s, $$last"; \
 	{ test $$code -eq 0 && echo "$$last" | grep -Eq '^SIGNOFF PASS '; } || failed="$$failed $(1)"; \
 	for check in $(4); do \
 		$(3) $$check || failed="$$failed $(notdir $(basename $(1))):$$check"; \
@@ -278,9 +287,13 @@ endef
 
 signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START) $(METAL_DIR)/final.gds $(METAL_NETLIST) $(METAL_SRC)/stamp
 	@mkdir -p $(CHECKS) $(METAL_DIR)/checks
+	@rm -f $(CHECKS)/signoff.log.status $(METAL_DIR)/checks/signoff.log.status
 	@failed=""; \
 	$(MAKE) --no-print-directory gds-layers || failed="$(TOP)_metal:gds-layers"; \
 	$(METAL_MAKE) handoff-package || failed="$$failed $(TOP)_metal:handoff-package"; \
+	$(call signoff_start,signoff/$(TOP).toml,$(CHECKS)/signoff.log) \
+	$(call signoff_start,signoff/$(TOP)_metal.toml,$(METAL_DIR)/checks/signoff.log) \
+	wait; \
 	$(call signoff_level,signoff/$(TOP).toml,$(CHECKS)/signoff.log,$(MAKE) --no-print-directory,$(SIGNOFF_CHECKS)); \
 	$(call signoff_level,signoff/$(TOP)_metal.toml,$(METAL_DIR)/checks/signoff.log,$(METAL_MAKE),$(SIGNOFF_CHECKS)); \
 	for check in $(METAL_CHECKS); do \
