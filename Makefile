@@ -265,12 +265,14 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
 # Release 1.5 adds the metal level: the same command on signoff/$(TOP)_metal.toml, and the same scripts through
 # METAL_MAKE (flow/metal.mk) on the changed layout, with the level's own checks after them. The two commands run
-# side by side, each with its own pool of THREADS jobs: a run's length is its work over its pool (about
-# 5,100 s for one level at -j 4), so one after the other they took twice as long.
+# side by side, each with its own pool of SIGNOFF_JOBS jobs, 14 on the machine's 15 cores: a run's length is its
+# work over its pool (about 5,100 s for one level at -j 4, 2,567 s for the metal level at -j 8).
 # signoff_start CONFIG LOG: the sign-off command at the release bars on CONFIG in the background, its exit status
 # into LOG.status.
+SIGNOFF_JOBS := 7
+
 define signoff_start
-	{ start=$$(date +%s); signoff run $(1) --release -j $(THREADS) > $(2) 2>&1; echo "$$? $$(( $$(date +%s) - start ))" \
+	{ start=$$(date +%s); signoff run $(1) --release -j $(SIGNOFF_JOBS) > $(2) 2>&1; echo "$$? $$(( $$(date +%s) - start ))" \
 		> $(2).status; } &
 endef
 
