@@ -265,11 +265,12 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
 # Release 1.5 adds the metal level: the same command on signoff/$(TOP)_metal.toml, and the same scripts through
 # METAL_MAKE (flow/metal.mk) on the changed layout, with the level's own checks after them. The two commands run
-# side by side, each with its own pool of SIGNOFF_JOBS jobs, 14 on the machine's 15 cores: a run's length is its
-# work over its pool (about 5,100 s for one level at -j 4, 2,567 s for the metal level at -j 8).
+# side by side, each with its own pool of SIGNOFF_JOBS jobs: a run's length is its work over its pool (about
+# 5,100 s for one level at -j 4, 2,567 s for the metal level at -j 8). With 7 jobs each the two runs' early
+# timing jobs took the machine's 47 GB and the first level was killed, so each keeps 4.
 # signoff_start CONFIG LOG: the sign-off command at the release bars on CONFIG in the background, its exit status
 # into LOG.status.
-SIGNOFF_JOBS := 7
+SIGNOFF_JOBS := 4
 
 define signoff_start
 	{ start=$$(date +%s); signoff run $(1) --release -j $(SIGNOFF_JOBS) > $(2) 2>&1; echo "$$? $$(( $$(date +%s) - start ))" \
@@ -372,7 +373,7 @@ POWER_LABEL := run
 POWER_BASELINE_LABEL := baseline
 POWER_MACRO_MW = $(shell python3 -c 'import tomllib; print(" ".join("%s=%s" % item for item in \
 	tomllib.load(open("signoff/$(TOP).limits.toml", "rb"))["power"]["macro_mw"].items()))')
-POWER_TABLE = python3 checks/power_table.py $(addprefix --macro-mw ,$(POWER_MACRO_MW))
+POWER_TABLE = python3 checks/power_table.py $(addprefix --macro-mw ,$(POWER_MACRO_MW)) $(POWER_TABLE_OPTIONS)
 power-table:
 	@test -s $(SIGNOFF_RUN)/power/instances.tsv || { echo "power table: no sign-off run in $(SIGNOFF_RUN)"; exit 1; }
 	@mkdir -p $(CHECKS)/power

@@ -208,7 +208,7 @@ class Run:
                 self.counts["fill"] += 1
             else:
                 self.counts["placed"] += 1
-        if kind == "sequential" and row == SPARE:
+        if kind == "sequential" and row == SPARE and instance not in TAKEN:
             self.counts["spare_sequential"] += 1
         elif kind == "sequential":
             self.counts["sequential"] += 1
@@ -383,6 +383,9 @@ def run_paths(folder, instances, report, what):
     return instances, report
 
 
+TAKEN = set()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--run", metavar="DIR", help="a sign-off run folder: DIR/power/instances.tsv, DIR/report.json")
@@ -396,11 +399,14 @@ def main():
     parser.add_argument("--baseline-report", metavar="JSON")
     parser.add_argument("--label", default=None, help="the run's name in the table (default: its folder)")
     parser.add_argument("--baseline-label", default=None)
+    parser.add_argument("--taken", metavar="INSTANCE", action="append", default=[],
+                        help="a spare flop that a metal-only change made a register, counted with the registers")
     parser.add_argument("--tolerance-mw", type=float, default=0.01,
                         help="how far a sum may be from the sign-off's figure (default 0.01 mW)")
     parser.add_argument("--split", action="store_true", help="a row per u_beam[N] and u_dftN")
     parser.add_argument("-o", "--output", metavar="FILE", help="write the table here too")
     args = parser.parse_args()
+    TAKEN.update(args.taken)
 
     out = []
     try:

@@ -23,6 +23,11 @@ METAL_CHECKS := metal-equiv metal-sim-reset metal-abstract metal-bench
 # netlist gives it the name that synthesis gives the RTL's register; the pairing is then proved like any other.
 METAL_FLOP_PAIR := spare_c1_r5_dff0 'u_regs.smp_gap$$_DFF_P_'
 
+# On the metal level the flag's spare flop is a register, which the power table counts with the registers.
+ifdef METAL_LEVEL
+POWER_TABLE_OPTIONS := --taken $(firstword $(METAL_FLOP_PAIR))
+endif
+
 # metal-TARGET: TARGET on the metal level, such as make metal-rules-report.
 metal-%: $(METAL_DIR)/final.gds $(METAL_NETLIST)
 	@$(METAL_MAKE) $*
