@@ -7,7 +7,113 @@ which adds the hand-off views, the ``rebuilt`` entries for the committed abstrac
 abstract's check and the clock report's read-back of the extraction; at commit bf50a31, which adds
 the ECO stage (not on the sign-off's path) and documents; at commit 09c20be, release 1.0, at the
 release bars; at commit d2e5607, release 1.1, on both levels; at commit 4ce448e, release 1.2; at
-commit 95106be, release 1.3; and at commit 93fa33a, release 1.4.
+commit 95106be, release 1.3; at commit 93fa33a, release 1.4; and at commits 5c97fa1 and cb4fe8a, release
+1.5, on both levels.
+
+Release 1.5 run (commit cb4fe8a)
+--------------------------------
+
+Commit cb4fe8a is release 1.5: the patches in ``eco/``, the metal stage, the metal level's configuration and
+recorded figures, its own checks, and ``make signoff`` over both levels with their sign-off commands side by
+side, 4 jobs each (run record "Release 1.5"). The clone lay beside the project's locked files and its build
+folder was empty. The run rebuilt the 1.4 block to GDS and its hand-off package in about four minutes, made
+the change (about 70 s), built the 1.5 package, ran the layer comparison (90 s) and both commands, and then
+each level's own scripts. Excerpts of the run's log::
+
+    gds layers: PASS no layer below M1 differs; 8 of 46 layers changed: 20/0 M2 drawing, 21/0 V1 drawing,
+    25/0 V2 drawing, 30/0 M3 drawing, 35/0 V3 drawing, 40/0 M4 drawing, 45/0 V4 drawing, 50/0 M5 drawing
+    sign-off command: signoff/danube_acq.toml: exit 0 in 3022 s, SIGNOFF PASS danube_acq: 31 passed;
+    not applicable: antenna, levels, faults
+    rules report: pass
+    clk_smp_skew_ps 49.0 limit 80 pass
+    clk_smp_insertion_ps 306.9 limit 350 pass
+    slvt_percent 9.76 limit 35 pass
+    SCAN PASS 18 chains
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    floorplan check: pass
+    abstract check: PASS
+    model check: PASS at SS and FF, as Liberty and in a top
+    power_table: pass                                    (65.5523 mW, equal to the sign-off's)
+    spare report: pass
+    sign-off command: signoff/danube_acq_metal.toml: exit 0 in 3284 s, SIGNOFF PASS danube_acq_metal:
+    30 passed; not applicable: antenna, rebuilt, levels, faults
+    (the same scripts on the changed database, each passing; power table 65.553 mW)
+    free_reach_um buf 48.654 (_4183_, nearest cluster spare_c3_r5)
+    equivalence: exit 0 in 24 s
+    RESET X PASS 322 clk_smp and 36 clk_reg samples, none unknown
+    metal abstract: byte for byte views/danube_acq.lef
+    metal bench: 12 runs in 13410 ms of simulation
+    metal bench: every run passes on the patched RTL
+    sign-off failures: none
+    make signoff exit 0 in 4125 s
+
+From the two commands' own logs::
+
+    danube_acq:        PASS  frozen 4 of 4; PASS  record 16 of 16
+    figures: bench_surface_cycles=8128 synth_cells=53116 ... power_mw=65.552 period_ns=1.0016
+    setup_slack_ns=0.087964 hold_slack_ns=0.015122 timed_endpoints=68576
+    danube_acq_metal:  PASS  frozen 11 of 11; PASS  record 16 of 16
+    figures: bench_surface_cycles=8128 synth_cells=53429 ... power_mw=65.553 period_ns=1.0016
+    setup_slack_ns=0.087964 hold_slack_ns=0.015122 timed_endpoints=68580
+
+The metal level's final DEF is byte for byte the working build's (md5 260e98bb3aa0aaab8c90dae86a5cf3ff), and
+the 1.4 package's abstract and its SS and FF models equal the committed views byte for byte. The working
+build of the 1.4 layout was no longer there, so its DEF was not compared. The record checks held each level's
+figures to its record run (``runs.csv`` rows ``record_1_4`` and ``record_1_5``). The machine's used memory,
+read every 30 s, peaked at 32.0 GB of 47 GB, in the first minutes of the two commands.
+
+Sign-off time. The sign-off command's per-check "seconds" in ``report.json`` are the times into the run at
+which each check ended, and the checks share one pool of jobs, so a run lasts its work over its pool. In this
+run the checks ended, in seconds into each run:
+
+- ``danube_acq`` (3,022 s): mutants 3,009, drc 2,739, gatesim 2,728, ir 1,986, coverage 1,886, power 1,303,
+  bench 1,196, routing 1,144, rtl 1,127, the timing group (sdc, clocks, exceptions, constrained) 876, macros
+  875, equiv 611, corners, slack, electrical and parasitics 502 to 505, lvs 359, grid 312, crossings 298,
+  placement 232, frozen 176, and design, structure, size and antenna within 85.
+- ``danube_acq_metal`` (3,284 s): mutants 3,270, drc 3,029, gatesim 2,973, routing 2,022, macros 1,927, bench
+  1,721, ir 1,476, rtl 1,421, the timing group 1,244, power 1,202, coverage and crossings 949, equiv 896,
+  corners, slack, electrical and parasitics 868 to 871, lvs 382, placement 349, grid 294, frozen 227, and
+  design, structure, size and antenna within 129.
+
+The final-netlist simulations, the largest part of the work, took 4,003 s of wall time over 48 runs on the
+first level and 4,253 s on the metal level (the simulator's own walltime lines), against 6,093 s in the 1.4
+record run; DRC ran on the same 74 windows of each layout.
+
+The 1.4 release run's command took 5,135 s against 3,293 s in 1.3, and the cause had not been traced. In the
+1.4 record run the work was about 21,000 job-seconds at -j 4, most of it gate-level simulation of the final
+netlist (48 runs, 6,093 s, at 1.0 to 1.5 us of simulated time a second against 6 to 28 for the synthesized
+netlist) and DRC (74 windows, about 6,400 s); the mutants end last because their 106 short jobs each wait for
+a slot. The 1.3 layout, rebuilt from commit 95106be, needs as much under the same command (version 1.6d): its
+final-netlist simulation took 6,028 s and its DRC 74 windows and 5,485 s. So the rise did not come from the
+design. In this run the same 1.4 layout and the same command version took 3,022 s with the metal level's
+command running beside it, its simulations in two thirds of the time, so the time follows the machine that runs the
+command and the load on it; the 1.3 run's machine and command version were not recorded. Nothing in the
+project's configuration sets that work, and the bench's run lengths are in the locked testbench. The
+project's part is the pool and the order: ``make signoff`` starts both levels' commands side by side, each
+with a pool of 4 jobs, and ran both in 4,125 s.
+
+Run at commit 5c97fa1
+~~~~~~~~~~~~~~~~~~~~~
+
+The first whole run of release 1.5, at commit 5c97fa1, gave the two commands 7 jobs each. It took 4,646 s
+and ended with three failures::
+
+    sign-off command: signoff/danube_acq.toml: exit 137 in 364 s, Killed
+    sign-off command: signoff/danube_acq_metal.toml: exit 0 in 3254 s, SIGNOFF PASS danube_acq_metal:
+    30 passed; not applicable: antenna, rebuilt, levels, faults
+    sign-off failures:  signoff/danube_acq.toml danube_acq:power-table danube_acq_metal:power-table
+    make signoff exit 2 in 4646 s
+
+- The first level's command was killed by the kernel after 364 s. The two commands' early timing jobs (about
+  2.9 GB each) and their own processes (about 7 GB each) took the machine's 47 GB. The level's power table
+  then found no run. Commit cb4fe8a sets the pools back to 4 jobs.
+- The metal level's power table counted the flag's spare flop as a spare (16,623 registers against the
+  sign-off's 16,624). Commit cb4fe8a counts it with the registers.
+- The metal level's figures and every other script of its own passed in that run as in the run above.
+
+Before it, a first release run at commit 7720166 was stopped after 2,369 s: a trial of the metal level's
+record check alone had shown that ``runs/signoff.csv`` held no figures of the level, so its record check could
+not pass. The level's record run (``--record``, -j 8, 2,567 s, SIGNOFF PASS 29 passed) wrote them.
 
 Release 1.4 run (commit 93fa33a)
 --------------------------------

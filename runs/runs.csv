@@ -33,12 +33,16 @@ release_1_2,signoff,95.8,0.0,15.8,0,0,16723,65975,make signoff at the release ba
 gated_leaf_choice,route,87.0,0.0,15.8,0,0,,,release 1.3 RTL (each memory behind its own gate) through the 1.2 tree choice with the gate in the macro pin's place: seven fold gates on one leaf-level net (46 ps edge once routed); own clock report 62.0 ps skew / 331.7 ps insertion (a fold register on that net last); rules report failed (clknet_leaf_12_clk_smp 0.524 um on M5)
 gated_slowed_loads,route,86.5,0.0,15.7,0,0,,,each candidate charged for the ps it adds to its own loads' latest arrival: the same choice; clock report 62.3 / 331.5 ps
 gated_one_per_net,route,86.5,0.0,11.5,0,0,,,one memory gate per leaf-level net: fold memories on late nets; clock report 70.5 / 338.6 ps (u_fold_ram5 last)
-gated_tree_nets,route,81.7,0.0,15.7,0,0,,,every net of the tree a candidate at its pin nearest the memory, one gate each: clock report 62.3 / 330.3 ps
-gated_two_per_net,route,98.4,0.0,16.2,0,0,,,two memory gates per net at most: clock report 51.4 / 320.0 ps; rules report still failed (CFAR_SCALE gate's pin under an M6 strap pair, 0.524 um on M5 through three rounds of routing)
+gated_tree_nets,route,81.7,0.0,15.7,0,0,,,"every net of the tree a candidate at its pin nearest the memory, one gate each: clock report 62.3 / 330.3 ps"
+gated_two_per_net,route,98.4,0.0,16.2,0,0,,,"two memory gates per net at most: clock report 51.4 / 320.0 ps; rules report still failed (CFAR_SCALE gate's pin under an M6 strap pair, 0.524 um on M5 through three rounds of routing)"
 gated_strap_access,route,83.6,0.0,16.2,0,0,16643,65154,trunk cells whose pin lies under the middle of an M6 strap pair moved two rows (36 cells): rules report 0 / 0 um / 0; clock report 50.1 / 319.1 ps; the release 1.3 layout
 record_1_3,signoff,89.9,0.0,15.5,0,0,16643,65154,release 1.3 figures recorded by a whole sign-off run with --record on the working build at 884ab2b's sources (SIGNOFF PASS danube_acq: 30 passed); power 65.1 mW against the 70.0 mW goal (82.3 mW in 1.2); hold +15.5 ps in func and shift at FF; own clock report 50.1 ps skew and 319.1 ps insertion; rules report 0 / 0 um / 0
 release_1_3,signoff,89.9,0.0,15.5,0,0,16643,65154,make signoff at the release bars from a clean clone at 95106be (release 1.3): SIGNOFF PASS danube_acq (31 passed; power 65.1 mW against the 70.0 mW goal; frozen ports pins pin order and outline unchanged; record 16 of 16); own scripts all passed (sign-off failures: none; exit 0 in 3659 s); final DEF byte for byte the working build's; clock report 50.1 ps skew and 319.1 ps insertion
 spares_band_skip,route,88.5,0.0,15.7,0,0,,,release 1.4 first spare layout: 46 clusters placed FIXED after the floorplan; a cluster whose snapped place touched a port band skipped its span (spare_c8_r5 14.4 um west past a tap) and the spare report failed the reach at 43.3 um; own clock report 35.4 / 304.9 ps; rules report 0; SLVT 10.46%; make eco-selftest left every spare in place
 spares_band_slide,route,84.1,0.0,15.9,0,0,16752,66101,bands cut out of the free spans and built from signal pins alone: spare_c8_r5 1.24 um from its point; spare report reach 32.8 um; own clock report 49.0 / 306.9 ps; rules report 0 (28 trunk cells moved); the release 1.4 layout
-record_1_4,signoff,88.0,0.0,15.1,0,0,16752,66101,release 1.4 figures recorded by a whole sign-off run with --record on the working build of the layout sources of commit 5d7c2a8, unchanged since (SIGNOFF PASS danube_acq: 30 passed); power 65.55 mW against the 70.0 mW goal (spares 0.116 mW); hold +15.1 ps in func and shift at FF; 62221 placed cells of which 920 spares; own clock report 49.0 ps skew and 306.9 ps insertion; spare report pass
+record_1_4,signoff,88.0,0.0,15.1,0,0,16752,66101,"release 1.4 figures recorded by a whole sign-off run with --record on the working build of the layout sources of commit 5d7c2a8, unchanged since (SIGNOFF PASS danube_acq: 30 passed); power 65.55 mW against the 70.0 mW goal (spares 0.116 mW); hold +15.1 ps in func and shift at FF; 62221 placed cells of which 920 spares; own clock report 49.0 ps skew and 306.9 ps insertion; spare report pass"
 release_1_4,signoff,88.0,0.0,15.1,0,0,16752,66101,make signoff at the release bars from a clean clone at 93fa33a (release 1.4): SIGNOFF PASS danube_acq (31 passed; power 65.6 mW against the 70.0 mW goal; frozen ports pins pin order and outline unchanged; record 16 of 16); own scripts all passed with the spare report (reach 32.8 um; sign-off failures: none; exit 0 in 5770 s); final DEF byte for byte the working build's; clock report 49.0 ps skew and 306.9 ps insertion
+metal_trial_incremental,route,,,,,0,,,release 1.5 first metal stage in one incremental route as release 1.1's ended (new and pin-losing nets below M6; unchanged nets without M6/M7 wiring held below M6; those with it giving way last): 0 router violations but seven nets changed on M6/M7 (two of them unchanged); then with the ID joins at the load gates' outputs one or two unchanged nets still moved (_1048_; _1756_ with a VIA56 0.19 um away)
+metal_held_special,route,250.4,0.0,16.4,,0,,,release 1.5 stage as it stands: every unchanged net held as fixed special-net shapes and the changed nets routed on M2-M5 then spliced: 0 router violations; every component and unchanged net and all M6/M7 wiring as in 1.4; the stage's own timing (held_rdata[5] setup at SS; hold at FF of the scan hop with its inverter pair)
+record_1_5,signoff,88.0,0.0,15.1,0,0,16752,66101,release 1.5 figures recorded by a whole sign-off run with --record on the working build of the metal level (SIGNOFF PASS danube_acq_metal: 29 passed; 2567 s at -j 8); power 65.553 mW; frozen base layers clock tree ports pins pin order outline and V5-V7/M6/M7 unchanged against 1.4 with 0 cells added removed resized or moved and 40 nets rerouted; new paths setup +215.5 ps or more at SS and hold +15.9 ps or more at FF
+release_1_5,signoff,88.0,0.0,15.1,0,0,16752,66101,make signoff at the release bars from a clean clone at cb4fe8a (release 1.5) with both levels side by side at 4 jobs each: SIGNOFF PASS danube_acq (31 passed; 3022 s) and SIGNOFF PASS danube_acq_metal (30 passed; 3284 s; frozen 11 of 11; record 16 of 16; power 65.553 mW against the 70.0 mW goal); own scripts all passed on both levels with equivalence against the patched RTL (24 s) and the patched bench (12 runs); gds layers V1 M2 V2 M3 V3 M4 V4 M5 changed and none below M1; sign-off failures: none; exit 0 in 4125 s; metal final DEF byte for byte the working build's

@@ -9,15 +9,21 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 ![Standard-cell density of the routed layout, macros in grey: the array at the west of its stripes, an empty strip before the west power macro](doc/density.png)
 
-**Release 1.4 is commit 93fa33a.** It spreads 46 clusters of spare cells (920 cells) over the
-standard-cell area, so that a fix after the chip's base layers are committed can be made in metal alone, and
-lays the block out again in the frozen outline, with the function, RTL, ports, pins, abstract and macro places
-of release 1.3. `make signoff`, run from a clean checkout of that commit with an empty build folder, rebuilt
-the block to GDS with its hand-off package and ran the sign-off command at the release bars:
-`SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults` (5,135 s; 5,770 s for the whole `make signoff`), with every script of the project's own
-passing (run record "Sign-off from a clean checkout", `runs.csv` row `release_1_4`). CI on a clean checkout
-with an empty HOME passed all 17 steps in 635 s. Later commits change only this README and the run
-records, which cite these runs.
+**Release 1.5 is commit cb4fe8a.** It adds STATUS[5] SMP_GAP, a sticky flag for a gap in `smp_valid` while RUN
+is 1, and raises ID[15:8] to 0x02, made in metal alone on the release 1.4 routed database with 21 of its spare
+cells: the base layers, the clock tree, M6, M7, the ports, the pins and the abstract are 1.4's. The level
+`danube_acq` (release 1.4, rebuilt by the unchanged flow) and the new level `danube_acq_metal` are signed off
+side by side. `make signoff`, run from a clean checkout of commit cb4fe8a with an empty build folder, rebuilt
+the 1.4 block to GDS, made the change, built both hand-off packages and ran both sign-off commands at the
+release bars: `SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults` (3,022 s) and
+`SIGNOFF PASS danube_acq_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults` (3,284 s), with
+every script of the project's own passing on both levels (`sign-off failures: none`, 4,125 s for the whole
+`make signoff`; run record "Sign-off from a clean checkout", `runs.csv` row `release_1_5`). CI on a clean
+checkout of that commit with an empty HOME passed all 21 steps in 552 s. Later commits add the picture of the change
+(`runs/metal_change.png`, with its generator and make rule) and change this README and the run records, which
+cite these runs; none changes a source of the layout, the bench or the sign-off.
+
+Release 1.4 is commit 93fa33a: the spare cells, laid out again in the frozen outline.
 
 ## Releases
 
@@ -31,6 +37,7 @@ checks release N's commit out into `build/releases/N` as a worktree and runs its
 | 1.2 | 4ce448e | 1.1's function in the RTL, laid out afresh in the frozen outline | `make release RELEASE=1.2 RELEASE_TARGET=signoff` |
 | 1.3 | 95106be | the memory clocks gated by access, laid out again in the frozen outline | `make release RELEASE=1.3 RELEASE_TARGET=signoff` |
 | 1.4 | 93fa33a | spare cells for metal-only changes, laid out again in the frozen outline | `make signoff` at that commit |
+| 1.5 | cb4fe8a | SMP_GAP and ID revision 0x02 in metal alone on the 1.4 database, signed off at two levels | `make signoff` at that commit (both levels), `make metal` for the change's layout |
 
 `make release RELEASE=1.3` was tried as far as synthesis: its netlist, md5 612bd3f4e38e4ca78e1df27dae54ee88
 (53,126 cells in the synthesis log, 53,116 as the sign-off counts them), is the netlist of release 1.4, whose
@@ -42,6 +49,45 @@ start of the sign-off's frozen table (its netlist is the 1.0 netlist, md5 4bb310
 The whole `signoff` target of the earlier releases was not run through it.
 
 ## Release notes
+
+Release 1.5 has release 1.4's flow, RTL, netlist, layout, testbench, cases, design description and pending
+list, all unchanged; the change's RTL, specification, model and bench are patches in `eco/` that `make
+metal-src` applies to a copy in `build/metal/src` (plan, section "Release 1.5"; run record "Release 1.5").
+
+- Function. STATUS[5] SMP_GAP (W1C, reset 0) is set one clk_smp cycle after an edge that samples `smp_valid`
+  at 0 while RUN is 1, RUN and not BUSY, so gaps after a single run's last sample (from the fourth edge on,
+  when RUN has fallen) leave it 0. A set wins over a clear at the same edge; the clk_smp reset clears it and the
+  clk_reg reset does not. ID reads 0xDA0A02xx. The rules are in the interface specification as the patch
+  amends it.
+- Budget. 1.4's slack into the joined registers was read first (`make metal-budget`): +252.2, +280.0 and
+  +277.5 ps at SS into `held_rdata[5]`, `[8]` and `[9]`. Bit 5 joins through the surface-load leg of its load
+  gate, off the read multiplexer's path (+252.3 ps after the change); bits 8 and 9 take two x1 gates at their
+  load gates' outputs (+215.5 and +224.5 ps), since cutting bit 8's address-0 leg would have routed nets with
+  M6/M7 wiring anew.
+- Layout. `make metal` (`flow/stage_metal.tcl`, `flow/metal_change.tcl`) takes 21 spares in three clusters, puts
+  the flag's spare flop on scan chain 2 (970 to 971 flops) with an inverter pair for hold, and routes only the
+  40 changed nets on M2 to M5 while every other net is held as fixed shapes, so no unchanged wire moves. The
+  stage fails unless every component, every unchanged net and all M6/M7 wiring equal the 1.4 DEF's. It runs
+  in about 70 s and repeats byte for byte. `runs/metal_change.png` shows the spares taken and the new wires
+  (`make runs/metal_change.png`).
+- Masks to remake: V1, M2, V2, M3, V3, M4, V4 and M5 (`make gds-layers`, which fails if any layer below M1
+  differs; its self-test moves one spare by a site).
+- Checks. The level `danube_acq_metal` keeps base layers, clock tree, ports, pins, pin order, outline and
+  V5 to V7, M6 and M7 against the 1.4 routed DEF. Its own scripts are the 1.4 level's run on the changed
+  database, and the equivalence proof with the patched RTL, the reset simulation of the changed netlist, the
+  abstract compared byte for byte with 1.4's and the patched bench's runs. The scan and floorplan checks accept
+  a spare flop on a chain only where the change's chain report lists it; the spare report lists the spares
+  taken and the reach over the free ones.
+- Sign-off time. A sign-off run is bound by its work over its pool of jobs, most of it gate-level simulation
+  of the final netlist and DRC. The 1.3 layout needs as much of both as 1.4's under the same command, so the
+  rise from 3,293 s to 5,135 s did not come from the design; the same 1.4 layout's run took 3,022 s in the 1.5
+  release run, its final-netlist simulations 4,003 s of wall time against 6,093 s, so the time follows the
+  machine that runs the command (run record "Sign-off from a clean checkout"). The two levels now run side by
+  side, 4 jobs each: 4,125 s for the whole `make signoff`.
+- Hand-off. `make metal-handoff` builds `build/handoff/1.5/`: the 1.4 package's files from the changed layout,
+  with the change's chain report and the layer comparison. The abstract is byte for byte 1.4's and the models
+  moved by 0.90 ps at most (integration notes, section "Release 1.5").
+
 
 Release 1.4 has the function, RTL, synthesized netlist, ports, pins, abstract and macro places of release 1.3,
 and its testbench, cases, design description and pending list are locked as 1.3 left them.
@@ -98,9 +144,11 @@ write while BUSY is refused with WRITE_ERR, and a clk_smp reset returns F to 1. 
 at 0x007, reads 0 there and ignores writes without an error. Release 1.1 made the change as an ECO on the 1.0
 routed database (run record "Release 1.1 ECO").
 
-`make handoff` builds the package that chip integration receives, `build/handoff/1.4/`: the GDS, the final
+`make handoff` builds release 1.4's package, and `make metal-handoff` release 1.5's, which chip integration
+receives, `build/handoff/1.5/`: the GDS, the final
 netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock arrivals at
-the port registers at SS and FF, the rules report and the spare report, with a `MANIFEST` of each file's SHA-256 and size. The
+the port registers at SS and FF, the rules report and the spare report, in 1.5 with the chain report and the
+layer comparison, with a `MANIFEST` of each file's SHA-256 and size. The
 abstract and the models are also committed under `views/`, and the sign-off holds them equal to the built
 ones.
 
@@ -123,40 +171,43 @@ What the integrator must know first (integration notes):
 
 ## Targets and results
 
-"Release run" is `make signoff` at the release bars from a clean checkout of commit 93fa33a (run record
-"Sign-off from a clean checkout"). The `make` targets named in the last column ran on the same layout, on the
-working build whose sign-off run recorded the figures (`runs.csv` row `record_1_4`), and the release run
-rebuilt that layout. The 1.3 figures are those of the 1.3 record and release runs at commit 95106be.
+"Release run" is `make signoff` at the release bars from a clean checkout of commit cb4fe8a (run record
+"Sign-off from a clean checkout"); its two levels hold release 1.4 (`danube_acq`) and release 1.5
+(`danube_acq_metal`). The `make` targets named in the last column ran on the same layouts, on the working
+build whose sign-off runs recorded the figures (`runs.csv` rows `record_1_4` and `record_1_5`; `make metal-X`
+runs target X on the 1.5 layout). The release run rebuilt the 1.5 final DEF byte for byte (md5
+260e98bb3aa0aaab8c90dae86a5cf3ff), and its 1.4 abstract and timing models equal the committed views byte for
+byte; the 1.4 DEF itself was not compared with the working build's, which is gone.
 
-| target (specification) | limit | 1.3 | 1.4 | run |
+| target (specification) | limit | 1.4 | 1.5 | run |
 |---|---|---|---|---|
-| power on the sustained workload (release goal) | 70.0 mW | 65.1 mW, of which 41.6 mW in the macros | 65.6 mW, of which 41.6 mW in the macros and 0.12 mW in the spares | release run; `make power-table` |
-| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +89.9 ps (func), +778.5 ps (shift) | +88.0 ps (func), +738.9 ps (shift) | release run |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.5 ps (func and shift, FF) | +15.1 ps (func and shift, FF) | release run |
-| memory gate enables, setup at SS and hold at FF | slack >= 0 | fold +243.5 / +161.1 ps, power +440.2 / +141.0 ps | fold +251.8 / +105.3 ps, power +412.2 / +137.0 ps | `make worst-paths` |
-| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 8.8 ps (func) and 24.2 ps (shift) at SS | met; within 8.6 ps (func) and 18.2 ps (shift) at SS | release run |
-| clk_smp skew | 80 ps | 40.4 ps (sign-off), 50.1 ps (own clock report, SS; 29.9 ps margin) | 44.0 ps (sign-off), 49.0 ps (own clock report, SS; 31.0 ps margin) | release run; `make clock-report` |
-| clk_smp insertion delay | 350 ps | 319.1 ps latest at SS (own clock report; 30.9 ps margin); 272.3 ps mean (sign-off) | 306.9 ps latest at SS (own clock report; 43.1 ps margin); 258.8 ps mean (sign-off) | `make clock-report`; release run |
-| memory clock pins: edge at SS (macro limit 227 ps) | met | 23.8 to 26.7 ps | 23.9 to 27.0 ps | `make clock-report`; release run (electrical) |
-| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | none | 46 clusters of 20 cells, each as the table; 32.8 um | `make spare-report` |
-| SLVT share of cells | 35% | 6.75% (4,138 of 61,274) | 9.76% (6,071 of 62,221) | `make slvt-share` |
-| static IR drop per rail | 2.5% | 1.56% (VDD), 0.86% (VSS) | 1.56% (VDD), 0.87% (VSS) | release run |
-| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um (197 trunk nets); 0 | 0; 0 um (193 trunk nets); 0 | `make rules-report` |
-| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.2 abstract | the same, byte for byte the 1.3 abstract | `make check-abstract` |
-| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | 0 changes on each | 0 changes on each | release run (frozen) |
+| power on the sustained workload (release goal) | 70.0 mW | 65.6 mW, of which 41.6 mW in the macros and 0.12 mW in the spares | 65.6 mW (65.553), the same macros and spares | release run; `make power-table` |
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +88.0 ps (func), +738.9 ps (shift) | +88.0 ps (func), +738.8 ps (shift) | release run |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.1 ps (func and shift, FF) | +15.1 ps (func and shift, FF); the change's scan hop +15.9 ps | release run |
+| memory gate enables, setup at SS and hold at FF | slack >= 0 | fold +251.8 / +105.3 ps, power +412.2 / +137.0 ps | the same (no memory path touched) | `make worst-paths` |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 8.6 ps (func) and 18.2 ps (shift) at SS | the same | release run |
+| clk_smp skew | 80 ps | 44.0 ps (sign-off), 49.0 ps (own clock report, SS; 31.0 ps margin) | 44.0 ps (sign-off), 49.0 ps (own clock report) | release run; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 306.9 ps latest at SS (own clock report; 43.1 ps margin); 258.8 ps mean (sign-off) | 306.9 ps latest (own clock report); 258.8 ps mean (sign-off) | `make clock-report`; release run |
+| memory clock pins: edge at SS (macro limit 227 ps) | met | 23.9 to 27.0 ps | the same (no clock net touched) | `make clock-report`; release run (electrical) |
+| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | 46 clusters of 20 cells, each as the table; 32.8 um | 21 taken, 899 free; reach over clusters with a free gate or flop 32.8 um | `make spare-report`, `make metal-spare-report` |
+| SLVT share of cells | 35% | 9.76% (6,071 of 62,221) | 9.76% (no cell changed) | `make slvt-share` |
+| static IR drop per rail | 2.5% | 1.56% (VDD), 0.87% (VSS) | 1.56% (VDD) | release run |
+| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um (193 trunk nets); 0 | 0; 0 um (193 trunk nets); 0 | `make rules-report` |
+| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.3 abstract | byte for byte the 1.4 abstract | `make check-abstract` |
+| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | 0 changes on each | base layers, clock tree, ports, pins, pin order, outline and V5 to V7, M6, M7 unchanged against 1.4 | release run (frozen) |
 | macro places and orientations, rows and tracks against the plan | unchanged | held by the floorplan check | the same | `make check-floorplan`, `make check-floorplan-macro-selftest` |
-| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) | the same (882 and 872 figures a corner, no miss) | `make check-models` |
-| scan: 18 chains, lengths, spare flops on no chain | met | 18 chains of 970, 971 and 131 flops | the same; 92 spare flops counted apart | `make check-floorplan`, `make scan-shift` |
+| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) (882 and 872 figures a corner, no miss) | the same check passes; models within 0.90 ps of 1.4's | `make check-models` |
+| scan: 18 chains, lengths, spare flops on no chain | met | 18 chains of 970, 971 and 131 flops (92 spare flops counted apart) | 18 chains; chain 2 of 971 with the flag's spare flop, listed in the chain report | `make check-floorplan`, `make scan-shift` |
 | surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | 8,128 | release run (bench `+test=workload`) |
 | die area, fixed at RTL freeze | 34,711 um2 | 34,710.9 um2 (227.136 x 152.820 um) | the same | release run; `make check-floorplan` |
-| starting utilization, aspect | 48%, about 1.5:1 | 47.9%, 1.500 | 47.9%, 1.500 | `make check-floorplan` |
-| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,116 synthesized, 61,274 placed | 53,116 synthesized (the same netlist), 62,221 placed: 61,301 and 920 spares | release run |
+| starting utilization, aspect | 48%, about 1.5:1 | 47.9%, 1.500 | the same | `make check-floorplan` |
+| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,116 synthesized (the same netlist), 62,221 placed: 61,301 and 920 spares | 53,429 synthesized from the patched RTL (the reference), 62,221 placed: no cell added | release run |
 | DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | release run |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | the same | release run |
-| floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied`; each beam alone fails a floor run | the same | `make floor-mutant`, `make floor-beam-mutant` |
-| CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole 131, not at all 30 of 161 offsets; a half write fails the bench | the same (RTL unchanged) | `make regport-cut`, `make regport-cut-mutant` |
-| equivalence of the netlist with the RTL | proved | in one job (placed netlist, 25 s) | in one job, spares in (placed netlist, 32 to 50 s) | `make equiv` |
-| CI on a clean checkout | 20 min | 688 s | 635 s | CI trial at 93fa33a |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | the same, on the patched copy | release run |
+| floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied`; each beam alone fails a floor run | the same (1.4 level) | `make floor-mutant`, `make floor-beam-mutant` |
+| CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole 131, not at all 30 of 161 offsets; a half write fails the bench (RTL unchanged) | the same (1.4 level) | `make regport-cut`, `make regport-cut-mutant` |
+| equivalence of the netlist with the RTL | proved | in one job, spares in (placed netlist, 32 to 50 s) | the changed netlist with the patched RTL (24 s in the release run, 33 s on the working build) | `make equiv`, `make metal-equiv` |
+| CI on a clean checkout | 20 min | 635 s | 552 s (21 steps; 768 s in a trial at 3bf7c62) | CI trials at 93fa33a and cb4fe8a |
 
 Power by kind, from the sign-off's own figures (`make power-table` reads the same run's instances and equals
 each figure to 0.0001 mW):
@@ -181,11 +232,36 @@ apply. What bounds each margin is in the run record "Release 1.4".
 
 ## Open items and known weaknesses
 
+Release 1.5:
+
+- Review row G3 asked for bit 8's address-0 leg to be cut rather than a gate added in series. The leg's net
+  and bit 9's term net carry M6/M7 wiring, so both ID joins are two x1 gates at the load gates' outputs
+  instead (plan, section "Release 1.5"); they spend 65 and 53 ps of 280 and 277 ps of budget.
+- The project's own equivalence proof pairs the flag's spare flop with the RTL's register only under the
+  register's name, which a copy of the netlist gives it (`make metal-equiv`); under its spare name the proof
+  gave no answer in 876 s. The sign-off's equiv and rtl checks pair it unaided.
+- The spare report's 35 um bar holds the reach over clusters with a free gate or flop (32.751 um). The reach of
+  each kind is a figure only: BUFx4 48.654 um and NAND2, INVx1 and OAI22 36.180 um after this change.
+- The hop into the flop after the flag's on chain 2 has 15.9 ps of hold at FF, with a spare inverter pair;
+  the block's worst hold is 15.1 ps.
+- No test patterns are generated for the new logic; the scan shift simulation shows that chain 2 shifts with
+  971 flops, now inverting end to end.
+- Nothing compares the 1.4 layout as make rebuilds it with the 1.4 hand-off package's GDS; the layer
+  comparison and the [frozen] table take the rebuild. In the release run the rebuilt 1.4 abstract and SS and
+  FF models equalled the committed views byte for byte, but its DEF was compared with no earlier build.
+- The patched bench sees a gap while BUSY is 1 after an abort only at the abort's own edge, since BUSY has
+  fallen by the first read after it. Gate-level simulation of the metal level runs in its sign-off only.
+- The own clock figures are 1.4's (49.0 / 306.9 ps), since no clock net changed; the carried note on their
+  sensitivity to placement stands.
+- The metal level's record figures come from a run at -j 8 on the working build; the release run at -j 4
+  passed the record check against them. With 7 jobs each the two levels' commands ran out of the machine's
+  47 GB once (run record "Sign-off from a clean checkout"); at 4 each the machine's used memory peaked at
+  32 GB in the release run.
+- The layer comparison's report holds its run time, so its checksum in the package changes from run to run.
+
 Release 1.4:
 
-- No metal-only change has been made on this database. The plan's section "Metal-only changes" describes
-  one, and the level `danube_acq_metal` with its [frozen] table is not yet written; a spare flop joined by a
-  change is not scanned, since the spare flops' scan inputs stay tied.
+- The change of release 1.5 is the first metal-only change on this database (above).
 - The own clock report's figures move with small changes of placement: the first spare layout, which differed
   in one cluster's place, read 35.4 / 304.9 ps against this layout's 49.0 / 306.9 ps. The early end is one
   leaf of `u_power.magnitude` registers (257.9 ps) and the late end `u_fold.write_data` (306.9 ps); nothing
@@ -201,9 +277,9 @@ Release 1.4:
   which the plan allows, was not needed.
 - CI took 635 s on its own. A trial before its bench checks were split into two lanes took 1,082 s, the
   single bench lane being the whole of it, so the bench checks are the part of CI to watch.
-- The release run's sign-off command took 5,135 s against 3,293 s in 1.3, most of it in its gate-level
-  simulation (done at 4,661 s); the record run on the working build took about 3,400 s. The cause was not
-  traced.
+- The release run's sign-off command took 5,135 s against 3,293 s in 1.3. Traced in release 1.5: the run is
+  bound by its work over 4 jobs, most of it gate-level simulation of the final netlist and DRC, and the 1.3
+  layout needs as much of both under the command installed now (run record "Sign-off from a clean checkout").
 - The 1.3 release run's netlist checksum was not recorded; `make release RELEASE=1.3` is compared with it by
   its recorded cell count.
 
@@ -253,9 +329,10 @@ Carried from releases 1.0 to 1.2:
 | `model/` | the bit-exact reference model, its schedule check and the case generator |
 | `tb/`, `tests/` | the self-checking testbench and its notes; the cases it reads; the project's own small benches and the bench's own checks (`tests/bench.mk`) |
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
-| `flow/` | the layout scripts, in OpenROAD commands, the spare-cell stage, the frozen pins, the ECO stage and the generator of the product rules |
+| `flow/` | the layout scripts, in OpenROAD commands, the spare-cell stage, the frozen pins, the ECO stage, the metal-only change's stage and the generator of the product rules |
 | `checks/` | the project's own checks: floorplan and scan targets, rules report, clock and cell-mix figures, the power table, the spare report, the hand-off abstract and timing models |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configuration of each level and the locked limits |
+| `eco/` | release 1.5's patches to the RTL, specification, model and bench, and the metal level's design description |
 | `views/` | the committed hand-off abstract and timing models (generated by `make handoff`, copied by `make views`) |
 | `runs/` | the table of runs (its columns in `runs/README.rst`) and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
