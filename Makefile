@@ -534,7 +534,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 # these ([[rebuilt]]). The models' first line is replaced by one that names their generator.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
+# At the top, make handoff builds the release's package, 1.5's from the changed database (make metal-handoff),
+# and release 1.4's, which the first level signs off; on the metal level it builds that level's alone.
+ifdef METAL_LEVEL
 handoff: $(PACKAGE)/MANIFEST check-abstract
+else
+handoff: $(PACKAGE)/MANIFEST check-abstract metal-handoff
+endif
 
 .PHONY: handoff-package
 handoff-package: $(PACKAGE)/MANIFEST

@@ -208,8 +208,8 @@ flow's report of the chains. Every chain is shifted through end to end on the fi
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.4/``, with the
-clock arrivals at the port registers, the rules report and the spare report on the routed database and a
+``make handoff`` builds the views from the routed block and packs them into ``build/handoff/1.4/`` (and
+release 1.5's package beside it, section "Release 1.5"), with the clock arrivals at the port registers, the rules report and the spare report on the routed database and a
 ``MANIFEST`` that lists
 each file with its SHA-256 and size in bytes. The sign-off's ``rebuilt`` check holds the abstract and the two
 timing models committed under ``views/`` equal to the built ones. ``make release`` checks an earlier
@@ -361,7 +361,8 @@ changes at the boundary:
 - Timing models. The models are written anew from the changed layout. Against the 1.4 models the largest
   change of any table value is 0.90 ps at SS (arcs of ``reg_rdata[1]``) and 0.38 ps at FF (working build).
 
-The package is ``build/handoff/1.5/`` (``make metal-handoff``), with the views and files of the 1.4 package and
+The package is ``build/handoff/1.5/``, built by ``make handoff`` beside the 1.4 package (``make metal-handoff``
+builds it alone), with the views and files of the 1.4 package and
 two more: ``scan_chains.txt``, the change's chain report, and ``gds_layers.txt``, the layer comparison against
 1.4. Its ``spare_report.txt`` lists the spares that the change took and the free ones left.
 

@@ -20,8 +20,9 @@ release bars: `SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, leve
 every script of the project's own passing on both levels (`sign-off failures: none`, 4,125 s for the whole
 `make signoff`; run record "Sign-off from a clean checkout", `runs.csv` row `release_1_5`). CI on a clean
 checkout of that commit with an empty HOME passed all 21 steps in 552 s. Later commits add the picture of the change
-(`runs/metal_change.png`, with its generator and make rule) and change this README and the run records, which
-cite these runs; none changes a source of the layout, the bench or the sign-off.
+(`runs/metal_change.png`, with its generator and make rule), let `make handoff` build the 1.5 package beside
+1.4's, and change this README and the run records, which cite these runs; none changes a source of the
+layout, the bench or the sign-off.
 
 Release 1.4 is commit 93fa33a: the spare cells, laid out again in the frozen outline.
 
@@ -84,7 +85,7 @@ metal-src` applies to a copy in `build/metal/src` (plan, section "Release 1.5"; 
   release run, its final-netlist simulations 4,003 s of wall time against 6,093 s, so the time follows the
   machine that runs the command (run record "Sign-off from a clean checkout"). The two levels now run side by
   side, 4 jobs each: 4,125 s for the whole `make signoff`.
-- Hand-off. `make metal-handoff` builds `build/handoff/1.5/`: the 1.4 package's files from the changed layout,
+- Hand-off. `make handoff` (or `make metal-handoff` alone) builds `build/handoff/1.5/`: the 1.4 package's files from the changed layout,
   with the change's chain report and the layer comparison. The abstract is byte for byte 1.4's and the models
   moved by 0.90 ps at most (integration notes, section "Release 1.5").
 
@@ -144,8 +145,9 @@ write while BUSY is refused with WRITE_ERR, and a clk_smp reset returns F to 1. 
 at 0x007, reads 0 there and ignores writes without an error. Release 1.1 made the change as an ECO on the 1.0
 routed database (run record "Release 1.1 ECO").
 
-`make handoff` builds release 1.4's package, and `make metal-handoff` release 1.5's, which chip integration
-receives, `build/handoff/1.5/`: the GDS, the final
+`make handoff` builds the package that chip integration receives, release 1.5's `build/handoff/1.5/` from
+the changed database (`make metal-handoff` builds it alone), and release 1.4's `build/handoff/1.4/`, which the
+first level signs off: the GDS, the final
 netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock arrivals at
 the port registers at SS and FF, the rules report and the spare report, in 1.5 with the chain report and the
 layer comparison, with a `MANIFEST` of each file's SHA-256 and size. The
@@ -348,7 +350,7 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
 | `make eco` | the scripted repair stage on the routed database; on the 1.4 database it found nothing to repair (flow timing +84.1 ps setup, +15.9 ps hold), so the sign-off reads the final database |
 | `make floor-mutant`, `make floor-beam-mutant`, `make bench-model` | the floor compare made > in every beam and in each beam alone must fail a bench run; the model, the cases and their second generation agree |
-| `make handoff` | the hand-off package in `build/handoff/1.4/` with its manifest, and the abstract's check |
+| `make handoff` | the hand-off packages in `build/handoff/1.5/` (the changed database; `make metal-handoff` alone) and `build/handoff/1.4/`, each with its manifest and the abstract's check |
 | `make check-models` | the hand-off timing models against the routed block's own timing at SS and FF |
 | `make worst-paths` | the worst path of each group, the memory gates' enables among them, timed with a sign-off run's extraction and constraints |
 | `make power-table` | the sign-off run's power by unit and kind, held to its own figures (`POWER_BASELINE=DIR` prints another run beside it) |
