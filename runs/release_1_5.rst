@@ -144,7 +144,8 @@ steps in 552 s; among them the release's ``metal-src`` (the patches apply, 0 s),
 ``metal-bench-selftest`` (396 s) and ``metal-function`` (the metal level's design, bench and coverage checks
 of the sign-off command on the patched copy, 186 s), beside the 1.4 checks. The metal level's mutants run in
 its sign-off only. The lanes run side by side, and the first level's function lane (lock, design, bench,
-coverage and mutants, 552 s) is the whole of it. A trial at commit 3bf7c62 took 768 s.
+coverage and mutants, 552 s) is the whole of it. A trial at commit 3bf7c62 took 768 s, and the run at commit
+3c73e92, which lets ``make handoff`` build the 1.5 package beside 1.4's, passed all 21 steps in 487 s.
 
 Targets, 1.4 against 1.5
 ------------------------

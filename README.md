@@ -19,10 +19,10 @@ release bars: `SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, leve
 `SIGNOFF PASS danube_acq_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults` (3,284 s), with
 every script of the project's own passing on both levels (`sign-off failures: none`, 4,125 s for the whole
 `make signoff`; run record "Sign-off from a clean checkout", `runs.csv` row `release_1_5`). CI on a clean
-checkout of that commit with an empty HOME passed all 21 steps in 552 s. Later commits add the picture of the change
-(`runs/metal_change.png`, with its generator and make rule), let `make handoff` build the 1.5 package beside
-1.4's, and change this README and the run records, which cite these runs; none changes a source of the
-layout, the bench or the sign-off.
+checkout of that commit with an empty HOME passed all 21 steps in 552 s. Later commits add the picture of
+the change (`runs/metal_change.png`, with its generator and make rule), let `make handoff` build the 1.5
+package beside 1.4's (commit 3c73e92, whose CI run passed all 21 steps in 487 s), and change this README and
+the run records, which cite these runs; none changes a source of the layout, the bench or the sign-off.
 
 Release 1.4 is commit 93fa33a: the spare cells, laid out again in the frozen outline.
 
@@ -209,7 +209,7 @@ byte; the 1.4 DEF itself was not compared with the working build's, which is gon
 | floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied`; each beam alone fails a floor run | the same (1.4 level) | `make floor-mutant`, `make floor-beam-mutant` |
 | CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole 131, not at all 30 of 161 offsets; a half write fails the bench (RTL unchanged) | the same (1.4 level) | `make regport-cut`, `make regport-cut-mutant` |
 | equivalence of the netlist with the RTL | proved | in one job, spares in (placed netlist, 32 to 50 s) | the changed netlist with the patched RTL (24 s in the release run, 33 s on the working build) | `make equiv`, `make metal-equiv` |
-| CI on a clean checkout | 20 min | 635 s | 552 s (21 steps; 768 s in a trial at 3bf7c62) | CI trials at 93fa33a and cb4fe8a |
+| CI on a clean checkout | 20 min | 635 s | 552 s (21 steps; 487 s at 3c73e92, 768 s in a trial at 3bf7c62) | CI trials at 93fa33a, cb4fe8a and 3c73e92 |
 
 Power by kind, from the sign-off's own figures (`make power-table` reads the same run's instances and equals
 each figure to 0.0001 mW):
