@@ -14,11 +14,10 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
-PACKAGE := build/handoff/1.4
+PACKAGE := build/handoff/1.6
 FROZEN_START := build/releases/1.1/build/flow/place.def
+# The work folder of the metal-only change checks (layer comparison, spares on chains).
 METAL_DIR := build/metal
-METAL_SRC := $(METAL_DIR)/src
-METAL_NETLIST := $(METAL_DIR)/synth/$(TOP).v
 VIEWS_DIR := views
 RULES := $(BUILD)/rules.tcl
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -216,7 +215,7 @@ sim-start-selftest: $(START)/obj/sim
 	@$(call start_run,$(START_OLD)/obj/sim,$(START_OLD)/ones_basic,1,+start=1 +test=basic)
 	@$(call start_fails,$(START_OLD)/ones_basic,Assertion failed)
 
-# The metal level checks its routed layout against the 1.4 floorplan, with the change's chain report.
+# A metal-only change checks its routed layout against its base release's floorplan, with the change's chain report.
 CHECK_FLOORPLAN_DEF := $(BUILD)/floorplan.def
 CHECK_PLACED_DB := $(BUILD)/place.odb
 CHECK_PLACED_DEF := $(BUILD)/place.def
@@ -263,11 +262,8 @@ rules-report-selftest clock-report-selftest slvt-share-selftest scan-shift-selft
 # The whole flow to GDS with the hand-off views, the sign-off command's full run at the release bars and
 # every script of the project's own. Only a last line that starts with SIGNOFF PASS passes: SIGNOFF OPEN,
 # which the command gives with exit 0 when every failing item is listed in signoff/pending, fails here.
-# Release 1.5 adds the metal level: the same command on signoff/$(TOP)_metal.toml, and the same scripts through
-# METAL_MAKE (flow/metal.mk) on the changed layout, with the level's own checks after them. The two commands run
-# side by side, each with its own pool of SIGNOFF_JOBS jobs: a run's length is its work over its pool (about
-# 5,100 s for one level at -j 4, 2,567 s for the metal level at -j 8). With 7 jobs each the two runs' early
-# timing jobs took the machine's 47 GB and the first level was killed, so each keeps 4.
+# The command runs in the background with its own pool of SIGNOFF_JOBS jobs while nothing else runs: with 7
+# jobs each, two such runs side by side took the machine's 47 GB, and one run at 4 jobs peaked at about 32 GB.
 # signoff_start CONFIG LOG: the sign-off command at the release bars on CONFIG in the background, its exit status
 # into LOG.status.
 SIGNOFF_JOBS := 4
@@ -288,20 +284,13 @@ define signoff_level
 	done
 endef
 
-signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START) $(METAL_DIR)/final.gds $(METAL_NETLIST) $(METAL_SRC)/stamp
-	@mkdir -p $(CHECKS) $(METAL_DIR)/checks
-	@rm -f $(CHECKS)/signoff.log.status $(METAL_DIR)/checks/signoff.log.status
+signoff: $(BUILD)/final.gds $(PACKAGE)/MANIFEST $(FROZEN_START)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff.log.status
 	@failed=""; \
-	$(MAKE) --no-print-directory gds-layers || failed="$(TOP)_metal:gds-layers"; \
-	$(METAL_MAKE) handoff-package || failed="$$failed $(TOP)_metal:handoff-package"; \
 	$(call signoff_start,signoff/$(TOP).toml,$(CHECKS)/signoff.log) \
-	$(call signoff_start,signoff/$(TOP)_metal.toml,$(METAL_DIR)/checks/signoff.log) \
 	wait; \
 	$(call signoff_level,signoff/$(TOP).toml,$(CHECKS)/signoff.log,$(MAKE) --no-print-directory,$(SIGNOFF_CHECKS)); \
-	$(call signoff_level,signoff/$(TOP)_metal.toml,$(METAL_DIR)/checks/signoff.log,$(METAL_MAKE),$(SIGNOFF_CHECKS)); \
-	for check in $(METAL_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $(TOP)_metal:$$check"; \
-	done; \
 	echo "sign-off failures: $${failed:-none}"; test -z "$$failed"
 
 rules-report:
@@ -479,7 +468,11 @@ RELEASE_COMMIT_1.1 := d2e5607b09558d580766f0c829f70eb00d81621c
 RELEASE_COMMIT_1.2 := 4ce448e0ffe80bb2e58fc172755e26b7db9bb137
 RELEASE_COMMIT_1.3 := 95106be8d7c26893c562d85190e21236932c4bc7
 RELEASE_COMMIT_1.4 := 93fa33a1044d572034a82c2de96e8f2c73655567
-RELEASE_TARGET := synth
+RELEASE_COMMIT_1.5 := cb4fe8a5016d8ceaf0419bf1c579a159e2038b8a
+# Release 1.5 is the metal-only change on release 1.4's layout: its default target builds that change (make
+# metal at its commit), which first builds the 1.4 layout in the same worktree.
+RELEASE_TARGET_1.5 := metal
+RELEASE_TARGET = $(if $(RELEASE_TARGET_$(RELEASE)),$(RELEASE_TARGET_$(RELEASE)),synth)
 RELEASE_DIR = build/releases/$(RELEASE)
 
 .PHONY: release
@@ -494,6 +487,29 @@ release:
 	fi
 	@echo "release $(RELEASE): commit $$(git -C $(RELEASE_DIR) rev-parse HEAD), make $(RELEASE_TARGET) in $(RELEASE_DIR)"
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET)
+
+# Release 1.5 rebuilt from its commit against its release run: the metal stage's final DEF must equal, byte for
+# byte, the one that the release run of commit cb4fe8a signed off (its MD5 in the run record "Release 1.5").
+RELEASE_1_5_DEF := build/releases/1.5/build/metal/final.def
+RELEASE_1_5_DEF_MD5 := 260e98bb3aa0aaab8c90dae86a5cf3ff
+.PHONY: release-1.5-compare
+release-1.5-compare:
+	$(MAKE) release RELEASE=1.5
+	@sum=$$(md5sum $(RELEASE_1_5_DEF) | cut -d ' ' -f 1); echo "release 1.5 rebuild: $(RELEASE_1_5_DEF) md5 $$sum"; \
+		test "$$sum" = "$(RELEASE_1_5_DEF_MD5)" || { echo "release 1.5 rebuild: FAIL: md5 is not the release run's $(RELEASE_1_5_DEF_MD5)"; exit 1; }
+	@echo "release 1.5 rebuild: PASS: byte for byte the release run's final DEF"
+
+# Picture of release 1.5's change on the routed block, beside the run record "Release 1.5": the spares taken in
+# red, the flag's flop in yellow, the changed nets' new wire segments in blue, drawn from the rebuild of release
+# 1.5 (generated by make runs/metal_change.png; committed with this rule and flow/metal_picture.py; written
+# without a date, so that it repeats byte for byte).
+RELEASE_1_5_BUILD := build/releases/1.5/build
+runs/metal_change.png: flow/metal_picture.py flow/density_picture.py
+	$(MAKE) release RELEASE=1.5
+	python3 flow/metal_picture.py --def $(RELEASE_1_5_BUILD)/metal/final.def --before $(RELEASE_1_5_BUILD)/flow/final.def \
+		--nets $(RELEASE_1_5_BUILD)/metal/reports/metal_nets.txt --flop spare_c1_r5_dff0 --lef-dir $(KIT_LEF) \
+		-o $(RELEASE_1_5_BUILD)/metal/metal_change.ppm
+	convert $(RELEASE_1_5_BUILD)/metal/metal_change.ppm -colors 16 -strip -define png:exclude-chunks=date,time $@
 
 # The start of the sign-off's frozen table: release 1.1's placed layout, whose pins are those of its routed layout.
 $(FROZEN_START):
@@ -534,13 +550,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
 # these ([[rebuilt]]). The models' first line is replaced by one that names their generator.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef _ss.lib _ff.lib _func.sdc _shift.sdc)
 
-# At the top, make handoff builds the release's package, 1.5's from the changed database (make metal-handoff),
-# and release 1.4's, which the first level signs off; on the metal level it builds that level's alone.
-ifdef METAL_LEVEL
+# make handoff builds the package of the release that the sources make, with its abstract checked.
 handoff: $(PACKAGE)/MANIFEST check-abstract
-else
-handoff: $(PACKAGE)/MANIFEST check-abstract metal-handoff
-endif
 
 .PHONY: handoff-package
 handoff-package: $(PACKAGE)/MANIFEST
@@ -731,7 +742,5 @@ FORCE:
 
 # The bench's own checks.
 include tests/bench.mk
-include flow/metal.mk
 include checks/spares.mk
-include tests/metal_bench.mk
 include checks/gds_layers.mk

@@ -34,15 +34,15 @@
     "plusargs": [
       "+test=workload",
       "+test=basic,floor_none",
-      "+test=ready,floor_between",
+      "+test=ready,floor_between,gap_single",
       "+test=plateau,floor_plateau",
       "+test=equal_beams,floor_unity",
       "+test=mask",
       "+test=wrap,floor_beams",
-      "+test=reset_smp,floor_register",
-      "+test=reset_reg",
+      "+test=reset_smp,floor_register,gap_reset_smp",
+      "+test=reset_reg,gap_reset_reg",
       "+test=busy",
-      "+test=drop",
+      "+test=drop,gap_held,gap_edges",
       "+test=crowded,floor_tied"
     ]
   },

@@ -21,9 +21,9 @@ gds-layers:
 
 # A copy of the routed DEF with one spare cell moved east by one site (0.054 um, the asap7sc7p5t site), streamed
 # by the same merge as the unmoved copy, must fail on a layer below M1 around that cell; the unmoved stream
-# compared with itself must pass with no layer changed. GDS_LAYERS_SELFTEST_DEF=build/flow/final.def runs it on
-# the 1.4 layout, before the metal level is routed.
-GDS_LAYERS_SELFTEST_DEF ?= build/metal/final.def
+# compared with itself must pass with no layer changed. It runs on the routed layout of the sources
+# (GDS_LAYERS_SELFTEST_DEF), or on a metal-only change's with GDS_LAYERS_SELFTEST_DEF=build/metal/final.def.
+GDS_LAYERS_SELFTEST_DEF ?= build/flow/final.def
 
 gds-layers-selftest:
 	@rm -rf $(GDS_LAYERS_WORK)/selftest && mkdir -p $(GDS_LAYERS_WORK)/selftest

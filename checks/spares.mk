@@ -8,7 +8,8 @@ SPARE_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 	$(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x128.lef
 SPARE_REPORT_COMMAND := python3 checks/spare_report.py --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	$(addprefix --lef ,$(SPARE_LEFS))
-# On the metal level the report lists the spares that the change took and the reach of the free ones.
+# On a metal-only change's level (METAL_LEVEL set) the report lists the spares that the change took and the reach
+# of the free ones.
 SPARE_REPORT := $(SPARE_REPORT_COMMAND) $(if $(METAL_LEVEL),--metal-change)
 
 # spare_report DEF DIR: the report on DEF into DIR/spare_report.txt, printed; its exit status is the recipe's.

@@ -30,6 +30,7 @@ REG_CFAR_FLOOR = 0x007
 REG_TRIM = 0x008
 REG_CODE = 0x010
 STATUS_SMP_RESET = 1 << 3
+STATUS_SMP_GAP = 1 << 5
 FLOOR_RESET = 1
 END_OF_WRITES = 0xFFF00000000
 END_OF_REPORTS = 0xFFFFFFFFFFFFFFFF
@@ -319,6 +320,48 @@ def reports(candidates, run=0):
                                  int(candidate.power == POWER_MAX), candidate.beam,
                                  candidate.delay, candidate.power, candidate.noise))
     return words
+
+
+# ID AND SAMPLE GAP
+
+ID_BLOCK = 0xDA0A
+ID_REVISION = 0x02
+SINGLE_STOP_EDGES = 4  # RUN falls at this edge after a SINGLE run's last sample
+
+
+def id_value(lanes):
+    return ID_BLOCK << 16 | ID_REVISION << 8 | lanes
+
+
+def single_run_levels(write_edge, last_sample_edge, edges):
+    """RUN after each clk_smp edge for one SINGLE run whose CTRL write is performed at write_edge."""
+    fall = last_sample_edge + SINGLE_STOP_EDGES
+    return [int(write_edge <= k < fall) for k in range(edges)]
+
+
+def smp_gap_trace(run_levels, valid, clears=(), resets=()):
+    """STATUS.SMP_GAP after each clk_smp edge.
+
+    run_levels[k] is RUN after edge k and valid[k] is smp_valid at edge k. clears holds the edges at which a
+    STATUS write with bit 5 = 1 is performed, resets the edges at which the clk_smp domain is in reset. A gap
+    at edge k with RUN = 1 sets the flag at edge k + 1, and a set wins over a clear at the same edge. A clk_reg
+    reset does not act on the flag, so it has no input here.
+    """
+    assert len(run_levels) == len(valid)
+    clears = set(clears)
+    resets = set(resets)
+    flag = 0
+    gap = 0
+    trace = []
+    for k, (level, sample) in enumerate(zip(run_levels, valid)):
+        if k in resets:
+            flag = 0
+            gap = 0
+        else:
+            flag = int(gap or (flag and k not in clears))
+            gap = int(level and not sample)
+        trace.append(flag)
+    return trace
 
 
 # RUN

@@ -7,7 +7,9 @@ module acq_input (
   input  logic [63:0] cfg_trim,
   output logic        chip_valid,
   output logic [8:0]  chip_position,
-  output logic [39:0] chip_data
+  output logic [39:0] chip_data,
+  // the edge register of smp_valid, which STATUS.SMP_GAP reads
+  output logic        sample_taken
 );
 
   logic               sample_valid;
@@ -34,6 +36,8 @@ module acq_input (
   always_ff @(posedge clk) begin
     sample_data <= smp_data;
   end
+
+  assign sample_taken = sample_valid;
 
   // TRIM PRODUCTS
   always_ff @(posedge clk) begin

@@ -28,6 +28,7 @@ module acq_regs #(
   input  logic         seq_single_stop,
   input  logic         power_busy,
   input  logic         cfar_busy,
+  input  logic         sample_taken,
   input  logic         surface_start,
   input  logic         run_end,
   input  logic         run_drop,
@@ -78,6 +79,7 @@ module acq_regs #(
   logic        busy;
   logic        write_error;
   logic        report_drop;
+  logic        smp_gap;
   logic        smp_reset;
   logic        surface_valid;
   logic [15:0] run_count;
@@ -158,9 +160,9 @@ module acq_regs #(
     read_value = 32'd0;
     if (!access_we) begin
       case (access_addr)
-        ADDR_ID: read_value = {16'hDA0A, 8'h01, LANES_FIELD};
+        ADDR_ID: read_value = {16'hDA0A, 8'h02, LANES_FIELD};
         ADDR_CTRL: read_value = {30'd0, cfg_single, cfg_run};
-        ADDR_STATUS: read_value = {27'd0, surface_valid, smp_reset, report_drop, write_error, busy};
+        ADDR_STATUS: read_value = {26'd0, smp_gap, surface_valid, smp_reset, report_drop, write_error, busy};
         ADDR_GROUPS: read_value = {27'd0, cfg_groups};
         ADDR_NCI_SHIFT: read_value = {28'd0, cfg_nci_shift};
         ADDR_CFAR_SCALE: read_value = {24'd0, cfg_cfar_scale};
@@ -252,6 +254,17 @@ module acq_regs #(
       end else if (run_end) begin
         surface_valid <= 1'b1;
       end
+    end
+  end
+
+  // SAMPLE GAP
+  // Set at an edge where RUN reads 1 and the sample port register holds no sample, cleared by a STATUS write
+  // with bit 5 at 1; a set wins over a clear at the same edge. Only the clk_smp reset clears it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      smp_gap <= 1'b0;
+    end else begin
+      smp_gap <= (cfg_run && !sample_taken) || (smp_gap && !(write_status && access_wdata[5]));
     end
   end
 

@@ -96,6 +96,7 @@ module danube_acq #(
   logic [1:0]   surface_half;
   logic         surface_ack;
   logic [31:0]  surface_data;
+  logic         sample_taken;
 
   acq_regs #(
     .LANES(LANES)
@@ -123,6 +124,7 @@ module danube_acq #(
     .seq_single_stop(seq_single_stop),
     .power_busy     (power_busy),
     .cfar_busy      (cfar_busy),
+    .sample_taken   (sample_taken),
     .surface_start  (surface_start),
     .run_end        (run_end),
     .run_drop       (run_drop),
@@ -171,7 +173,8 @@ module danube_acq #(
     .cfg_trim     (cfg_trim),
     .chip_valid   (chip_valid),
     .chip_position(chip_position),
-    .chip_data    (chip_data)
+    .chip_data    (chip_data),
+    .sample_taken (sample_taken)
   );
 
   acq_seq #(

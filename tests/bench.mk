@@ -1,6 +1,6 @@
 # BENCH CHECKS
 # Rules of the bench's own checks (mutants made by hand on a copy of the RTL), included by the Makefile.
-.PHONY: bench-model floor-mutant floor-beam-mutant regport-cut regport-cut-mutant
+.PHONY: bench-model floor-mutant floor-beam-mutant regport-cut regport-cut-mutant gap-mutant
 BENCH_CHECKS := $(CHECKS)/bench
 BENCH_SOURCES := $(SIM_MODELS) tb/$(TOP)_tb.sv
 CFAR := rtl/acq_cfar.sv
@@ -182,3 +182,47 @@ regport-cut-mutant: $(REGPORT_CUT)/obj/sim
 		|| { echo "regport cut mutant: the bench does not fail on cleared write data"; exit 1; }
 	@grep -m 1 "^BENCH FAIL" $(REGPORT_CUT_MUTANT)/mutant.log
 	@echo "regport cut mutant: the bench passes on the RTL and fails on cleared write data"
+
+# SMP_GAP MUTANTS
+# A copy of rtl/acq_regs.sv with two faults in the SMP_GAP register, chosen at run time by +gap_fault=N: 1 lets a
+# clear win over a set at the same edge, 2 sets the flag from BUSY instead of RUN. The run of design.json that
+# holds GAP_FAULT_TEST_<N> must pass on the copy without the plusargument and fail with it, with GAP_FAULT_FAIL_<N>
+# as the bench's own failure, not a time-out or crash. (At release 1.5 this was part of the metal level's bench
+# self-test.)
+.PHONY: gap-mutant
+GAP_MUTANT := $(BENCH_CHECKS)/gap_mutant
+GAP_REGS := rtl/acq_regs.sv
+GAP_NEXT := smp_gap <= (cfg_run && !sample_taken) || (smp_gap && !(write_status && access_wdata[5]));
+GAP_FAULTS := 1 2
+GAP_FAULT_TEST_1 := gap_edges
+GAP_FAULT_FAIL_1 := ^BENCH FAIL SMP_GAP: a STATUS write cleared a set at the edge at which it was performed
+GAP_FAULT_TEST_2 := gap_single
+GAP_FAULT_FAIL_2 := ^BENCH FAIL SMP_GAP: STATUS 0000002[01] in a gap from edge 4 after the last sample of a single run
+
+$(GAP_MUTANT)/obj/sim: $(RTL) $(BENCH_SOURCES)
+	@rm -rf $(GAP_MUTANT) && mkdir -p $(GAP_MUTANT)/rtl
+	@test "$$(grep -cF '$(GAP_NEXT)' $(GAP_REGS))" -eq 1 && test "$$(grep -cE '^\s*logic\s+smp_gap;' $(GAP_REGS))" -eq 1 \
+		|| { echo "gap mutant: no single SMP_GAP register or next state in $(GAP_REGS)"; exit 1; }
+	@sed -E -e 's/^(\s*)smp_gap <= \(cfg_run && !sample_taken\) \|\| \(smp_gap && !\(write_status && access_wdata\[5\]\)\);/\1smp_gap <= gap_fault == 1 ? ((cfg_run \&\& !sample_taken) || smp_gap) \&\& !(write_status \&\& access_wdata[5]) : gap_fault == 2 ? (busy \&\& !sample_taken) || (smp_gap \&\& !(write_status \&\& access_wdata[5])) : (cfg_run \&\& !sample_taken) || (smp_gap \&\& !(write_status \&\& access_wdata[5]));/' \
+		-e '/^\s*logic\s+smp_gap;/a\  int gap_fault;\n  initial if (!$$value$$plusargs("gap_fault=%d", gap_fault)) gap_fault = 0;' \
+		$(GAP_REGS) > $(GAP_MUTANT)/rtl/acq_regs.sv
+	@diff $(GAP_REGS) $(GAP_MUTANT)/rtl/acq_regs.sv > $(GAP_MUTANT)/rtl/acq_regs.diff; \
+		test "$$(grep -c '^<' $(GAP_MUTANT)/rtl/acq_regs.diff)" -eq 1 && test "$$(grep -c '^>' $(GAP_MUTANT)/rtl/acq_regs.diff)" -eq 3 \
+		&& grep -q '^> .*gap_fault == 1 ? .* : gap_fault == 2 ? (busy && .* : (cfg_run && !sample_taken) || (smp_gap && !(write_status && access_wdata\[5\]));$$' $(GAP_MUTANT)/rtl/acq_regs.diff \
+		|| { cat $(GAP_MUTANT)/rtl/acq_regs.diff; echo "gap mutant: the copy differs from the RTL in more than the SMP_GAP register"; exit 1; }
+	@sed -n 's/^[<>] *//p' $(GAP_MUTANT)/rtl/acq_regs.diff
+	$(call bench_build,$(GAP_MUTANT),$(filter-out $(GAP_REGS),$(RTL)) $(GAP_MUTANT)/rtl/acq_regs.sv)
+
+gap-mutant: $(GAP_MUTANT)/obj/sim
+	@rm -rf $(GAP_MUTANT)/runs && mkdir -p $(GAP_MUTANT)/runs
+	@status=0; $(foreach fault,$(GAP_FAULTS), \
+		run="$(call bench_runs,$(GAP_FAULT_TEST_$(fault)))"; log=$(GAP_MUTANT)/runs/fault$(fault); \
+		if test "$$(echo $$run | wc -w)" -ne 1; then echo "gap mutant: no single run holds $(GAP_FAULT_TEST_$(fault))"; status=1; else \
+		$(call bench_run,$(GAP_MUTANT),$$run,$${log}_off); \
+		$(call bench_pass,$${log}_off) || { echo "gap mutant: $$run fails on the copy without a fault"; status=1; }; \
+		$(call bench_run,$(GAP_MUTANT),$$run +gap_fault=$(fault),$$log); \
+		if $(call bench_caught,$$log) && grep -Eq '$(GAP_FAULT_FAIL_$(fault))' $$log.log; then \
+			grep -m 1 -E '$(GAP_FAULT_FAIL_$(fault))' $$log.log; \
+		else echo "gap mutant: fault $(fault) not caught by $$run with '$(GAP_FAULT_FAIL_$(fault))'"; status=1; fi; fi;) \
+		exit $$status
+	@echo "gap mutant: both faults fail their run, which passes on the copy without one"
