@@ -457,15 +457,21 @@ Clock gating
 
 Every ``acq_clock_gate`` enables its clock with ``enable | rst``, and its enable logic runs on the ungated clock,
 so that a synchronous reset reaches the flops behind a closed gate. The gate's test enable is ``scan_en``.
-Gating never changes function.
+Gating never changes what the ports show. From release 1.6 the drain registers hold, between drains, a value that
+the next load overwrites before the power unit reads the stream, so they differ there from an ungated array's.
 
 .. list-table::
    :header-rows: 1
 
    * - gated group
      - enable
-   * - each beam tile (code chip copies, window and lanes)
+   * - each beam tile (code chip copies and window)
      - a group is correlated and the beam is unmasked
+   * - each lane quad's accumulators (``accumulator_i``, ``accumulator_q``), beside the tile's gate
+     - the tile's enable, and the quad's ``pass_start`` or nonzero chip copy (``quad_start``, ``quad_nonzero``)
+   * - each lane quad's drain registers (``drain_i``, ``drain_q``), beside the tile's gate
+     - the tile's enable, and the quad's ``pass_end`` copy or drain copy (``quad_end``, ``quad_draining``, from
+       ``acq_seq``'s ``draining``): the load and the LANES shifts after it
    * - fold chip capture, fold write stage
      - a chip is folded, one cycle later for the write stage
    * - fold read word

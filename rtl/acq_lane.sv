@@ -1,6 +1,8 @@
-// One correlator lane, accumulating its window tap under the code chip.
+// One correlator lane, accumulating its window tap under the code chip. The accumulators and the drain
+// registers have clocks of their own, each gated in the tile to the cycles in which they must load.
 module acq_lane (
-  input  logic               clk,
+  input  logic               accumulator_clk,
+  input  logic               drain_clk,
   input  logic               chip_nonzero,
   input  logic               chip_negative,
   input  logic               pass_start,
@@ -40,13 +42,15 @@ module acq_lane (
   end
 
   // ACCUMULATE
-  always_ff @(posedge clk) begin
+  // The clock runs at pass_start and on nonzero chips: a zero chip elsewhere adds zero.
+  always_ff @(posedge accumulator_clk) begin
     accumulator_i <= base_i + term_i + carry;
     accumulator_q <= base_q + term_q + carry;
   end
 
   // DRAIN
-  always_ff @(posedge clk) begin
+  // The clock runs for the load at pass_end and the LANES shifts after it.
+  always_ff @(posedge drain_clk) begin
     if (pass_end) begin
       drain_i <= accumulator_i;
       drain_q <= accumulator_q;

@@ -26,6 +26,8 @@ module acq_seq #(
   output logic         chip_negative,
   output logic         pass_start,
   output logic         pass_end,
+  // from the cycle after pass_end for the LANES cycles in which the lanes shift their sums out
+  output logic         draining,
   output logic         corr_valid,
   output logic [8:0]   corr_delay,
   output logic         corr_end,
@@ -69,7 +71,6 @@ module acq_seq #(
   logic [6:0]             step;
   logic [255:0]           code_table;
   logic [1:0]             code;
-  logic                   draining;
   logic [3:0]             drain_lane;
   logic [9:0]             drain_delay;
   logic                   tag_valid;

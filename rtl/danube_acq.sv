@@ -157,6 +157,7 @@ module danube_acq #(
   logic         chip_negative;
   logic         pass_start;
   logic         pass_end;
+  logic         draining;
   logic         corr_valid;
   logic [8:0]   corr_delay;
   logic         corr_end;
@@ -204,6 +205,7 @@ module danube_acq #(
     .chip_negative  (chip_negative),
     .pass_start     (pass_start),
     .pass_end       (pass_end),
+    .draining       (draining),
     .corr_valid     (corr_valid),
     .corr_delay     (corr_delay),
     .corr_end       (corr_end),
@@ -281,6 +283,7 @@ module danube_acq #(
     .chip_negative(chip_negative),
     .pass_start   (pass_start),
     .pass_end     (pass_end),
+    .draining     (draining),
     .window_in    ({window[7], window[6], window[5], window[4], window[3], window[2], window[1], window[0]}),
     .corr_i       (corr_i),
     .corr_q       (corr_q)

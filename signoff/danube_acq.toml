@@ -15,10 +15,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.3 gates each memory's clock by its accesses, for this bound on the workload's power.
+# Release 1.3 gates each memory's clock by its accesses, and release 1.6 each lane quad's accumulators and drain
+# registers by the cycles in which they load, for this bound on the workload's power (plan section "Release 1.6").
 [[goal]]
 figure = "power_mw"
-max = 70.0
+max = 63.0
 
 [[macro]]
 name = "fakeram7_128x64"
