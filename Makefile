@@ -245,7 +245,7 @@ check-floorplan-selftest: $(BUILD)/place.odb
 FINAL_DEF := $(BUILD)/final.def
 FINAL_NETLIST := $(BUILD)/final.v
 SIGNOFF_CHECKS := rules-report clock-report slvt-share scan-shift sim-reset check-floorplan check-abstract check-models \
-	worst-paths power-table spare-report
+	worst-paths power-table spare-report gate-activity
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_BROKEN_CHAIN := 5
 SLVT_MAX_PERCENT := 35
@@ -742,5 +742,7 @@ FORCE:
 
 # The bench's own checks.
 include tests/bench.mk
+include tests/zero_chip.mk
 include checks/spares.mk
+include checks/gate_activity.mk
 include checks/gds_layers.mk
