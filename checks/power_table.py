@@ -86,8 +86,9 @@ def kind_of(instance, cell, row, macro_mw):
 class Run:
     """One run's table, read line by line; problems are collected, and the caller fails on any."""
 
-    def __init__(self, label, instances, report, macro_mw, split):
+    def __init__(self, label, instances, report, macro_mw, split, taken=()):
         self.label = label
+        self.taken = set(taken)
         self.instances_path = instances
         self.report_path = report
         self.problems = []
@@ -208,7 +209,7 @@ class Run:
                 self.counts["fill"] += 1
             else:
                 self.counts["placed"] += 1
-        if kind == "sequential" and row == SPARE and instance not in TAKEN:
+        if kind == "sequential" and row == SPARE and instance not in self.taken:
             self.counts["spare_sequential"] += 1
         elif kind == "sequential":
             self.counts["sequential"] += 1
@@ -383,7 +384,6 @@ def run_paths(folder, instances, report, what):
     return instances, report
 
 
-TAKEN = set()
 
 
 def main():
@@ -401,12 +401,13 @@ def main():
     parser.add_argument("--baseline-label", default=None)
     parser.add_argument("--taken", metavar="INSTANCE", action="append", default=[],
                         help="a spare flop that a metal-only change made a register, counted with the registers")
+    parser.add_argument("--baseline-taken", metavar="INSTANCE", action="append", default=[],
+                        help="the same for the baseline run")
     parser.add_argument("--tolerance-mw", type=float, default=0.01,
                         help="how far a sum may be from the sign-off's figure (default 0.01 mW)")
     parser.add_argument("--split", action="store_true", help="a row per u_beam[N] and u_dftN")
     parser.add_argument("-o", "--output", metavar="FILE", help="write the table here too")
     args = parser.parse_args()
-    TAKEN.update(args.taken)
 
     out = []
     try:
@@ -435,12 +436,12 @@ def main():
             return os.path.basename(os.path.dirname(folder))
         return os.path.splitext(os.path.basename(path))[0]
 
-    runs = [Run(label(args.label, instances), instances, report, macro_mw, args.split)]
+    runs = [Run(label(args.label, instances), instances, report, macro_mw, args.split, args.taken)]
     if base_instances:
         base_label = label(args.baseline_label, base_instances)
         if base_label == runs[0].label:
             base_label += " (baseline)"
-        runs.append(Run(base_label, base_instances, base_report, macro_mw, args.split))
+        runs.append(Run(base_label, base_instances, base_report, macro_mw, args.split, args.baseline_taken))
     for run in runs:
         if run.problems:
             continue
