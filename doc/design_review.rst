@@ -426,3 +426,69 @@ whose section "Release 1.5" gives the change as built.
        its own chain report, and the checks accept a spare flop on a chain only where that report lists it.
      - the scan shift simulation through chain 2 on the changed netlist; ``make
        scan-spares-chained-selftest`` and ``make floorplan-spares-chained-selftest``
+
+Release 1.6
+===========
+
+Rows J3 to J5 and K1 and K2 were raised against the plan of release 1.6 (release 1.5's function in the RTL and
+the array's drain and accumulator registers gated) before its RTL was written, and hold for the design as
+built. Rows J1 and J2 gave the reason to keep the polarity inverters and need no cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J3
+     - The block's worst setup path in 1.4 and 1.5 (+88.0 ps) runs from ``u_dft2.odd_sum`` to
+       ``odd_product``, not through the array, and the array group (+88.7 ps by the worst-path report) holds
+       no polarity inverter, so neither near-critical group gains from complement storage.
+     - moderate
+     - The worst-path report names both groups, and the gates' enable paths as well, before and after the
+       respin.
+     - ``make worst-paths`` on release 1.5's layout (``PATHS_BEFORE_1_6=1``) and on 1.6's, in the run record
+       "Release 1.6"
+   * - J4
+     - The locked bench fails the ID check on the 1.4 RTL, the rolled-in RTL stops the metal level's patch
+       step, and the metal level's configuration includes limits that the lock no longer holds, so any one
+       part of the change fails CI alone.
+     - serious
+     - One commit takes the lock, applies the patches to the sources and retires the metal level's
+       configuration, CI steps and sign-off inputs; ``make release RELEASE=1.5`` builds the 1.5 metal stage
+       from its commit.
+     - CI of that commit; ``make release-1.5-compare``, whose rebuild equals the 1.5 release run's final DEF
+   * - J5
+     - The project's own mutant steps find their lines by RTL text (the floor compare, the register-port
+       cut, the reset cut, the start-state bench's registers), so an RTL change that rewrites those lines
+       stops them.
+     - moderate
+     - The respin's RTL change touches none of those lines (it changes ``acq_beam``, ``acq_lane``,
+       ``acq_seq``'s port list and the top's wiring), so the steps run unchanged.
+     - the floor, floor-beam, regport-cut and start-state steps and their self-tests in CI
+   * - K1
+     - An accumulator enable without its ``pass_start`` leg passes every locked run, since each locked case
+       starts with a minus chip, and the equivalence check compares the 1.6 netlist with the 1.6 RTL only.
+     - serious
+     - Assertions in ``acq_beam`` that ``quad_start`` and ``quad_nonzero`` each open the accumulator gate
+       and ``quad_end`` and the drain term the drain gate, whenever the tile runs; an own run with a
+       model-generated case whose chip 0 is zero.
+     - the assertions on every bench run, of which only the zero-chip runs see ``quad_start`` alone (the
+       copy without the leg passes all twelve locked runs with the assertions on); ``make sim-zero-chip``
+       on ten tests with the cases rotated to their first zero chip, and its self-test, in which that copy
+       stops on the ``quad_start`` assertion and, built without assertions, fails the bench's own checks
+   * - K2
+     - Nothing at the ports shows a gate that never closes: without the tile's enable the drain gates clock
+       a masked tile's drains and every drain between groups, about 0.5 mW on the workload.
+     - serious
+     - Assertions that each new enable implies the tile's enable; an own check that each new gate's
+       activity in the sign-off's power run is near its expected share of its tile gate's, and that no new
+       gate clocks in a masked tile.
+     - the assertions on every bench run: a copy whose accumulator enable lacks the tile's stops on them in
+       the locked ``busy`` and ``drop`` runs, where an abort leaves a tile's chip copies set; ``make
+       gate-activity`` on the sign-off's workload (which masks no tile) and ``make sim-gate-mask`` on the
+       RTL's ``mask`` and ``workload`` runs, whose self-tests fail a drain enable without the tile's, one
+       tied open and an accumulator gate forced open

@@ -118,37 +118,37 @@ constraints' on-chip-variation derates.
    * - clk_smp
      - SS
      - 140
-     - 241.4
-     - 268.3
-     - 265.6
-     - 258.8
+     - 242.5
+     - 273.9
+     - 263.6
+     - 262.2
    * - clk_smp
      - FF
      - 140
-     - 156.4
-     - 172.3
-     - 168.5
-     - 166.6
+     - 157.0
+     - 176.1
+     - 168.3
+     - 168.7
    * - clk_reg
      - SS
      - 81
-     - 96.5
-     - 103.4
-     - 102.6
-     - 100.3
+     - 92.3
+     - 103.9
+     - 102.4
+     - 99.9
    * - clk_reg
      - FF
      - 81
-     - 57.5
-     - 61.9
+     - 57.2
+     - 62.2
      - 61.2
-     - 60.3
+     - 60.2
 
 The last column is the sign-off's own mean arrival over all the clock's registers, with its own extraction,
-against which it holds each port register (release 1.4: the farthest clk_smp port register 8.6 ps from it
-at SS, clk_reg 0.8 ps). The clk_smp port registers sit up to 6.8 ps later than that mean. The figures are
-those of release 1.4. The clk_smp insertion delay over every register and memory clock pin is at most 350 ps
-by target: 306.9 ps at SS in the project's clock report.
+against which it holds each port register (release 1.6: the farthest clk_smp port register 10.5 ps from it
+at SS, clk_reg 3.9 ps). The figures are those of release 1.6's release run. The clk_smp insertion delay over
+every register and memory clock pin is at most 350 ps by target: 312.1 ps at SS in the project's clock
+report.
 
 Resets
 ======
@@ -367,6 +367,32 @@ two more: ``scan_chains.txt``, the change's chain report, and ``gds_layers.txt``
 1.4. Its ``spare_report.txt`` lists the spares that the change took and the free ones left.
 
 
+Release 1.6
+-----------
+
+Release 1.6 is for the chip's next base layers. Its function is release 1.5's, bit for bit at the ports
+(STATUS[5] SMP_GAP, ID[15:8] = 0x02), now carried in the RTL, and the block is laid out again in the frozen
+outline with the same scripts. The ports, the pins and their order, the outline, the supply straps and the
+reserved M7 tracks are those of 1.4, and the 1.6 abstract is byte for byte the 1.4 abstract. What changes:
+
+- Base layers. Every layer is new, so release 1.6 takes a full mask set. A metal-only change to a chip on
+  the 1.4 base layers starts from release 1.5's commit (``make release RELEASE=1.5``), not from 1.6.
+- Clock gating. Each beam tile's lane quads clock their accumulators and drain registers through gates of
+  their own, which open only in the cycles in which those registers load. The workload's power falls from
+  65.55 mW to the figure in the README's release 1.6 section.
+- Spare cells. The full grid of 46 clusters (920 cells) is placed again, none of them taken.
+- Scan. The chains are stitched anew by location, as for 1.4: 17 clk_smp chains of 972 or 973 flops (16,525 in
+  all, with the flag's register and the 32 new drain term copies) and the clk_reg chain of 131.
+- Timing models. The models are written anew from the 1.6 layout and differ from 1.4's and 1.5's. Each
+  figure lies within the model check's 1 ps (looser) or 2 ps (stricter) of the 1.6 block's own timing, and
+  the reset pins' chip constraints move (section "Timing models"): 796.6 ps on ``rst_smp_n`` and 935.9 ps on
+  ``rst_reg_n`` at SS (1.4 and 1.5: 795.4 and 949.7 ps).
+- Clock arrivals. clk_smp reaches the port registers at 263.6 ps at SS and 168.3 ps at FF (nominal means from
+  the package; 1.4: 265.6 and 168.5 ps), clk_reg at 102.4 and 61.2 ps (section "Clocks").
+
+The package is ``build/handoff/1.6/``, built by ``make handoff``, with the views and files of the 1.4 package.
+
+
 Timing models
 =============
 
@@ -403,20 +429,21 @@ the chip must add the bound.
      - constraint the chip must apply
    * - ``rst_smp_n``
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` to ``u_rst_smp.stage1*/D``
-     - setup to clk_smp of -88.7 ps at SS and -73.2 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 795.4 ps at SS and 864.6 ps at FF, and
+     - setup to clk_smp of -92.3 ps at SS and -74.8 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 796.6 ps at SS and 865.4 ps at FF, and
        ``set_false_path -hold``, both to the pin
    * - ``rst_reg_n``
      - the same to ``u_rst_reg.stage1*/D``
-     - setup to clk_reg of 38.1 ps at SS and 10.4 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 949.7 ps at SS and 963.8 ps at FF, and
+     - setup to clk_reg of 18.1 ps at SS and 1.0 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 935.9 ps at SS and 957.6 ps at FF, and
        ``set_false_path -hold``, both to the pin
 
 Setup and hold figures are for a rising pin. The timer subtracts the model's setup arc from a
 ``set_max_delay`` to the pin, so each value is the latest arrival that the block's bound allows at the
 pin, counted from the reset's source with clock latency ignored, plus that arc. The latest arrivals are
-884.1 ps on ``rst_smp_n`` and 911.5 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
-path from the pin to the first stage with its setup time (115.9 ps and 88.5 ps). A chip with one set of
+888.9 ps on ``rst_smp_n`` and 917.8 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
+path from the pin to the first stage with its setup time (111.1 ps and 82.2 ps). The table's values are
+release 1.6's (``make check-models`` in its release run). A chip with one set of
 constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
 prints these values for the current layout.
 

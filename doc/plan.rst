@@ -964,6 +964,11 @@ the targets against release 1.3, the clock report's ends and the memories' clock
 Release 1.5
 -----------
 
+From release 1.6 the files that this section names for the change's stage, bench and level (``eco/``,
+``flow/metal.mk``, ``flow/stage_metal*.tcl``, ``flow/metal_change.tcl``, ``flow/metal_def.py``,
+``tests/metal_bench.mk``, ``signoff/danube_acq_metal.toml``) live at release 1.5's commit, cb4fe8a, which ``make
+release RELEASE=1.5`` rebuilds.
+
 Release 1.5 adds a sticky status bit, SMP_GAP, that tells software whether a gap in ``smp_valid`` stretched a
 run, and raises the revision field of ID to 0x02 so that software can tell the two revisions apart. The chip's
 base layers are committed with release 1.4, so the change is made in metal alone, on the 1.4 routed database
@@ -1180,6 +1185,36 @@ What is not checked:
 - The change starts from the 1.4 layout as make rebuilds it from the unchanged flow, and the layer comparison
   is made against that rebuild. Nothing compares it with the GDS of the 1.4 hand-off package.
 
+
+Release 1.6
+-----------
+
+Release 1.6 is the respin for the chip's next base layers. Its function is release 1.5's, now in the RTL, and
+it gates the array's idle registers, the largest consumer that the block controls (8.05 mW of 65.55 in 1.5).
+Of a tile's flops, the drain chain (2,720 in the array) must load only at the pass end and in the LANES
+shifts after it, about 11 of each pass's 129 cycles, and the accumulators (2,720) only at pass start and on
+a nonzero chip, 87 of the workload code's 127.
+
+Each lane quad gets two ``acq_clock_gate`` instances beside the tile gate, on the ungated clock, so that the
+gated registers sit no deeper in the tree: ``u_accumulator_gate``, enabled by ``tile_enable & (quad_start |
+quad_nonzero)``, and ``u_drain_gate``, enabled by ``tile_enable & (quad_end | quad_draining)``.
+``quad_draining`` copies ``acq_seq``'s ``draining`` through the tile like the chip terms, so every enable
+starts at a register one cycle ahead. A gated accumulator would have added zero, and a gated drain register
+holds a value that the next load overwrites before the power unit reads it under ``corr_valid``, so the ports
+stay bit for bit release 1.5's. The drain registers differ from 1.5's between drains, so the equivalence
+check compares the 1.6 netlist with the 1.6 RTL only.
+
+No locked case starts a pass on a zero chip, so the ``pass_start`` leg is never the only reason the
+accumulator gate opens there. Assertions in ``acq_beam`` hold each leg to its gate and each new enable to
+the tile's on every bench run, an own run takes the cases rotated to a zero first chip, and an own check
+holds each gate's activity on the workload to its share of its tile gate's: 87/129 for an accumulator gate
+and (LANES + 1)/129 for a drain gate.
+
+The layout is made afresh in the frozen outline with the same scripts and the full spare grid; the abstract
+stays 1.4's. The goal is at most 63.0 mW on the workload. The window-to-accumulator path now splits its
+clock above the new gates and loses about 14 ps of common-path credit. The polarity inverters stay, since
+complement storage would remove at most about 3,200 of 12,071 and none on the near-critical groups. The run
+record "Release 1.6" gives the result.
 
 Metal-only changes
 ------------------

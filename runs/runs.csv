@@ -46,3 +46,6 @@ metal_trial_incremental,route,,,,,0,,,release 1.5 first metal stage in one incre
 metal_held_special,route,250.4,0.0,16.4,,0,,,release 1.5 stage as it stands: every unchanged net held as fixed special-net shapes and the changed nets routed on M2-M5 then spliced: 0 router violations; every component and unchanged net and all M6/M7 wiring as in 1.4; the stage's own timing (held_rdata[5] setup at SS; hold at FF of the scan hop with its inverter pair)
 record_1_5,signoff,88.0,0.0,15.1,0,0,16752,66101,release 1.5 figures recorded by a whole sign-off run with --record on the working build of the metal level (SIGNOFF PASS danube_acq_metal: 29 passed; 2567 s at -j 8); power 65.553 mW; frozen base layers clock tree ports pins pin order outline and V5-V7/M6/M7 unchanged against 1.4 with 0 cells added removed resized or moved and 40 nets rerouted; new paths setup +215.5 ps or more at SS and hold +15.9 ps or more at FF
 release_1_5,signoff,88.0,0.0,15.1,0,0,16752,66101,make signoff at the release bars from a clean clone at cb4fe8a (release 1.5) with both levels side by side at 4 jobs each: SIGNOFF PASS danube_acq (31 passed; 3022 s) and SIGNOFF PASS danube_acq_metal (30 passed; 3284 s; frozen 11 of 11; record 16 of 16; power 65.553 mW against the 70.0 mW goal); own scripts all passed on both levels with equivalence against the patched RTL (24 s) and the patched bench (12 runs); gds layers V1 M2 V2 M3 V3 M4 V4 M5 changed and none below M1; sign-off failures: none; exit 0 in 4125 s; metal final DEF byte for byte the working build's
+gated_quads_first,route,97.9,0.0,14.4,0,0,17127.7,69622,"release 1.6 RTL (accumulator and drain gates per lane quad beside the tile gate) laid out afresh with the unchanged scripts, judged at groute (setup +81.5 ps, hold +15.0 ps) then routed: own clock report 44.3 / 312.1 ps; rules report 0; abstract byte for byte 1.4's; signoff --only power,slack,electrical: 62.62 mW against the 63.0 mW goal; the release 1.6 layout"
+record_1_6,signoff,97.9,0.0,14.4,0,0,17127.7,69622,"release 1.6 figures recorded by a whole sign-off run with --record on the working build (SIGNOFF PASS danube_acq: 30 passed; 1712 s at -j 8); power 62.62 mW (1.5: 65.553); hold +14.4 ps shift and +14.6 ps func at FF; gate activity 0.67305 (accumulator) and 0.08607 (drain) of the tile gates' rate"
+release_1_6,signoff,97.9,0.0,14.4,0,0,17127.7,69622,"make signoff at the release bars from a clean clone at d5d1fa2 (release 1.6) at 4 jobs: SIGNOFF PASS danube_acq (31 passed; 2634 s; record 16 of 16; power 62.62 mW against the 63.0 mW goal); own scripts all passed with gate-activity; sign-off failures: none; exit 0 in 2912 s; final DEF byte for byte the working build's (md5 8187b3615a8d5cbdb44d526dcc7627a8); abstract and models equal the committed views"

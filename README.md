@@ -9,22 +9,20 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 ![Standard-cell density of the routed layout, macros in grey: the array at the west of its stripes, an empty strip before the west power macro](doc/density.png)
 
-**Release 1.5 is commit cb4fe8a.** It adds STATUS[5] SMP_GAP, a sticky flag for a gap in `smp_valid` while RUN
-is 1, and raises ID[15:8] to 0x02, made in metal alone on the release 1.4 routed database with 21 of its spare
-cells: the base layers, the clock tree, M6, M7, the ports, the pins and the abstract are 1.4's. The level
-`danube_acq` (release 1.4, rebuilt by the unchanged flow) and the new level `danube_acq_metal` are signed off
-side by side. `make signoff`, run from a clean checkout of commit cb4fe8a with an empty build folder, rebuilt
-the 1.4 block to GDS, made the change, built both hand-off packages and ran both sign-off commands at the
-release bars: `SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults` (3,022 s) and
-`SIGNOFF PASS danube_acq_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults` (3,284 s), with
-every script of the project's own passing on both levels (`sign-off failures: none`, 4,125 s for the whole
-`make signoff`; run record "Sign-off from a clean checkout", `runs.csv` row `release_1_5`). CI on a clean
-checkout of that commit with an empty HOME passed all 21 steps in 552 s. Later commits add the picture of
-the change (`runs/metal_change.png`, with its generator and make rule), let `make handoff` build the 1.5
-package beside 1.4's (commit 3c73e92, whose CI run passed all 21 steps in 487 s), and change this README and
-the run records, which cite these runs; none changes a source of the layout, the bench or the sign-off.
+**Release 1.6 is commit d5d1fa2.** It is the respin for the chip's next base layers: the RTL carries release
+1.5's function (STATUS[5] SMP_GAP, ID revision 0x02), each beam tile's lane quads clock their accumulators and
+drain registers through gates of their own, and the block is laid out afresh in the frozen outline with the full
+spare grid. `make signoff`, run from a clean checkout of commit d5d1fa2 with an empty build folder, built the
+block to GDS and the hand-off package and ran the sign-off command at the release bars: `SIGNOFF PASS
+danube_acq: 31 passed; not applicable: antenna, levels, faults` (2,634 s), with every script of the project's
+own passing (`sign-off failures: none`, 2,912 s for the whole `make signoff`; `runs.csv` row `release_1_6`).
+Power on the workload is 62.62 mW against the respin's goal of 63.0 mW (1.5: 65.55 mW). The abstract is byte
+for byte 1.4's. CI on a clean checkout of that commit with an empty HOME passed all 22 steps in 818 s. Later
+commits change this README, the run records and the integration notes, which
+cite this run; none changes a source of the layout, the bench or the sign-off.
 
-Release 1.4 is commit 93fa33a: the spare cells, laid out again in the frozen outline.
+Release 1.5 is commit cb4fe8a: SMP_GAP and ID revision 0x02 made in metal alone on the release 1.4 database,
+signed off at two levels. Release 1.4 is commit 93fa33a: the spare cells, laid out again in the frozen outline.
 
 ## Releases
 
@@ -38,7 +36,8 @@ checks release N's commit out into `build/releases/N` as a worktree and runs its
 | 1.2 | 4ce448e | 1.1's function in the RTL, laid out afresh in the frozen outline | `make release RELEASE=1.2 RELEASE_TARGET=signoff` |
 | 1.3 | 95106be | the memory clocks gated by access, laid out again in the frozen outline | `make release RELEASE=1.3 RELEASE_TARGET=signoff` |
 | 1.4 | 93fa33a | spare cells for metal-only changes, laid out again in the frozen outline | `make signoff` at that commit |
-| 1.5 | cb4fe8a | SMP_GAP and ID revision 0x02 in metal alone on the 1.4 database, signed off at two levels | `make signoff` at that commit (both levels), `make metal` for the change's layout |
+| 1.5 | cb4fe8a | SMP_GAP and ID revision 0x02 in metal alone on the 1.4 database, signed off at two levels | `make release RELEASE=1.5` (the change's layout, `make metal` at that commit); `make release-1.5-compare` |
+| 1.6 | d5d1fa2 | 1.5's function in the RTL, the array's accumulators and drain registers gated, laid out afresh in the frozen outline | `make signoff` at that commit |
 
 `make release RELEASE=1.3` was tried as far as synthesis: its netlist, md5 612bd3f4e38e4ca78e1df27dae54ee88
 (53,126 cells in the synthesis log, 53,116 as the sign-off counts them), is the netlist of release 1.4, whose
@@ -47,13 +46,43 @@ folder is gone, so the comparison with that run rests on its recorded cell count
 which this netlist equals. `make release RELEASE=1.2` was tried as far as synthesis: its netlist is the one of
 the 1.2 release run, md5 204347c28daff976dedb20fcd84394e1. `make release RELEASE=1.1` was tried as far as placement, which gives the
 start of the sign-off's frozen table (its netlist is the 1.0 netlist, md5 4bb3105a50a267661190a3f7c015bc24).
-The whole `signoff` target of the earlier releases was not run through it.
+The whole `signoff` target of the earlier releases was not run through it. `make release-1.5-compare` rebuilt
+release 1.5's metal stage from its commit on the working build, and its final DEF equalled the 1.5 release
+run's byte for byte (md5 260e98bb3aa0aaab8c90dae86a5cf3ff; it fails with another checksum given).
 
 ## Release notes
 
-Release 1.5 has release 1.4's flow, RTL, netlist, layout, testbench, cases, design description and pending
-list, all unchanged; the change's RTL, specification, model and bench are patches in `eco/` that `make
-metal-src` applies to a copy in `build/metal/src` (plan, section "Release 1.5"; run record "Release 1.5").
+Release 1.6 takes release 1.5's function into the sources and gates the array's idle registers (plan,
+section "Release 1.6"; run record "Release 1.6").
+
+- Sources. The locked bench and run list are 1.5's patched bench and runs (`tb/danube_acq_tb.sv`,
+  `design.json`); release 1.5's patches to the RTL, model and interface specification are applied and `eco/`
+  is gone. The level `danube_acq_metal` is retired with its configuration, limits copy, stages, bench, CI
+  steps and sign-off inputs. The spare report, the layer comparison (`make gds-layers`) and the scan and
+  floorplan checks' acceptance of a chained spare stay for a metal-only change on 1.6. The SMP_GAP planted
+  faults run as `make gap-mutant`.
+- Gating. In `acq_beam`, each lane quad has an accumulator gate, open at `pass_start` and on a nonzero chip,
+  and a drain gate, open for the load at `pass_end` and the LANES shifts after it, both beside the tile gate
+  on the ungated clock, with the tile's enable in both and `scan_en` as test enable. `acq_seq` hands its
+  `draining` term to the tiles, which copy it like the chip terms. The drain registers hold stale values
+  between drains, which the next load overwrites before the power unit reads them, so the ports are bit for
+  bit 1.5's. Assertions in `acq_beam` check on every bench run that each leg opens its gate while the tile
+  runs and that no new gate opens while the tile is shut.
+- Checks. `make sim-zero-chip` runs ten tests on the model's cases rotated so that chip 0 is zero, the only
+  runs in which the accumulator gate opens at `pass_start` alone (review row K1); its self-test fails a copy
+  without that leg. `make gate-activity` holds each new gate's rate in the sign-off's workload activity to its
+  share of its tile gate's (87/129 and 11/129, within 5%), and `make sim-gate-mask` counts every gate's edges
+  in the RTL's `mask` and `workload` runs (review row K2); both fail planted open enables.
+- Layout. The same scripts in the frozen outline with the 46 spare clusters. Power 62.62 mW (1.5: 65.55 mW):
+  the array's registers take 2.71 mW less and the tree's buffers 0.78 mW less, while the gates' logic and
+  more hold buffers add about 0.49 mW. Own clock report 44.3 / 312.1 ps. The abstract is byte for byte 1.4's;
+  the timing models moved and are renewed in `views/`.
+- Hand-off. `make handoff` builds `build/handoff/1.6/`, with the files of the 1.4 package (integration
+  notes, section "Release 1.6").
+
+Release 1.5 kept release 1.4's flow, RTL, netlist, layout, testbench, cases, design description and pending
+list unchanged; at its commit the change's RTL, specification, model and bench are patches in `eco/` that
+`make metal-src` applies to a copy in `build/metal/src` (plan, section "Release 1.5"; run record "Release 1.5").
 
 - Function. STATUS[5] SMP_GAP (W1C, reset 0) is set one clk_smp cycle after an edge that samples `smp_valid`
   at 0 while RUN is 1, RUN and not BUSY, so gaps after a single run's last sample (from the fourth edge on,
@@ -85,7 +114,7 @@ metal-src` applies to a copy in `build/metal/src` (plan, section "Release 1.5"; 
   release run, its final-netlist simulations 4,003 s of wall time against 6,093 s, so the time follows the
   machine that runs the command (run record "Sign-off from a clean checkout"). The two levels now run side by
   side, 4 jobs each: 4,125 s for the whole `make signoff`.
-- Hand-off. `make handoff` (or `make metal-handoff` alone) builds `build/handoff/1.5/`: the 1.4 package's files from the changed layout,
+- Hand-off. At its commit, `make handoff` (or `make metal-handoff` alone) builds `build/handoff/1.5/`: the 1.4 package's files from the changed layout,
   with the change's chain report and the layer comparison. The abstract is byte for byte 1.4's and the models
   moved by 0.90 ps at most (integration notes, section "Release 1.5").
 
@@ -145,27 +174,26 @@ write while BUSY is refused with WRITE_ERR, and a clk_smp reset returns F to 1. 
 at 0x007, reads 0 there and ignores writes without an error. Release 1.1 made the change as an ECO on the 1.0
 routed database (run record "Release 1.1 ECO").
 
-`make handoff` builds the package that chip integration receives, release 1.5's `build/handoff/1.5/` from
-the changed database (`make metal-handoff` builds it alone), and release 1.4's `build/handoff/1.4/`, which the
-first level signs off: the GDS, the final
-netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock arrivals at
-the port registers at SS and FF, the rules report and the spare report, in 1.5 with the chain report and the
-layer comparison, with a `MANIFEST` of each file's SHA-256 and size. The
+`make handoff` builds the package that chip integration receives, release 1.6's `build/handoff/1.6/`: the
+GDS, the final netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock
+arrivals at the port registers at SS and FF, the rules report and the spare report, with a `MANIFEST` of each
+file's SHA-256 and size. Release 1.5's package comes from its commit (`make release RELEASE=1.5
+RELEASE_TARGET=handoff`, not run this time). The
 abstract and the models are also committed under `views/`, and the sign-off holds them equal to the built
 ones.
 
 What the integrator must know first (integration notes):
 
 - Each reset pin needs a constraint at the chip that no Liberty arc can carry: `set_max_delay
-  -ignore_clock_latency` of 795.4 ps (`rst_smp_n`) and 949.7 ps (`rst_reg_n`) at SS to the pin, and
+  -ignore_clock_latency` of 796.6 ps (`rst_smp_n`) and 935.9 ps (`rst_reg_n`) at SS to the pin, and
   `set_false_path -hold`. Each reset must stay low for at least four cycles of its running clock.
 - The models' delays are nominal: derate them by 0.95 and 1.05 as any cell's, and leave their checks
   without a derate.
 - Every third M7 track, pitch 0.192 um from x = 0.032 um at the west edge, is free for the chip's routing
   over the block; M8 and M9 are free between the block's supply straps, which are its supply pins.
-- The port budgets count from the clocks' arrival at the port registers: clk_smp 265.6 ps at SS and
-  168.5 ps at FF, clk_reg 102.6 and 61.2 ps, nominal means (section "Clocks").
-- The block uses 1.56% of its 2.5% static IR budget with its top straps fed ideally.
+- The port budgets count from the clocks' arrival at the port registers: clk_smp 263.6 ps at SS and
+  168.3 ps at FF, clk_reg 102.4 and 61.2 ps, nominal means (section "Clocks").
+- The block uses 1.55% of its 2.5% static IR budget with its top straps fed ideally.
 - Timing into and out of the memories rests on their typical-only views and is an estimate.
 - The 18 scan chains invert at every flop.
 - The block holds 46 clusters of spare cells for a later metal-only change; the package's spare report gives
@@ -173,68 +201,79 @@ What the integrator must know first (integration notes):
 
 ## Targets and results
 
-"Release run" is `make signoff` at the release bars from a clean checkout of commit cb4fe8a (run record
-"Sign-off from a clean checkout"); its two levels hold release 1.4 (`danube_acq`) and release 1.5
-(`danube_acq_metal`). The `make` targets named in the last column ran on the same layouts, on the working
-build whose sign-off runs recorded the figures (`runs.csv` rows `record_1_4` and `record_1_5`; `make metal-X`
-runs target X on the 1.5 layout). The release run rebuilt the 1.5 final DEF byte for byte (md5
-260e98bb3aa0aaab8c90dae86a5cf3ff), and its 1.4 abstract and timing models equal the committed views byte for
-byte; the 1.4 DEF itself was not compared with the working build's, which is gone.
+"Release run" is `make signoff` at the release bars from a clean checkout: commit cb4fe8a for 1.5 (its level
+`danube_acq_metal`; run record "Sign-off from a clean checkout") and commit d5d1fa2 for 1.6 (run record
+"Release 1.6"). The `make` targets named in the last column ran in the 1.6 release run, or on its working
+build, whose final DEF it repeated byte for byte (md5 8187b3615a8d5cbdb44d526dcc7627a8).
 
-| target (specification) | limit | 1.4 | 1.5 | run |
+| target (specification) | limit | 1.5 | 1.6 | run |
 |---|---|---|---|---|
-| power on the sustained workload (release goal) | 70.0 mW | 65.6 mW, of which 41.6 mW in the macros and 0.12 mW in the spares | 65.6 mW (65.553), the same macros and spares | release run; `make power-table` |
-| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +88.0 ps (func), +738.9 ps (shift) | +88.0 ps (func), +738.8 ps (shift) | release run |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.1 ps (func and shift, FF) | +15.1 ps (func and shift, FF); the change's scan hop +15.9 ps | release run |
-| memory gate enables, setup at SS and hold at FF | slack >= 0 | fold +251.8 / +105.3 ps, power +412.2 / +137.0 ps | the same (no memory path touched) | `make worst-paths` |
-| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 8.6 ps (func) and 18.2 ps (shift) at SS | the same | release run |
-| clk_smp skew | 80 ps | 44.0 ps (sign-off), 49.0 ps (own clock report, SS; 31.0 ps margin) | 44.0 ps (sign-off), 49.0 ps (own clock report) | release run; `make clock-report` |
-| clk_smp insertion delay | 350 ps | 306.9 ps latest at SS (own clock report; 43.1 ps margin); 258.8 ps mean (sign-off) | 306.9 ps latest (own clock report); 258.8 ps mean (sign-off) | `make clock-report`; release run |
-| memory clock pins: edge at SS (macro limit 227 ps) | met | 23.9 to 27.0 ps | the same (no clock net touched) | `make clock-report`; release run (electrical) |
-| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | 46 clusters of 20 cells, each as the table; 32.8 um | 21 taken, 899 free; reach over clusters with a free gate or flop 32.8 um | `make spare-report`, `make metal-spare-report` |
-| SLVT share of cells | 35% | 9.76% (6,071 of 62,221) | 9.76% (no cell changed) | `make slvt-share` |
-| static IR drop per rail | 2.5% | 1.56% (VDD), 0.87% (VSS) | 1.56% (VDD) | release run |
-| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um (193 trunk nets); 0 | 0; 0 um (193 trunk nets); 0 | `make rules-report` |
-| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | 1,183 reserved tracks open, 222 pins; byte for byte the 1.3 abstract | byte for byte the 1.4 abstract | `make check-abstract` |
-| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | 0 changes on each | base layers, clock tree, ports, pins, pin order, outline and V5 to V7, M6, M7 unchanged against 1.4 | release run (frozen) |
-| macro places and orientations, rows and tracks against the plan | unchanged | held by the floorplan check | the same | `make check-floorplan`, `make check-floorplan-macro-selftest` |
-| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter) (882 and 872 figures a corner, no miss) | the same check passes; models within 0.90 ps of 1.4's | `make check-models` |
-| scan: 18 chains, lengths, spare flops on no chain | met | 18 chains of 970, 971 and 131 flops (92 spare flops counted apart) | 18 chains; chain 2 of 971 with the flag's spare flop, listed in the chain report | `make check-floorplan`, `make scan-shift` |
-| surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | 8,128 | release run (bench `+test=workload`) |
-| die area, fixed at RTL freeze | 34,711 um2 | 34,710.9 um2 (227.136 x 152.820 um) | the same | release run; `make check-floorplan` |
-| starting utilization, aspect | 48%, about 1.5:1 | 47.9%, 1.500 | the same | `make check-floorplan` |
-| cells (planned about 50,000; ceiling 100,000) | 150,000 synthesized | 53,116 synthesized (the same netlist), 62,221 placed: 61,301 and 920 spares | 53,429 synthesized from the patched RTL (the reference), 62,221 placed: no cell added | release run |
+| power on the sustained workload (release goal) | 63.0 mW (1.5: 70.0 mW) | 65.6 mW (65.553), of which 41.6 mW in the macros and 0.12 mW in the spares | 62.6 mW (62.620), the same macros and spares | release run; `make power-table` |
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +88.0 ps (func), +738.8 ps (shift) | +97.9 ps (func, in the CFAR), +731.2 ps (shift) | release run |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.1 ps (func and shift, FF) | +14.6 ps (func), +14.4 ps (shift), FF | release run |
+| gate enables, setup at SS / hold at FF | slack >= 0 | tile +386.7 / +116.7 ps; fold +251.8 / +105.3; power +412.2 / +137.0 | tile +423.7 / +106.2; accumulator +391.3 / +93.2; drain +392.8 / +101.2; fold +228.2 / +161.7; power +515.9 / +146.0 | `make worst-paths` |
+| new gates' activity against their tile gates' on the workload | share within 5% | no such gates | accumulator 0.67305 (87/129: 0.67442), drain 0.08607 (11/129: 0.08527); no quad gate edge in a shut tile (RTL `mask` run) | `make gate-activity`, `make sim-gate-mask` |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 8.6 ps (func) and 18.2 ps (shift) at SS | met; within 10.5 ps (func) and 21.5 ps (shift) at SS | release run |
+| clk_smp skew | 80 ps | 44.0 ps (sign-off), 49.0 ps (own clock report) | 40.0 ps (sign-off), 44.3 ps (own clock report, SS) | release run; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 306.9 ps latest (own clock report); 258.8 ps mean (sign-off) | 312.1 ps latest (own clock report); 262.2 ps mean (sign-off) | `make clock-report`; release run |
+| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | 21 taken, 899 free; reach over clusters with a free gate or flop 32.8 um | 46 clusters of 20 cells, none taken; 32.8 um | `make spare-report` |
+| SLVT share of cells | 35% | 9.76% | 10.09% (6,632 of 65,742) | `make slvt-share` |
+| static IR drop per rail | 2.5% | 1.56% (VDD) | 1.55% (VDD), 0.86% (VSS) | release run |
+| rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um; 0 | 0; 0 um; 0 | `make rules-report` |
+| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | byte for byte the 1.4 abstract | byte for byte the 1.4 abstract; 222 pins | `make check-abstract`; release run (rebuilt) |
+| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | base layers and M6/M7 unchanged against 1.4 | 0 changes on each | release run (frozen) |
+| timing models against the routed block, SS and FF | met | the same check passes | every figure within 1 ps (looser) or 2 ps (stricter), 872 figures a corner, no miss | `make check-models` |
+| scan: 18 chains, lengths, spare flops on no chain | met | chain 2 of 971 with the flag's spare flop | 17 clk_smp chains of 972 or 973 flops and 131 on clk_reg; 92 spare flops on no chain | `make check-floorplan`, `make scan-shift` |
+| surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | 8,128 | release run |
+| die area, fixed at RTL freeze; starting utilization, aspect | 34,711 um2; 48%, about 1.5:1 | 34,710.9 um2; 47.9%, 1.500 | the same | release run; `make check-floorplan` |
+| cells (planned about 50,000) | 150,000 synthesized | 53,429 synthesized (patched RTL), 62,221 placed | 54,154 synthesized, 65,742 placed | release run |
 | DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | release run |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 | the same, on the patched copy | release run |
-| floor compare made > in every beam, and in each beam alone | fails a run | fails `floor_tied`; each beam alone fails a floor run | the same (1.4 level) | `make floor-mutant`, `make floor-beam-mutant` |
-| CFAR_FLOOR write cut off by a clk_reg reset | whole or not at all | whole 131, not at all 30 of 161 offsets; a half write fails the bench (RTL unchanged) | the same (1.4 level) | `make regport-cut`, `make regport-cut-mutant` |
-| equivalence of the netlist with the RTL | proved | in one job, spares in (placed netlist, 32 to 50 s) | the changed netlist with the patched RTL (24 s in the release run, 33 s on the working build) | `make equiv`, `make metal-equiv` |
-| CI on a clean checkout | 20 min | 635 s | 552 s (21 steps; 487 s at 3c73e92, 768 s in a trial at 3bf7c62) | CI trials at 93fa33a, cb4fe8a and 3c73e92 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100% lines and branches; 28 of 30 and 20 of 20 (survivors: `u_dft0.product_valid`, one accumulator gate's latch input stuck at 1, which `make sim-gate-mask-selftest` catches) | release run |
+| planted faults of the project's own: floor compare, register-port cut, SMP_GAP, the gates' enables | fail a run | floor and regport-cut on the 1.4 level; SMP_GAP in the metal bench self-test | all fail their runs | CI |
+| equivalence of the netlist with the RTL | proved | the changed netlist with the patched RTL (24 s) | placed netlist in one job (19 s); the sign-off's equiv and rtl checks | `make equiv`; release run |
+| CI on a clean checkout | 20 min | 552 s (21 steps) | 818 s (22 steps, commit d5d1fa2; 787 s at 571a76e) | CI trials |
 
 Power by kind, from the sign-off's own figures (`make power-table` reads the same run's instances and equals
 each figure to 0.0001 mW):
 
-| kind | 1.3 (mW) | 1.4 (mW) |
+| kind | 1.5 (mW) | 1.6 (mW) |
 |---|---|---|
-| clock (gates and tree buffers) | 4.33 | 4.54 |
-| sequential | 12.98 | 13.12 |
-| combinational | 6.22 | 6.31 |
-| macros: Liberty (nearly all clock-pin energy) | 11.59 | 11.58 |
+| clock (gates and tree buffers) | 4.54 | 3.82 |
+| sequential | 13.12 | 10.41 |
+| combinational | 6.31 | 6.80 |
+| macros: Liberty (nearly all clock-pin energy) | 11.58 | 11.59 |
 | macros: the specification's IR figure, 2.5 and 5 mW a macro | 30.00 | 30.00 |
-| total | 65.11 | 65.55 |
-
-The spare cells take 0.116 mW, nearly all of it their flops' clock pins; the rest of the 0.44 mW added is the
-new layout's tree and repair.
+| total | 65.55 | 62.62 |
 
 The run is repeatable, since every stage pins its thread count: the working build's flow, run twice, gave the
 same final DEF byte for byte. Timing through the SRAM macros rests on their typical-only Liberty views with a
 10% derate, so those figures, and the power of the macros, are estimates. The memories have no layout in the
 kit and are black boxes in the GDS. The block is one flat level, so flat timing across a hierarchy does not
-apply. What bounds each margin is in the run record "Release 1.4".
+apply. What bounds each margin is in the run records "Release 1.4" and "Release 1.6".
 
 ## Open items and known weaknesses
 
-Release 1.5:
+Release 1.6:
+
+- The new gates' masked-tile rule is judged in RTL simulation only (`make sim-gate-mask`): the sign-off's
+  workload masks no tile, and its gate-level activity opens every gate in reset.
+- The zero-chip runs take the first zero chip's rotation and ten tests; a case whose chip 126 is zero and the
+  floor, `reset_reg`, `drop` and SMP_GAP tests on the rotated code are not run.
+- A copy whose accumulator enable lacks the tile's enable passes the share check and the `mask` run; only the
+  assertion that each new enable implies the tile's, in the locked `busy` and `drop` runs, stops it.
+- Synthesis maps about 180 of the accumulators' full adders as XOR and MAJ cells, part of 936 more cells in
+  `u_beam`; the reason was not traced. Repair adds 2,687 more hold and repair buffers than in 1.5 (0.21 mW),
+  since the window-to-accumulator paths now cross between gate branches.
+- The plan's accumulator share of about 88/129 is one cycle high for the workload, whose chip 0 is nonzero;
+  the check takes 87/129 from the code.
+- The polarity inverters stay: at most about 3,200 of 12,071 could go by complement storage (review rows J1
+  to J3), and none lies on the two near-critical groups.
+- The SMP_GAP bench's self-test against the 1.4 RTL was retired with the metal level; its planted faults run
+  as `make gap-mutant`.
+- No test patterns are generated for the new gates and their enables.
+- The release run's memory use was not logged.
+
+Release 1.5 (at its commit; the metal level is retired):
 
 - Review row G3 asked for bit 8's address-0 leg to be cut rather than a gate added in series. The leg's net
   and bit 9's term net carry M6/M7 wiring, so both ID joins are two x1 gates at the load gates' outputs
@@ -306,8 +345,9 @@ Carried from releases 1.0 to 1.2:
   only the layout tool has read them.
 - The clock arrivals in the hand-off package come from the layout tool's extraction and read up to 1.3 ps
   from the sign-off's mean at the port registers (clk_reg at SS).
-- One mutant survives: `u_dft0.product_valid` inverted. It only delays a word that feeds delay 508, which is
-  discarded at LANES = 10, so no test at the ports can show it.
+- Two mutants survive the sign-off's draw: `u_dft0.product_valid` inverted, which only delays a word that feeds
+  delay 508, discarded at LANES = 10, so no test at the ports can show it; and, from 1.6, one accumulator
+  gate's latch input stuck at 1, which no port shows and `make sim-gate-mask-selftest` catches.
 - Random starts run on the netlists in the sign-off; the RTL runs from all-ones and all-zeros starts only.
 - Paths through the memories rest on typical-only views.
 - The placer leaves a strip of about 36 x 148 um empty between the array and the west power macro (the
@@ -331,10 +371,9 @@ Carried from releases 1.0 to 1.2:
 | `model/` | the bit-exact reference model, its schedule check and the case generator |
 | `tb/`, `tests/` | the self-checking testbench and its notes; the cases it reads; the project's own small benches and the bench's own checks (`tests/bench.mk`) |
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
-| `flow/` | the layout scripts, in OpenROAD commands, the spare-cell stage, the frozen pins, the ECO stage, the metal-only change's stage and the generator of the product rules |
-| `checks/` | the project's own checks: floorplan and scan targets, rules report, clock and cell-mix figures, the power table, the spare report, the hand-off abstract and timing models |
-| `signoff/` | the sign-off configuration of each level and the locked limits |
-| `eco/` | release 1.5's patches to the RTL, specification, model and bench, and the metal level's design description |
+| `flow/` | the layout scripts, in OpenROAD commands, the spare-cell stage, the frozen pins, the ECO stage and the generator of the product rules (release 1.5's metal-only stage lives at its commit) |
+| `checks/` | the project's own checks: floorplan and scan targets, rules report, clock and cell-mix figures, the power table, the spare report, the layer comparison, the lane quad gates' activity, the hand-off abstract and timing models |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `views/` | the committed hand-off abstract and timing models (generated by `make handoff`, copied by `make views`) |
 | `runs/` | the table of runs (its columns in `runs/README.rst`) and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -346,19 +385,23 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, the spare report on it, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, and the bench's own checks |
+| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, the spare report on it, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, the zero-chip runs, the lane quad gates' edge counts, and the bench's own checks with their planted faults |
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
 | `make eco` | the scripted repair stage on the routed database; on the 1.4 database it found nothing to repair (flow timing +84.1 ps setup, +15.9 ps hold), so the sign-off reads the final database |
 | `make floor-mutant`, `make floor-beam-mutant`, `make bench-model` | the floor compare made > in every beam and in each beam alone must fail a bench run; the model, the cases and their second generation agree |
-| `make handoff` | the hand-off packages in `build/handoff/1.5/` (the changed database; `make metal-handoff` alone) and `build/handoff/1.4/`, each with its manifest and the abstract's check |
+| `make handoff` | the hand-off package in `build/handoff/1.6/` with its manifest and the abstract's check |
 | `make check-models` | the hand-off timing models against the routed block's own timing at SS and FF |
-| `make worst-paths` | the worst path of each group, the memory gates' enables among them, timed with a sign-off run's extraction and constraints |
+| `make worst-paths` | the worst path of each group, the enables of the memory, tile, accumulator and drain gates among them, timed with a sign-off run's extraction and constraints |
 | `make power-table` | the sign-off run's power by unit and kind, held to its own figures (`POWER_BASELINE=DIR` prints another run beside it) |
 | `make spare-report`, `make spare-report-placed`, `make spare-report-selftest` | the spare clusters of the routed or placed layout against their table, grid, ties, clocks, port bands and 35 um reach; the self-test leaves one cluster out |
 | `make clock-report` | the clk_smp skew and insertion delay at SS on extracted wires, with each memory pin's arrival and edge |
 | `make regport-cut`, `make regport-cut-mutant` | the stand-in bench of CFAR_FLOOR writes cut off by a clk_reg reset, and its mutant that must fail it |
 | `make picture` | the layout and density pictures in `doc/` |
-| `make release RELEASE=N` | release N rebuilt from its commit in `build/releases/N` (`RELEASE_TARGET`, default `synth`) |
+| `make release RELEASE=N` | release N rebuilt from its commit in `build/releases/N` (`RELEASE_TARGET`, default `synth`, for 1.5 `metal`) |
+| `make release-1.5-compare` | release 1.5's metal stage rebuilt from its commit and its final DEF held to the 1.5 release run's checksum |
+| `make sim-zero-chip`, `make sim-zero-chip-selftest` | ten bench tests on the model's cases rotated so that chip 0 is zero; the self-test fails an accumulator enable without its `pass_start` leg |
+| `make gate-activity`, `make sim-gate-mask` (and their `-selftest`) | each lane quad gate's activity against its tile gate's, on a sign-off run's workload and in the RTL's `mask` and `workload` runs |
+| `make gap-mutant` | two planted faults of the SMP_GAP register must fail their bench runs |
 | `make frozen-pins` | the pins of release 1.1's placed layout written to `flow/frozen_pins.tcl` |
 | `make signoff` | the flow to GDS, the package, release 1.1's placed layout for the frozen table, the whole sign-off at the release bars and the project's own checks; passes only on `SIGNOFF PASS` |
 
