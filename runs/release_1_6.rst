@@ -9,6 +9,23 @@ signoff`` at the release bars from a clean checkout of commit d5d1fa2 (``runs.cs
 which gave the same final DEF as the working build (md5 8187b3615a8d5cbdb44d526dcc7627a8). Release 1.5's
 figures come from its release run's level ``danube_acq_metal``.
 
+Excerpt of the release run's log (``build/checks/signoff.log`` and the closing lines of ``make signoff``)::
+
+    PASS  power        4 of 4 items passed, 1268 s
+    PASS  gatesim      24 of 24 items passed, 2450 s
+    PASS  drc          3 of 3 items passed, 2459 s
+    PASS  mutants      2 of 2 items passed, 2625 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults
+    gate activity: PASS 48 lane quad gates within 5% of their share in 8 running tiles; the run masks no tile, so the masked-tile rule judged nothing
+    sign-off failures: none
+    make signoff exit 0 in 2912 s
+
+The run built the hand-off package ``build/handoff/1.6/`` (the GDS, netlist, SPEF, abstract, SS and FF models,
+both modes' SDC, the clock arrivals, the rules and spare reports and a ``MANIFEST``); its abstract and models
+equal the committed ``views/`` byte for byte.
+
 The gates
 ---------
 
