@@ -75,8 +75,8 @@ module acq_input (
   // ROUND AND SATURATE
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
-      trimmed[8 * a +: 4]     <= round_saturate(product_ii[a] - product_qq[a]);
-      trimmed[8 * a + 4 +: 4] <= round_saturate(product_iq[a] + product_qi[a]);
+      trimmed[8 * a +: 4]     <= round_saturate(13'(product_ii[a]) - 13'(product_qq[a]));
+      trimmed[8 * a + 4 +: 4] <= round_saturate(13'(product_iq[a]) + 13'(product_qi[a]));
     end
   end
 
@@ -93,10 +93,11 @@ module acq_input (
     end
   end
 
-  // Trimmed value is floor((v + 32) / 64) limited to -8..7.
-  function automatic logic [3:0] round_saturate(input logic signed [11:0] value);
+  // Trimmed value is floor((v + 32) / 64) limited to -8..7. Each product lies in -1016 to 1024, so a sum or
+  // difference of two lies in -2040 to 2048 and needs 13 bits.
+  function automatic logic [3:0] round_saturate(input logic signed [12:0] value);
     logic signed [12:0] scaled;
-    scaled = (13'(value) + 13'sd32) >>> 6;
+    scaled = (value + 13'sd32) >>> 6;
     if (scaled > 13'sd7) begin
       return 4'd7;
     end else if (scaled < -13'sd8) begin

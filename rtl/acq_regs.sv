@@ -63,6 +63,7 @@ module acq_regs #(
 
   state_t      state;
   logic        request_level;
+  logic        answered;
   logic        access_we;
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
@@ -73,6 +74,7 @@ module acq_regs #(
   logic        config_allowed;
   logic        run_refused;
   logic        ctrl_performed;
+  logic        ctrl_performed_last;
   logic        surface_access;
   logic        surface_in_range;
   logic [31:0] read_value;
@@ -114,6 +116,14 @@ module acq_regs #(
   assign surface_access = access_addr[11];
   assign surface_in_range = access_addr[10:2] < 9'd508;
 
+  // A request stays answered from its acknowledge until its level falls, through a clk_smp reset too. The port
+  // may take the read data at any time in that span, so an answered request is acknowledged again after a reset
+  // with the data it had, and is not executed again. The level is 0 once the clk_reg reset has acted, which
+  // defines this register from the first reset of both domains on.
+  always_ff @(posedge clk) begin
+    answered <= request_level && (answered || xack);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -123,7 +133,10 @@ module acq_regs #(
       surface_request <= 1'b0;
       case (state)
         IDLE: begin
-          if (request_level) begin
+          if (request_level && answered) begin
+            state <= ACK;
+            xack <= 1'b1;
+          end else if (request_level) begin
             state <= EXEC;
           end
         end
@@ -207,18 +220,21 @@ module acq_regs #(
   assign ctrl_performed = write_ctrl && !run_refused;
 
   // CONTROL
-  // A host write wins over the clear that SINGLE makes in the same cycle, and is then no abort.
+  // A host write wins over the clear that SINGLE makes in the same cycle, and is then no abort. The sequencer
+  // takes SINGLE one edge ahead of the clear, so a write performed at that edge also keeps its value.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_run <= 1'b0;
       cfg_single <= 1'b0;
       cmd_abort <= 1'b0;
+      ctrl_performed_last <= 1'b0;
     end else begin
       cmd_abort <= ctrl_performed && !access_wdata[0] && cfg_run && !seq_single_stop;
+      ctrl_performed_last <= ctrl_performed;
       if (ctrl_performed) begin
         cfg_run <= access_wdata[0];
         cfg_single <= access_wdata[1];
-      end else if (seq_single_stop) begin
+      end else if (seq_single_stop && !ctrl_performed_last) begin
         cfg_run <= 1'b0;
       end
     end
