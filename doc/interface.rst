@@ -176,11 +176,12 @@ edge where ``rpt_valid`` is 0 or ``rpt_ready`` is 1. Once ``rpt_valid`` is 1 it 
 stays unchanged, until the report is transferred. Only a clk_smp reset withdraws a shown report.
 ``rpt_ready`` may take any value in any cycle, including one derived from ``rpt_valid``.
 
-When a run's CFAR ends, the run sends its candidates strongest first, rank 0 upward, with the last flag on
-the final one. A run without a candidate sends one report with the none flag. Runs follow in order. Reports wait in
-an 8-entry buffer behind the output stage. If a report of an earlier run is still in the buffer or the output
-stage when a CFAR ends, that run's reports are all dropped, DROP_COUNT steps and RPT_DROP is set. The run
-number in each report shows the host which runs were dropped.
+A run's CFAR ends within 8,128 clk_smp cycles of the edge that takes its last sample. When a run's CFAR ends,
+the run sends its candidates strongest first, rank 0 upward, with the last flag on the final one. A run without
+a candidate sends one report with the none flag. Runs follow in order. Reports wait in an 8-entry buffer behind
+the output stage. If a report of an earlier run is still in the buffer or the output stage when a CFAR ends,
+that run's reports are all dropped, DROP_COUNT steps and RPT_DROP is set. The run number in each report shows
+the host which runs were dropped.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +238,9 @@ The port takes one request at a time.
 ``reg_ack`` comes within 24 clk_reg cycles, counted from the latest of the rise of ``reg_req``, the rise of
 ``rst_reg_n`` and the rise of ``rst_smp_n``, provided clk_smp runs and ``rst_smp_n`` is high. This holds for
 a request raised in the first cycle after either reset ends. No read has a side effect.
+
+clk_reg may stop between requests, and clk_smp while BUSY = 0. A request waits for clk_smp and is acknowledged
+within 24 clk_reg cycles of its restart.
 
 
 Registers
@@ -438,7 +442,8 @@ Where requests meet
    * - surface read during the CFAR, or after BUSY falls at the end of a SINGLE run
      - the run's complete surface (no writes take place)
    * - surface read after an abort or a clk_smp reset, or before the first run
-     - the memory's current contents, partial or stale, unknown after power-up. SURFACE_VALID is 0.
+     - the memory's current contents, partial or stale, unknown after power-up. SURFACE_VALID is 0, except as
+       the row on RUN = 0 at a CFAR end says.
    * - the block sets a STATUS bit in the cycle in which a host write clears it
      - the bit stays set
    * - a CFAR ends at the edge at which an earlier run's last report is transferred
@@ -447,6 +452,9 @@ Where requests meet
      - the written value stands. A RUN = 0 write there is not an abort.
    * - RUN = 0 written as a CFAR ends
      - the order is free. Either the reports are staged (or dropped) and RUN_COUNT steps, or neither happens.
+       When the run completes, SURFACE_VALID may stay 1, and the surface is then that run's complete one.
+   * - RUN = 1 written between a count-0 sample and the second clk_smp edge after the count-1 sample
+     - the order is free. The run starts at that count-0 sample or at the next one.
    * - RUN = 0 written as the last group of a SINGLE run is folded
      - the order is free. Either the run is aborted without reports, or it completes with them.
    * - register request during a clk_smp reset
@@ -455,8 +463,9 @@ Where requests meet
      - acknowledged exactly once. A write is performed before the reset, after it, or both. A read returns a
        value from before or after the reset.
    * - register request in flight when clk_reg is reset
-     - performed whole or not at all, and not acknowledged. If ``reg_req`` is still high when the reset ends,
-       the port takes it as a new request, performs it (again) and acknowledges it.
+     - performed whole or not at all, and not acknowledged from the fourth clk_reg edge after the pin falls. If
+       ``reg_req`` is still high when the reset ends, the port takes it as a new request, performs it (again)
+       and acknowledges it.
    * - reports shown or staged when clk_smp is reset
      - lost. ``rpt_valid`` falls without a transfer.
 
@@ -495,7 +504,8 @@ edge after the pin rises.
    * - register port
      - no request is acknowledged from the fourth clk_reg edge after the pin falls. An acknowledge already
        under way may come before that. A waiting request is performed after the reset ends.
-     - ``reg_ack`` and ``reg_rdata`` are 0 and no request is taken
+     - ``reg_ack`` and ``reg_rdata`` are 0 from the fourth clk_reg edge after the pin falls, and no request is
+       taken. An acknowledge already under way may come before that.
    * - memories
      - keep their contents
      - not affected
