@@ -714,11 +714,11 @@ INPUTS_cts := $(BUILD)/place.def $(RULES) flow/setup.tcl flow/clock_nets.tcl flo
 	flow/stage_cts_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_cts := $(LAYOUT_CTS_OPTIONS)
 INPUTS_groute := $(BUILD)/cts.def $(RULES) flow/setup.tcl flow/clock_nets.tcl flow/groute.tcl flow/stage_groute.tcl \
-	tools/trunk_layers.tcl \
+	flow/scan_enable.tcl tools/trunk_layers.tcl \
 	$(FUNC_SDC)
 SETTINGS_groute := $(LAYOUT_REPAIR_DESIGN_OPTIONS)
 INPUTS_route := $(BUILD)/groute.def $(RULES) flow/setup.tcl flow/clock_nets.tcl flow/route.tcl flow/stage_route.tcl \
-	tools/trunk_layers.tcl \
+	flow/scan_enable.tcl tools/trunk_layers.tcl \
 	flow/report_route_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
 SETTINGS_route := $(ROUTE_THREADS) $(LAYOUT_REPAIR_DESIGN_OPTIONS)
 INPUTS_handoff := $(BUILD)/final.def $(BUILD)/final.gds $(RULES) flow/setup.tcl flow/handoff_abstract.tcl \

@@ -8,14 +8,17 @@ set_thread_count $::env(FLOW_THREADS)
 
 # ROUTED REPAIR
 # Extraction took about 10 ps of hold from the global route's estimate at the register port's inputs,
-# so slew, setup and hold are repaired again on extracted wires with the margins of global routing.
-# The changed cells are legalized, their nets routed again, and the route finished.
+# so slew, setup and hold are repaired again on extracted wires with the margins of global routing, and
+# scan_en's tree sized again behind the repair. The changed cells are legalized, their nets routed again,
+# and the route finished.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_repair.spef
 read_spef $build_dir/route_repair.spef
 repair_design -slew_margin 10 {*}$::env(FLOW_REPAIR_DESIGN_OPTIONS)
 repair_timing -setup -setup_margin 70
 repair_timing -hold -hold_margin 15
+lassign [size_scan_enable_tree] resized tree_cells
+puts "route: $resized of $tree_cells cells of scan_en's tree resized after the repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $build_dir/rules.tcl
 source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
