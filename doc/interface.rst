@@ -421,7 +421,10 @@ abandons a running CFAR without reports or a RUN_COUNT step, and clears SURFACE_
      - as above. The new run's reports are dropped if the earlier ones are still staged when its CFAR ends.
 
 In every row SINGLE takes the written value, and a RUN = 1 write while SMP_RESET = 1 is refused as above.
-SINGLE acts on the run whose last group is folded next.
+SINGLE acts on the run whose last group is folded next. The block takes SINGLE at the third rising clk_smp
+edge after the edge that takes a run's last sample. A CTRL write performed before that edge acts on that run.
+One performed at that edge or later keeps its written value, and with RUN = 1 the next run starts at the first
+count 0 after every unit is idle.
 
 
 Where requests meet
@@ -448,8 +451,9 @@ Where requests meet
      - the bit stays set
    * - a CFAR ends at the edge at which an earlier run's last report is transferred
      - the report still counts as staged, so the new run's reports are dropped
-   * - the block clears RUN after SINGLE in the cycle in which a CTRL write is performed
-     - the written value stands. A RUN = 0 write there is not an abort.
+   * - a CTRL write performed at the edge at which the block takes SINGLE, or at the next one, at which it
+       clears RUN
+     - the written value stands. A RUN = 0 write at the clear is not an abort.
    * - RUN = 0 written as a CFAR ends
      - the order is free. Either the reports are staged (or dropped) and RUN_COUNT steps, or neither happens.
        When the run completes, SURFACE_VALID may stay 1, and the surface is then that run's complete one.

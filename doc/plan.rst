@@ -433,7 +433,12 @@ Clocks, resets and test
 The crossings are the request and acknowledge levels of the register port through ``acq_sync``, the
 address, write data and read data holding registers that they qualify, and the two reset pins. A bound of
 1.0 ns, just under one clk_smp period, keeps the held data settled before the synchronized level that
-qualifies it is used on either side. In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1. Port budgets
+qualifies it is used on either side. The register file loads the read data (``held_rdata``) when it executes a
+request, before it raises the acknowledge, and loads them again only for the next request. A request counts as
+answered from its acknowledge until its level falls (``answered``, which follows the request level and has no
+reset). A clk_smp reset clears the acknowledge, so a request that is still up after the reset is acknowledged
+again with the data already held, and is not executed a second time. The read data therefore never change
+while the port may capture them. In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1. Port budgets
 count from the mean clock arrival at the port registers, which are LVT or SLVT flops placed against their
 pins and clocked within the clock check's window of that mean (5% of the period or 30 ps).
 

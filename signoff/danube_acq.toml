@@ -70,7 +70,7 @@ reason = "request and acknowledge levels of the four-phase register-port handsha
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.held_*", "u_regs.held_*"]
-reason = "address, write data and read data are held steady from before the request or acknowledge level rises until after it is seen to fall"
+reason = "address and write data are held steady from before the request level rises until after the acknowledge level is seen to fall; read data are loaded before the acknowledge level rises and only again for the next request, and a request answered before a clk_smp reset is acknowledged again after it without a new load"
 
 # FROZEN OUTLINE
 # The block's abstract sits in the chip floorplan, so a new layout keeps the ports, pin shapes, pin order, die
