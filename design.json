@@ -34,12 +34,12 @@
     "plusargs": [
       "+test=workload",
       "+test=basic,floor_none",
-      "+test=ready,floor_between,gap_single",
+      "+test=ready,floor_between,gap_single,single_stop_write",
       "+test=plateau,floor_plateau",
-      "+test=equal_beams,floor_unity",
+      "+test=equal_beams,floor_unity,trim_extreme",
       "+test=mask",
       "+test=wrap,floor_beams",
-      "+test=reset_smp,floor_register,gap_reset_smp",
+      "+test=reset_smp,floor_register,gap_reset_smp,reset_read",
       "+test=reset_reg,gap_reset_reg",
       "+test=busy",
       "+test=drop,gap_held,gap_edges",

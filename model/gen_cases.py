@@ -37,6 +37,9 @@ class Case:
     zero_field: int = 0b00
     seed: int = 0
     noise: float = NOISE_SIGMA
+    code: tuple = None  # a code of the case's own in place of the common one
+    trims: tuple = None  # trims of the case's own in place of the channel correction
+    samples: object = None  # a function that gives the case's samples in place of the paths
 
 
 CASES = [
@@ -80,6 +83,13 @@ CASES = [
           Path(5, 580, 0.61, -1.55), Path(1, 204, 0.94, 2.58), Path(4.5, 134, 0.57, 1.14), Path(4.5, 980, 0.61, 0.31),
           Path(2, 4, 1.29, -1.18), Path(2.5, 252, 0.76, 0.12)],
          groups=2, nci_shift=0, cfar_scale=8, seed=19, noise=0.0),
+    Case("trim_extreme", "Antenna 0 alone at -8 - 8j, in both samples of chip position 100 of every symbol, with "
+         "every other sample 0. Unlike the other cases, TRIM0 is 0x8080 (gain -2 - 2j) and the code is chip 0 = +1 "
+         "alone. The trim's exact Q is 2048, which saturates to +7, so the trimmed sample is 0 + 7j and delay 100 "
+         "reads 56 (0x00380038) in every beam.",
+         [], groups=0, nci_shift=0, cfar_scale=16, antennas=1, noise=0.0,
+         code=(1,) + (0,) * (model.CODE_LENGTH - 1), trims=((-128, -128),) + ((0, 0),) * 3,
+         samples=lambda: extreme_samples()),
 ]
 
 
@@ -157,7 +167,19 @@ def quantize(value):
     return model.saturate(math.floor(value + 0.5), -8, 7)
 
 
+# Antenna 0 at the most negative sample in both samples of one chip position of every symbol
+EXTREME_POSITION = 100
+EXTREME_SAMPLE = (-8, -8)
+
+
+def extreme_samples():
+    sample = model.pack_sample([EXTREME_SAMPLE] + [(0, 0)] * (model.ANTENNAS - 1))
+    return [sample if (n // 2) % model.POSITIONS == EXTREME_POSITION else 0 for n in range(model.GROUP_SAMPLES)]
+
+
 def make_samples(case, code):
+    if case.samples is not None:
+        return case.samples()
     generator = random.Random(case.seed)
     samples = []
     for n in range(model.GROUP_SAMPLES):
@@ -335,16 +357,29 @@ def check_floor(case, result, floor, candidates):
         expect(0 < len(candidates) < len(result.candidates), f"{name}: does not fall between reports")
 
 
+def check_trim_extreme(case, result):
+    gain_i, gain_q = case.trims[0]
+    sample_i, sample_q = EXTREME_SAMPLE
+    expect(sample_i * gain_q + sample_q * gain_i == 2048, "exact Q of the trim is not 2048")
+    expect(model.trim(sample_i, sample_q, gain_i, gain_q) == (0, 7), "trimmed sample is not 0 + 7j")
+    expect(result.folded[EXTREME_POSITION][0] == (0, 112), "folded sum of antenna 0 is not 0 + 112j")
+    words = result.surface[4 * EXTREME_POSITION:4 * EXTREME_POSITION + 4]
+    expect(words == [0x00380038] * 4, "surface words at delay 100 are not 0x00380038")
+    expect(sum(1 for word in result.surface if word) == 4, "surface not zero outside delay 100")
+    expect([(c.beam, c.delay) for c in result.candidates] == [(0, EXTREME_POSITION)], "candidate not at beam 0, delay 100")
+
+
 CHECKS = dict(basic=check_basic, multipath=check_multipath, plateau=check_plateau, equal_beams=check_equal_beams,
               mask_one=check_mask_one, mask_all=check_mask_all, wrap=check_wrap, crowded=check_crowded,
-              ties=check_ties)
+              ties=check_ties, trim_extreme=check_trim_extreme)
 
 
 # BUILD
 
 def make_config(case, code, groups):
+    trims = case.trims if case.trims is not None else make_trims(case.antennas)
     return model.Config(groups=groups, nci_shift=case.nci_shift, cfar_scale=case.cfar_scale,
-                        beam_mask=case.beam_mask, trims=make_trims(case.antennas), code=code)
+                        beam_mask=case.beam_mask, trims=trims, code=code)
 
 
 def smallest_saturating_groups(samples, case, code):
@@ -358,6 +393,8 @@ def smallest_saturating_groups(samples, case, code):
 
 
 def build(case, code, floor_list):
+    if case.code is not None:
+        code = case.code
     samples = make_samples(case, code)
     groups = smallest_saturating_groups(samples, case, code) if case.groups < 0 else case.groups
     config = make_config(case, code, groups)
@@ -410,8 +447,9 @@ if one does not.
 Each case directory holds the samples of one group (``samples.hex``), the
 register writes that configure the run (``regs.hex``), the reports of one run
 (``expect_reports.hex``) and the surface window after that run
-(``expect_surface.hex``). Every case uses the same ternary code. Trims correct a
-small gain and phase error on each antenna.
+(``expect_surface.hex``). Every case but ``trim_extreme`` uses the same ternary
+code, and its trims correct a small gain and phase error on each antenna.
+``trim_extreme`` has a code and trims of its own.
 
 """
 
@@ -466,17 +504,20 @@ def main():
     code = make_code()
     rotation = None
     floor_list = FLOORS
+    cases = CASES
     if arguments.first_chip_zero:
         code, rotation = first_chip_zero(code)
         floor_list = []
+        # A case with a code of its own is not rotated, so it is left out.
+        cases = [case for case in CASES if case.code is None]
     built = []
-    for case in CASES:
+    for case in cases:
         try:
             built.append((case, *build(case, code, floor_list)))
         except IntentError as error:
             print(f"{case.name}: FAILED: {error}")
-    if len(built) != len(CASES):
-        print(f"{len(CASES) - len(built)} case(s) failed their checks, nothing written")
+    if len(built) != len(cases):
+        print(f"{len(cases) - len(built)} case(s) failed their checks, nothing written")
         return 1
     # A compare made P > F in one beam alone must change some floor's reports.
     tied = {c.beam for case, *_, floors in built for value, candidates in floors.items() for c in candidates
@@ -496,7 +537,7 @@ def main():
         for value, candidates in floors.items():
             print(f"{case.name}: CFAR_FLOOR {value}, reports {', '.join(f'{c.beam}/{c.delay}' for c in candidates) or 'none'}")
             floor_rows.append((case.name, str(value), ", ".join(f"{c.beam}/{c.delay}" for c in candidates) or "none"))
-    (arguments.output / "README.rst").write_text(readme(CASES, rows, floor_rows, rotation))
+    (arguments.output / "README.rst").write_text(readme(cases, rows, floor_rows, rotation))
     return 0
 
 

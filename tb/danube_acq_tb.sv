@@ -17,6 +17,7 @@ module danube_acq_tb;
   localparam real REG_PERIOD_NS = 8.0128;
   localparam int COUNT_MODULO = 1016;
   localparam int SINGLE_STOP_EDGES = 4;
+  localparam int SINGLE_TAKE_EDGES = 3;
   localparam real PHASE_GUARD_NS = 0.03;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -976,6 +977,15 @@ module danube_acq_tb;
     expect_register(ADDR_RUN_COUNT, 32'd2, "RUN_COUNT after the mask runs");
   endtask
 
+  // TRIM AT FULL SCALE
+  // Delay 100 of the case reads 0x00380038 in every beam, and its neighbours read 0.
+  task automatic test_trim_extreme();
+    bench_start(200000);
+    single_run("trim_extreme", 1'b0, 1);
+    for (int index = 4 * 99; index < 4 * 102; index++)
+      expect_register(ADDR_SURFACE + 12'(index), surface_expect[index], "surface near delay 100 after case trim_extreme");
+  endtask
+
   // RESET OF CLK_SMP
   bit issued = 1'b0;
 
@@ -1146,6 +1156,70 @@ module danube_acq_tb;
     if (runs_done != 0) fail("reports from a run that should not have started");
     single_run("basic", 1'b0, 1);
     expect_register(ADDR_RUN_COUNT, 32'd1, "RUN_COUNT after the run that followed the resets");
+  endtask
+
+  // READ ACROSS A CLK_SMP RESET
+  // A read of GROUPS = 0x1F with a clk_smp reset swept over its execution and its acknowledge, in start from the
+  // clk_reg edge that raises the request and in length. A read that returns the reset value was executed after
+  // the reset, from the third clk_smp edge after rst_smp_n rises. Its acknowledge must then cross the
+  // synchronizer, so it cannot be raised before the third clk_reg edge after that rise.
+  task automatic test_reset_read();
+    real lengths [0:7] = '{4.2, 5.3, 7.1, 9.4, 12.2, 15.3, 18.9, 23.8};
+    logic [31:0] value;
+    bit completed;
+    realtime rise;
+    realtime acked;
+    realtime third;
+    int edge_count;
+    int kept = 0;
+    int cleared = 0;
+    int earliest = 1000;
+    bench_start(200000);
+    stream_hold = 1'b1;
+    for (int start = 0; start < 27; start++) begin
+      foreach (lengths[length]) begin
+        config_write(ADDR_GROUPS, 32'h1F);
+        do @(posedge clk_reg); while (!phase_clear());
+        fork
+          begin
+            reg_access(1'b0, ADDR_GROUPS, '0, value, completed, 1'b1);
+            acked = $realtime;
+          end
+          begin
+            #(5.0 + 0.61 * start);
+            rst_smp_n <= 1'b0;
+            #(lengths[length]);
+            rst_smp_n <= 1'b1;
+            rise = $realtime;
+            repeat (3) @(posedge clk_reg);
+            third = $realtime;
+          end
+        join
+        sample_index = 0;
+        report_index = 0;
+        expected_run_number = 0;
+        valid_seen = 1'b0;
+        clear_shadow();
+
+        // The bench sees reg_ack at the clk_reg edge after the one that raised it.
+        edge_count = 2 + int'((acked - third) / REG_PERIOD_NS);
+        if (!completed) fail("read of GROUPS across a clk_smp reset not answered");
+        else if (value == 32'h1F) kept++;
+        else if (value == 32'h0) begin
+          cleared++;
+          if (edge_count < earliest) earliest = edge_count;
+          if (acked <= third)
+            fail($sformatf("GROUPS read returned the reset value with reg_ack raised at clk_reg edge %0d after rst_smp_n rose (reset from %.2f ns for %.1f ns)",
+                           edge_count, 5.0 + 0.61 * start, lengths[length]));
+        end
+        else fail($sformatf("GROUPS read across a clk_smp reset returned %h, expected 0000001f or 0", value));
+        expect_register(ADDR_GROUPS, '0, "GROUPS after the reset across a read");
+      end
+    end
+    stream_hold = 1'b0;
+    $display("GROUPS read across %0d clk_smp resets: %0d returned 0x1F, %0d the reset value, the earliest of those raised at clk_reg edge %0d after the rise",
+             kept + cleared, kept, cleared, earliest);
+    if (kept == 0 || cleared == 0) fail("the reset sweep did not give both values");
   endtask
 
   // RESET OF CLK_REG
@@ -1910,6 +1984,121 @@ module danube_acq_tb;
     expect_status('0, "after a clear in the first clk_reg cycle after a clk_reg reset");
   endtask
 
+  // CTRL WRITE AT THE SINGLE STOP
+  // Raises a request so that a CTRL write is performed DELAY edges after the edge that takes the last sample of
+  // the run that ends at MARK_INDEX. At a clk_reg edge well clear of clk_smp the next clk_reg edge is eight clk_smp
+  // edges on, and a gap of 0 to 7 edges in the stream sets DELAY. While the phase is too close, gaps of eight edges
+  // hold the stream back.
+  task automatic single_stop_request(input int delay, input int write_edge, output longint request_edge, output bit placed);
+    int lead;
+    placed = 1'b0;
+    forever begin
+      @(posedge clk_reg);
+      lead = mark_index - sample_index;
+      if (lead > write_edge - delay + 6) continue;
+      if (lead < write_edge - delay - 1) begin
+        fail($sformatf("request for a write %0d edges after the last sample placed too late", delay));
+        return;
+      end
+      if (phase_clear()) break;
+      gap_soon(8);
+    end
+    gap_soon(write_edge - delay + 6 - lead);
+    request_edge = smp_cycle + 8;
+    @(posedge clk_reg);
+    if (smp_cycle != request_edge) fail($sformatf("request raised at clk_smp edge %0d, expected %0d", smp_cycle, request_edge));
+    placed = 1'b1;
+  endtask
+
+  // Each trial writes CTRL = 0x1 into a SINGLE run, performed 1 to 8 edges after its last sample, and then makes
+  // the next run SINGLE. A write before the edge at which the block takes SINGLE repeats the run from the next
+  // sample. A later one stops it, and the next run starts at the first count 0 after every unit is idle, which is
+  // taken as the time of the run's first report. The stream is held around that time, so that no count 0 falls
+  // close to it, and every run's reports must then come as long after its last sample as the first run's.
+  task automatic test_single_stop_write();
+    localparam int TRIALS = 8;
+    localparam int REPORT_WINDOW = 64;
+    logic [31:0] control;
+    logic [31:0] unused;
+    bit completed;
+    bit placed;
+    int write_edge;
+    longint request_edge;
+    longint first;
+    longint report_delay = -1;
+    longint last_edges [$];
+    load_case("basic");
+    bench_start(300000);
+    ready_mode = READY_HIGH;
+    program_case();
+    reg_write(ADDR_STATUS, STATUS_SMP_GAP);
+
+    // WRITE EDGE
+    find_write_edge(write_edge);
+    if (write_edge == -100) return;
+    wait_idle(BUSY_FALL_LIMIT + 400, "after the write edge trials");
+
+    // FIRST RUN
+    while (sample_index % COUNT_MODULO < 64 || sample_index % COUNT_MODULO > 128) @(posedge clk_smp);
+    first = (sample_index / COUNT_MODULO + 1) * COUNT_MODULO;
+    mark_index = first + (shadow[ADDR_GROUPS] + 1) * SAMPLES - 1;
+    mark_delay = 0;
+    mark_length = 0;
+    mark_edge = -1;
+    start_run(CTRL_RUN | CTRL_SINGLE);
+    if (sample_index >= first) fail("RUN written after count 0");
+
+    // TRIALS
+    for (int delay = 1; delay <= TRIALS; delay++) begin
+      single_stop_request(delay, write_edge, request_edge, placed);
+      if (!placed) return;
+      reg_access(1'b1, ADDR_CTRL, CTRL_RUN, unused, completed, 1'b1);
+      if (!completed) fail("CTRL write at the single stop not answered");
+      shadow[ADDR_CTRL] = CTRL_RUN;
+      wait (mark_edge >= 0);
+      if (request_edge + write_edge != mark_edge + delay)
+        fail($sformatf("CTRL write performed %0d edges after the last sample, expected %0d", request_edge + write_edge - mark_edge, delay));
+      reg_read(ADDR_CTRL, control);
+      if (control !== CTRL_RUN) begin
+        fail($sformatf("CTRL %h after a CTRL = 0x1 write performed %0d edges after the last sample of a single run, expected 00000001", control, delay));
+        wait_runs(delay, run_cycles() + 3 * GROUP_CYCLES);
+        reports_allowed = 1'b0;
+        return;
+      end
+      config_write(ADDR_CTRL, CTRL_RUN | CTRL_SINGLE);
+      last_edges.push_back(mark_edge);
+
+      // NEXT RUN
+      if (report_delay < 0) begin
+        wait_runs(delay, run_cycles() + 3 * GROUP_CYCLES);
+        report_delay = first_report_cycles[0] - mark_edge;
+      end
+      else begin
+        while (smp_cycle < mark_edge + report_delay - REPORT_WINDOW) @(posedge clk_smp);
+        gap_soon(2 * REPORT_WINDOW);
+        wait_smp(4);
+      end
+      if (delay < SINGLE_TAKE_EDGES) first = mark_index + 1;
+      else first = (sample_index + COUNT_MODULO - 1) / COUNT_MODULO * COUNT_MODULO;
+      mark_index = first + (shadow[ADDR_GROUPS] + 1) * SAMPLES - 1;
+      mark_edge = -1;
+    end
+
+    // LAST RUN
+    wait_idle(run_cycles() + 4 * GROUP_CYCLES, "in the last single run after the single stop trials");
+    wait_runs(last_edges.size() + 1, 400);
+    reports_allowed = 1'b0;
+    if (mark_edge >= 0) last_edges.push_back(mark_edge);
+    foreach (last_edges[i]) begin
+      if (i < first_report_cycles.size() && (first_report_cycles[i] - last_edges[i] > report_delay + REPORT_WINDOW / 2
+                                             || first_report_cycles[i] - last_edges[i] < report_delay - REPORT_WINDOW / 2))
+        fail($sformatf("first report of run %0d came %0d cycles after the last sample taken for it, the first run's %0d", i, first_report_cycles[i] - last_edges[i], report_delay));
+    end
+    $display("single stop trials: CTRL writes performed at edge %0d, first reports %0d cycles after each run's last sample", write_edge, report_delay);
+    expect_register(ADDR_CTRL, CTRL_SINGLE, "CTRL after the single stop trials");
+    expect_register(ADDR_RUN_COUNT, 32'(last_edges.size()), "RUN_COUNT after the single stop trials");
+  endtask
+
   // RESTART
   // A test after the first in a list starts as at time 0: both reset pins low, every other pin and bench
   // variable at its initial value, the cycle count at 0, and the monitors off until the reset has acted. The
@@ -2028,6 +2217,9 @@ module danube_acq_tb;
       "gap_single": fork test_gap_single(); join
       "gap_reset_smp": fork test_gap_reset_smp(); join
       "gap_reset_reg": fork test_gap_reset_reg(); join
+      "trim_extreme": fork test_trim_extreme(); join
+      "reset_read": fork test_reset_read(); join
+      "single_stop_write": fork test_single_stop_write(); join
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
