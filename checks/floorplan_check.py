@@ -445,7 +445,8 @@ def check_chains(layout, chains, chained=None):
     # counted apart and none may be on a chain, but for those that a metal-only change's chain report lists.
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_")}
     spare_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and name.startswith("spare_")}
-    # The next stage of a chain: the SI pins and ports that a net reaches through buffers and inverters.
+    # The next stage of a chain: the SI pins and ports that a net reaches through buffers and inverters, the
+    # clock inverters that repair also takes for data among them.
     def reached(net):
         frontier, visited, stages, ports = [net], set(), [], set()
         for _ in range(8):
@@ -459,7 +460,7 @@ def check_chains(layout, chains, chained=None):
                         ports.add(pin)
                     elif pin == "SI" and (inst in scan_flops or inst in spare_flops):
                         stages.append(inst)
-                    elif pin == "A" and inst in components and components[inst]["master"].startswith(("BUF", "INV")):
+                    elif pin == "A" and inst in components and components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")):
                         following.append(output_net.get(inst))
             frontier = following
         return stages, ports
