@@ -805,15 +805,25 @@ surface word against the cases. Its runs:
    * - ``floor_beams``
      - F at exactly a candidate's power at beams 0, 2, 4, 5 and 6 keeps it; with ``floor_tied`` (beam 1),
        ``floor_plateau`` (beam 3) and ``floor_register`` (beam 7) every beam has a candidate at exactly F
+   * - ``trim_extreme``
+     - antenna 0 at -8 - 8j with gain -2 - 2j, whose exact Q of 2,048 saturates to +7 (``0x00380038`` at delay
+       100)
+   * - ``single_stop_write``
+     - a CTRL = 0x1 write performed 1 to 8 clk_smp edges after the last sample of a SINGLE run stands, and the
+       next run starts as "Danube-ACQ ports and registers", section "Run control", says
+   * - ``reset_read``
+     - a read in flight at a clk_smp reset swept in phase and length returns its value from before or after the
+       reset, and one from after it is acknowledged no earlier than a read executed after the reset can be
 
 The sign-off takes at most twelve bench runs, so ``+test=`` takes a comma-separated list, which the bench runs
-in order in one simulation, each test from both resets and the bench's initial state. The floor tests are
-appended to seven of the runs above: ``basic,floor_none``, ``ready,floor_between``, ``plateau,floor_plateau``,
-``equal_beams,floor_unity``, ``wrap,floor_beams``, ``reset_smp,floor_register`` and ``crowded,floor_tied``.
+in order in one simulation, each test from both resets and the bench's initial state. The floor, SMP_GAP and
+later tests are appended to the runs above, each after the tests already there (``design.json`` lists the
+twelve runs): ``trim_extreme`` to ``equal_beams,floor_unity``, ``single_stop_write`` to
+``ready,floor_between,gap_single`` and ``reset_read`` to ``reset_smp,floor_register,gap_reset_smp``.
 Each test runs in a process of its own, so that the simulator builds the bench in about a minute (the
 testbench's notes give the figures).
 
-Seven checks of our own stand beside the sign-off:
+Eight checks of our own stand beside the sign-off:
 
 - ``make sim-odd`` runs the testbench's ``basic``, ``workload`` and ``wrap`` runs on the RTL at L = 11.
 - ``make sim-start`` runs the testbench's basic, reset_smp and reset_reg tests and every floor test on the RTL with every register
@@ -830,6 +840,8 @@ Seven checks of our own stand beside the sign-off:
   every beam and in one beam chosen at run time, and require a run of the bench to fail on each beam.
 - ``make bench-model`` runs the model's tests, checks every case against the model and generates the cases
   again, which must be identical.
+- ``make fault-mutants`` plants each of the three faults that release 1.7 mends, one changed line each, in a
+  copy of the RTL and requires the run that holds its test to fail in that test and to pass on the RTL.
 - ``make spare-report`` holds the spare clusters of the routed layout to their table, grid, ties, clocks and
   reach (section "Release 1.4"), and ``make spare-report-placed`` does so on the placed layout in CI.
 

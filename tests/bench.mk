@@ -1,6 +1,6 @@
 # BENCH CHECKS
 # Rules of the bench's own checks (mutants made by hand on a copy of the RTL), included by the Makefile.
-.PHONY: bench-model floor-mutant floor-beam-mutant regport-cut regport-cut-mutant gap-mutant
+.PHONY: bench-model floor-mutant floor-beam-mutant regport-cut regport-cut-mutant gap-mutant fault-mutants
 BENCH_CHECKS := $(CHECKS)/bench
 BENCH_SOURCES := $(SIM_MODELS) tb/$(TOP)_tb.sv
 CFAR := rtl/acq_cfar.sv
@@ -226,3 +226,60 @@ gap-mutant: $(GAP_MUTANT)/obj/sim
 		else echo "gap mutant: fault $(fault) not caught by $$run with '$(GAP_FAULT_FAIL_$(fault))'"; status=1; fi; fi;) \
 		exit $$status
 	@echo "gap mutant: both faults fail their run, which passes on the copy without one"
+
+# FAULT MUTANTS
+# The three faults of the release 1.6 RTL, each planted again by one changed line in a copy of the RTL. The run of
+# design.json that holds FAULT_TEST_<N> must pass on the RTL and fail on copy N by the bench's own checks, not a
+# time-out or crash, with its first failure in that test and FAULT_FAIL_<N> among its failures.
+FAULT_MUTANT := $(BENCH_CHECKS)/fault_mutants
+FAULT_MUTANTS := 1 2 3
+FAULT_MUTANT_SIMS := $(FAULT_MUTANTS:%=$(FAULT_MUTANT)/fault%/obj/sim)
+
+# Cross products summed in 12 bits
+# The sum is cut to 12 bits and sign-extended, because the 13-bit argument would otherwise widen it and 2048 would
+# not wrap to -2048. The report check of the case fails ahead of the test's surface reads.
+FAULT_RTL_1 := rtl/acq_input.sv
+FAULT_MATCH_1 := round_saturate(13'(product_iq\[a\]) + 13'(product_qi\[a\]))
+FAULT_PLANT_1 := round_saturate(13'(signed'(12'(product_iq[a] + product_qi[a]))))
+FAULT_TEST_1 := trim_extreme
+FAULT_FAIL_1 := ^BENCH FAIL surface near delay 100 after case trim_extreme: [0-9a-f]+ reads
+
+# SINGLE clears RUN over a CTRL write at the edge before
+FAULT_RTL_2 := rtl/acq_regs.sv
+FAULT_MATCH_2 := end else if (seq_single_stop && !ctrl_performed_last) begin
+FAULT_PLANT_2 := end else if (seq_single_stop) begin
+FAULT_TEST_2 := single_stop_write
+FAULT_FAIL_2 := ^BENCH FAIL CTRL 00000000 after a CTRL = 0x1 write performed [0-9]+ edges after the last sample of a single run
+
+# Answered request executed again after a clk_smp reset
+FAULT_RTL_3 := rtl/acq_regs.sv
+FAULT_MATCH_3 := if (request_level && answered) begin
+FAULT_PLANT_3 := if (1'b0) begin
+FAULT_TEST_3 := reset_read
+FAULT_FAIL_3 := ^BENCH FAIL GROUPS read returned the reset value with reg_ack raised at clk_reg edge
+
+$(FAULT_MUTANT_SIMS): $(FAULT_MUTANT)/fault%/obj/sim: $(RTL) $(BENCH_SOURCES) tests/bench.mk
+	@rm -rf $(FAULT_MUTANT)/fault$* && mkdir -p $(FAULT_MUTANT)/fault$*/rtl
+	@test "$$(grep -c "$(FAULT_MATCH_$*)" $(FAULT_RTL_$*))" -eq 1 \
+		|| { echo "fault mutants: fault $* matches no single line of $(FAULT_RTL_$*)"; exit 1; }
+	@sed "s/$(FAULT_MATCH_$*)/$(FAULT_PLANT_$*)/" $(FAULT_RTL_$*) > $(FAULT_MUTANT)/fault$*/rtl/$(notdir $(FAULT_RTL_$*))
+	@diff $(FAULT_RTL_$*) $(FAULT_MUTANT)/fault$*/rtl/$(notdir $(FAULT_RTL_$*)) > $(FAULT_MUTANT)/fault$*/rtl/fault.diff; \
+		test "$$(grep -c '^<' $(FAULT_MUTANT)/fault$*/rtl/fault.diff)" -eq 1 && test "$$(grep -c '^>' $(FAULT_MUTANT)/fault$*/rtl/fault.diff)" -eq 1 \
+		|| { cat $(FAULT_MUTANT)/fault$*/rtl/fault.diff; echo "fault mutants: the copy of fault $* does not differ from the RTL in exactly one line"; exit 1; }
+	@sed -n 's/^[<>] *//p' $(FAULT_MUTANT)/fault$*/rtl/fault.diff
+	$(call bench_build,$(FAULT_MUTANT)/fault$*,$(filter-out $(FAULT_RTL_$*),$(RTL)) $(FAULT_MUTANT)/fault$*/rtl/$(notdir $(FAULT_RTL_$*)))
+
+fault-mutants: $(BENCH_CHECKS)/rtl/obj/sim $(FAULT_MUTANT_SIMS)
+	@rm -rf $(FAULT_MUTANT)/runs && mkdir -p $(FAULT_MUTANT)/runs
+	@status=0; $(foreach fault,$(FAULT_MUTANTS), \
+		run="$(call bench_runs,$(FAULT_TEST_$(fault)))"; log=$(FAULT_MUTANT)/runs/fault$(fault); \
+		if test "$$(echo $$run | wc -w)" -ne 1; then echo "fault mutants: no single run holds $(FAULT_TEST_$(fault))"; status=1; else \
+		$(call bench_run,$(BENCH_CHECKS)/rtl,$$run,$${log}_rtl); \
+		$(call bench_pass,$${log}_rtl) || { echo "fault mutants: $$run fails on the RTL"; status=1; }; \
+		$(call bench_run,$(FAULT_MUTANT)/fault$(fault),$$run,$$log); \
+		if $(call bench_caught,$$log) && grep -m 1 "^BENCH FAIL" $$log.log | grep -qF "test $(FAULT_TEST_$(fault)), " \
+			&& grep -Eq '$(FAULT_FAIL_$(fault))' $$log.log; then \
+			{ grep -m 1 "^BENCH FAIL" $$log.log; grep -m 1 -E '$(FAULT_FAIL_$(fault))' $$log.log; } | uniq; \
+		else echo "fault mutants: fault $(fault) not caught by $(FAULT_TEST_$(fault)) in $$run with '$(FAULT_FAIL_$(fault))'"; status=1; fi; fi;) \
+		exit $$status
+	@echo "fault mutants: each fault fails its run, which passes on the RTL"
