@@ -14,7 +14,7 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 HANDOFF := $(BUILD)/handoff
-PACKAGE := build/handoff/1.6
+PACKAGE := build/handoff/1.7
 FROZEN_START := build/releases/1.1/build/flow/place.def
 # The work folder of the metal-only change checks (layer comparison, spares on chains).
 METAL_DIR := build/metal

@@ -118,37 +118,37 @@ constraints' on-chip-variation derates.
    * - clk_smp
      - SS
      - 140
-     - 242.5
-     - 273.9
-     - 263.6
-     - 262.2
+     - 243.9
+     - 279.1
+     - 268.4
+     - 262.8
    * - clk_smp
      - FF
      - 140
-     - 157.0
-     - 176.1
-     - 168.3
-     - 168.7
+     - 156.9
+     - 178.4
+     - 172.3
+     - 169.4
    * - clk_reg
      - SS
-     - 81
-     - 92.3
-     - 103.9
-     - 102.4
-     - 99.9
+     - 80
+     - 78.6
+     - 84.5
+     - 84.2
+     - 81.6
    * - clk_reg
      - FF
-     - 81
-     - 57.2
-     - 62.2
-     - 61.2
-     - 60.2
+     - 80
+     - 46.0
+     - 49.4
+     - 49.1
+     - 47.8
 
 The last column is the sign-off's own mean arrival over all the clock's registers, with its own extraction,
-against which it holds each port register (release 1.6: the farthest clk_smp port register 10.5 ps from it
-at SS, clk_reg 3.9 ps). The figures are those of release 1.6's release run. The clk_smp insertion delay over
-every register and memory clock pin is at most 350 ps by target: 312.1 ps at SS in the project's clock
-report.
+against which it holds each port register (release 1.7: the farthest clk_smp port register 10.3 ps from it
+at SS, clk_reg 0.5 ps). The figures are those of release 1.7's layout, from ``make handoff`` and the whole
+sign-off run with ``--record`` on its working build. The clk_smp insertion delay over every register and
+memory clock pin is at most 350 ps by target: 311.0 ps at SS in the project's clock report.
 
 Resets
 ======
@@ -393,6 +393,38 @@ reserved M7 tracks are those of 1.4, and the 1.6 abstract is byte for byte the 1
 The package is ``build/handoff/1.6/``, built by ``make handoff``, with the views and files of the 1.4 package.
 
 
+Release 1.7
+-----------
+
+Release 1.7 mends three faults of release 1.6's function, and the block is laid out again in the frozen
+outline. The ports, the pins and their order, the outline, the supply straps and the reserved M7 tracks are
+those of 1.4, and the 1.7 abstract is byte for byte the 1.4 abstract. What changes:
+
+- Function. These differ from 1.6 at the ports ("Danube-ACQ ports and registers"), and nothing else does:
+
+  - An antenna sample of -8 - 8j at a gain of -128 in both parts now trims to 0 + 7j as the plan's number
+    formats say. Release 1.6 gave 0 - 8j for it, and for no other sample and gain.
+  - A CTRL write performed at the third rising clk_smp edge after the edge that takes a SINGLE run's last
+    sample keeps its written value. Release 1.6 cleared RUN at the next edge, so a host that wrote
+    RUN = 1 there read CTRL = 0 and no further run started.
+  - A register request that the block has acknowledged when clk_smp is reset is acknowledged again after the
+    reset with the data it had, and is not executed again. Release 1.6 executed it again and could change
+    the read data while the port was capturing them.
+
+- Base layers. Every layer is new, so release 1.7 takes a full mask set, as 1.6 does.
+- Spare cells and scan. The 46 spare clusters are placed again, none of them taken. The chains are stitched
+  anew by location, 17 clk_smp chains of 972 or 973 flops and the clk_reg chain of 131.
+- Timing models. The models are written anew from the 1.7 layout. Each figure lies within the model check's
+  1 ps (looser) or 2 ps (stricter) of the block's own timing, and the reset pins' chip constraints move
+  (section "Timing models"): 786.2 ps on ``rst_smp_n`` and 960.8 ps on ``rst_reg_n`` at SS (1.6: 796.6 and
+  935.9 ps).
+- Clock arrivals. clk_smp reaches the port registers at 268.4 ps at SS and 172.3 ps at FF (nominal means
+  from the package; 1.6: 263.6 and 168.3 ps), clk_reg at 84.2 and 49.1 ps (1.6: 102.4 and 61.2 ps; section
+  "Clocks").
+
+The package is ``build/handoff/1.7/``, built by ``make handoff``, with the views and files of the 1.4 package.
+
+
 Timing models
 =============
 
@@ -429,21 +461,21 @@ the chip must add the bound.
      - constraint the chip must apply
    * - ``rst_smp_n``
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` to ``u_rst_smp.stage1*/D``
-     - setup to clk_smp of -92.3 ps at SS and -74.8 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 796.6 ps at SS and 865.4 ps at FF, and
+     - setup to clk_smp of -83.8 ps at SS and -73.3 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 786.2 ps at SS and 857.7 ps at FF, and
        ``set_false_path -hold``, both to the pin
    * - ``rst_reg_n``
      - the same to ``u_rst_reg.stage1*/D``
-     - setup to clk_reg of 18.1 ps at SS and 1.0 ps at FF; no hold arc
-     - ``set_max_delay -ignore_clock_latency`` of 935.9 ps at SS and 957.6 ps at FF, and
+     - setup to clk_reg of 48.3 ps at SS and 19.0 ps at FF; no hold arc
+     - ``set_max_delay -ignore_clock_latency`` of 960.8 ps at SS and 972.6 ps at FF, and
        ``set_false_path -hold``, both to the pin
 
 Setup and hold figures are for a rising pin. The timer subtracts the model's setup arc from a
 ``set_max_delay`` to the pin, so each value is the latest arrival that the block's bound allows at the
 pin, counted from the reset's source with clock latency ignored, plus that arc. The latest arrivals are
-888.9 ps on ``rst_smp_n`` and 917.8 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
-path from the pin to the first stage with its setup time (111.1 ps and 82.2 ps). The table's values are
-release 1.6's (``make check-models`` in its release run). A chip with one set of
+870.0 ps on ``rst_smp_n`` and 912.5 ps on ``rst_reg_n`` at SS, which are 1,000 ps less the block's own
+path from the pin to the first stage with its setup time (130.0 ps and 87.5 ps). The table's values are
+release 1.7's (``make check-models`` on its layout). A chip with one set of
 constraints for both corners takes the SS values, which are the smaller ones. ``make check-models``
 prints these values for the current layout.
 

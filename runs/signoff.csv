@@ -1,18 +1,18 @@
 name,figure,value
 danube_acq,bench_surface_cycles,8128
-danube_acq,cell_area_um2,11316.7
+danube_acq,cell_area_um2,11360.6
 danube_acq,core_area_um2,33086.4
 danube_acq,die_area_um2,34710.9
 danube_acq,excepted_endpoints,320
 danube_acq,exceptions,20
-danube_acq,hold_slack_ns,0.014365
+danube_acq,hold_slack_ns,0.014278
 danube_acq,max_delays_ns,1
 danube_acq,period_ns,1.0016
-danube_acq,power_mw,62.6197
-danube_acq,setup_slack_ns,0.097946
-danube_acq,synth_cells,54154
-danube_acq,timed_endpoints,68804
-danube_acq,wire_length_um,498045
+danube_acq,power_mw,62.4998
+danube_acq,setup_slack_ns,0.088843
+danube_acq,synth_cells,54103
+danube_acq,timed_endpoints,68812
+danube_acq,wire_length_um,486352
 danube_acq_metal,bench_surface_cycles,8128
 danube_acq_metal,cell_area_um2,10940.7
 danube_acq_metal,core_area_um2,33086.4
