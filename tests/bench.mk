@@ -230,7 +230,9 @@ gap-mutant: $(GAP_MUTANT)/obj/sim
 # FAULT MUTANTS
 # The three faults of the release 1.6 RTL, each planted again by one changed line in a copy of the RTL. The run of
 # design.json that holds FAULT_TEST_<N> must pass on the RTL and fail on copy N by the bench's own checks, not a
-# time-out or crash, with its first failure in that test and FAULT_FAIL_<N> among its failures.
+# time-out or crash, with its first failure in that test and FAULT_FAIL_<N> among its failures. The bench on the
+# RTL is built in the target's own folder, since CI runs the floor mutants' lane, which builds the shared one, at
+# the same time.
 FAULT_MUTANT := $(BENCH_CHECKS)/fault_mutants
 FAULT_MUTANTS := 1 2 3
 FAULT_MUTANT_SIMS := $(FAULT_MUTANTS:%=$(FAULT_MUTANT)/fault%/obj/sim)
@@ -269,12 +271,15 @@ $(FAULT_MUTANT_SIMS): $(FAULT_MUTANT)/fault%/obj/sim: $(RTL) $(BENCH_SOURCES) te
 	@sed -n 's/^[<>] *//p' $(FAULT_MUTANT)/fault$*/rtl/fault.diff
 	$(call bench_build,$(FAULT_MUTANT)/fault$*,$(filter-out $(FAULT_RTL_$*),$(RTL)) $(FAULT_MUTANT)/fault$*/rtl/$(notdir $(FAULT_RTL_$*)))
 
-fault-mutants: $(BENCH_CHECKS)/rtl/obj/sim $(FAULT_MUTANT_SIMS)
+$(FAULT_MUTANT)/rtl/obj/sim: $(RTL) $(BENCH_SOURCES)
+	$(call bench_build,$(FAULT_MUTANT)/rtl,$(RTL))
+
+fault-mutants: $(FAULT_MUTANT)/rtl/obj/sim $(FAULT_MUTANT_SIMS)
 	@rm -rf $(FAULT_MUTANT)/runs && mkdir -p $(FAULT_MUTANT)/runs
 	@status=0; $(foreach fault,$(FAULT_MUTANTS), \
 		run="$(call bench_runs,$(FAULT_TEST_$(fault)))"; log=$(FAULT_MUTANT)/runs/fault$(fault); \
 		if test "$$(echo $$run | wc -w)" -ne 1; then echo "fault mutants: no single run holds $(FAULT_TEST_$(fault))"; status=1; else \
-		$(call bench_run,$(BENCH_CHECKS)/rtl,$$run,$${log}_rtl); \
+		$(call bench_run,$(FAULT_MUTANT)/rtl,$$run,$${log}_rtl); \
 		$(call bench_pass,$${log}_rtl) || { echo "fault mutants: $$run fails on the RTL"; status=1; }; \
 		$(call bench_run,$(FAULT_MUTANT)/fault$(fault),$$run,$$log); \
 		if $(call bench_caught,$$log) && grep -m 1 "^BENCH FAIL" $$log.log | grep -qF "test $(FAULT_TEST_$(fault)), " \
