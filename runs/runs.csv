@@ -49,3 +49,6 @@ release_1_5,signoff,88.0,0.0,15.1,0,0,16752,66101,make signoff at the release ba
 gated_quads_first,route,97.9,0.0,14.4,0,0,17127.7,69622,"release 1.6 RTL (accumulator and drain gates per lane quad beside the tile gate) laid out afresh with the unchanged scripts, judged at groute (setup +81.5 ps, hold +15.0 ps) then routed: own clock report 44.3 / 312.1 ps; rules report 0; abstract byte for byte 1.4's; signoff --only power,slack,electrical: 62.62 mW against the 63.0 mW goal; the release 1.6 layout"
 record_1_6,signoff,97.9,0.0,14.4,0,0,17127.7,69622,"release 1.6 figures recorded by a whole sign-off run with --record on the working build (SIGNOFF PASS danube_acq: 30 passed; 1712 s at -j 8); power 62.62 mW (1.5: 65.553); hold +14.4 ps shift and +14.6 ps func at FF; gate activity 0.67305 (accumulator) and 0.08607 (drain) of the tile gates' rate"
 release_1_6,signoff,97.9,0.0,14.4,0,0,17127.7,69622,"make signoff at the release bars from a clean clone at d5d1fa2 (release 1.6) at 4 jobs: SIGNOFF PASS danube_acq (31 passed; 2634 s; record 16 of 16; power 62.62 mW against the 63.0 mW goal); own scripts all passed with gate-activity; sign-off failures: none; exit 0 in 2912 s; final DEF byte for byte the working build's (md5 8187b3615a8d5cbdb44d526dcc7627a8); abstract and models equal the committed views"
+mended_first_layout,signoff,88.8,,14.3,,,,,"release 1.7 RTL (the three mended faults) laid out with the 1.6 scripts; signoff --only power,slack,electrical,clocks,drc: electrical failed on 27 scan-enable pins over the 0.32 ns slew limit (worst 0.356 ns) behind a BUFx2 that the global-route repair added after scan_en's tree was sized; power 62.5 mW"
+record_1_7,signoff,88.8,0.0,14.3,0,0,17172,70434,"release 1.7 figures recorded by a whole sign-off run with --record on the working build of 298a497 (SIGNOFF PASS danube_acq: 30 passed; 2049 s at -j 8) after scan_en's tree is sized again behind each repair: power 62.50 mW (1.6: 62.62); hold +14.3 ps func and shift at FF; shift setup +777.9 ps; 54103 synthesized cells; coverage 100%; mutants 28 of 30 and 20 of 20"
+release_1_7,signoff,88.8,0.0,14.3,0,0,17172,70434,"make signoff at the release bars from a clean clone at 4c35650 (release 1.7) at 4 jobs with CI beside it for its first 17 minutes: SIGNOFF PASS danube_acq (31 passed; 3844 s; record 16 of 16; power 62.50 mW against the 63.0 mW goal); own scripts all passed with gate-activity; sign-off failures: none; exit 0 in 4232 s; final DEF byte for byte the working build's (md5 528facb1bc19fe2eb5122286cf0ea615); abstract and models equal the committed views; peak used memory 21.6 GB"

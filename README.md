@@ -9,20 +9,24 @@ run. It is one flat level, `danube_acq`, on ASAP7 at 998.4 MHz, with ten SRAM ma
 ![Routed layout: fold macros in two columns at the west, power macros at the east, pins on all four edges](doc/layout.png)
 ![Standard-cell density of the routed layout, macros in grey: the array at the west of its stripes, an empty strip before the west power macro](doc/density.png)
 
-**Release 1.6 is commit d5d1fa2.** It is the respin for the chip's next base layers: the RTL carries release
-1.5's function (STATUS[5] SMP_GAP, ID revision 0x02), each beam tile's lane quads clock their accumulators and
-drain registers through gates of their own, and the block is laid out afresh in the frozen outline with the full
-spare grid. `make signoff`, run from a clean checkout of commit d5d1fa2 with an empty build folder, built the
-block to GDS and the hand-off package and ran the sign-off command at the release bars: `SIGNOFF PASS
-danube_acq: 31 passed; not applicable: antenna, levels, faults` (2,634 s), with every script of the project's
-own passing (`sign-off failures: none`, 2,912 s for the whole `make signoff`; `runs.csv` row `release_1_6`).
-Power on the workload is 62.62 mW against the respin's goal of 63.0 mW (1.5: 65.55 mW). The abstract is byte
-for byte 1.4's. CI on a clean checkout of that commit with an empty HOME passed all 22 steps in 818 s. Later
-commits change this README, the run records and the integration notes, which
-cite this run; none changes a source of the layout, the bench or the sign-off.
+**Release 1.7 is commit 4c35650.** It mends three faults of release 1.6's function: the trim's Q part
+overflowed for a sample of -8 - 8j at a gain of -2 - 2j, a CTRL write performed at the edge at which the block
+takes SINGLE was undone, and a read in flight at a clk_smp reset could change its data under the register
+port's capture. Each has a test in the testbench that failed on the 1.6 RTL, and the block is laid out afresh
+in the frozen outline with the full spare grid. `make signoff`, run from a clean checkout of commit 4c35650
+with an empty build folder and no HOME, built the block to GDS and the hand-off package and ran the sign-off
+command at the release bars: `SIGNOFF PASS danube_acq: 31 passed; not applicable: antenna, levels, faults`
+(3,844 s), with every script of the project's own passing (`sign-off failures: none`, 4,232 s for the whole
+`make signoff`; `runs.csv` row `release_1_7`). Its final DEF is the working build's byte for byte. Power on the
+workload is 62.50 mW against the goal of 63.0 mW (1.6: 62.62 mW). The abstract is byte for byte 1.4's. CI on a
+clean checkout of that commit with an empty HOME passed all 23 steps in 1,009 s, run beside the release run.
+Later commits change this README and the run records, which cite this run; none changes a source of the layout,
+the bench or the sign-off.
 
-Release 1.5 is commit cb4fe8a: SMP_GAP and ID revision 0x02 made in metal alone on the release 1.4 database,
-signed off at two levels. Release 1.4 is commit 93fa33a: the spare cells, laid out again in the frozen outline.
+Release 1.6 is commit d5d1fa2: release 1.5's function in the RTL and the array's accumulators and drain
+registers clock-gated, laid out afresh. Release 1.5 is commit cb4fe8a: SMP_GAP and ID revision 0x02 made in
+metal alone on the release 1.4 database, signed off at two levels. Release 1.4 is commit 93fa33a: the spare
+cells, laid out again in the frozen outline.
 
 ## Releases
 
@@ -37,7 +41,8 @@ checks release N's commit out into `build/releases/N` as a worktree and runs its
 | 1.3 | 95106be | the memory clocks gated by access, laid out again in the frozen outline | `make release RELEASE=1.3 RELEASE_TARGET=signoff` |
 | 1.4 | 93fa33a | spare cells for metal-only changes, laid out again in the frozen outline | `make signoff` at that commit |
 | 1.5 | cb4fe8a | SMP_GAP and ID revision 0x02 in metal alone on the 1.4 database, signed off at two levels | `make release RELEASE=1.5` (the change's layout, `make metal` at that commit); `make release-1.5-compare` |
-| 1.6 | d5d1fa2 | 1.5's function in the RTL, the array's accumulators and drain registers gated, laid out afresh in the frozen outline | `make signoff` at that commit |
+| 1.6 | d5d1fa2 | 1.5's function in the RTL, the array's accumulators and drain registers gated, laid out afresh in the frozen outline | `make release RELEASE=1.6 RELEASE_TARGET=signoff` |
+| 1.7 | 4c35650 | three faults of 1.6's function mended, laid out afresh in the frozen outline | `make signoff` at that commit |
 
 `make release RELEASE=1.3` was tried as far as synthesis: its netlist, md5 612bd3f4e38e4ca78e1df27dae54ee88
 (53,126 cells in the synthesis log, 53,116 as the sign-off counts them), is the netlist of release 1.4, whose
@@ -48,9 +53,36 @@ the 1.2 release run, md5 204347c28daff976dedb20fcd84394e1. `make release RELEASE
 start of the sign-off's frozen table (its netlist is the 1.0 netlist, md5 4bb3105a50a267661190a3f7c015bc24).
 The whole `signoff` target of the earlier releases was not run through it. `make release-1.5-compare` rebuilt
 release 1.5's metal stage from its commit on the working build, and its final DEF equalled the 1.5 release
-run's byte for byte (md5 260e98bb3aa0aaab8c90dae86a5cf3ff; it fails with another checksum given).
+run's byte for byte (md5 260e98bb3aa0aaab8c90dae86a5cf3ff; it fails with another checksum given). `make release
+RELEASE=1.6` was not run; release 1.6's figures come from its release run (run record "Release 1.6").
 
 ## Release notes
+
+Release 1.7 mends three faults of release 1.6's function (run record "Release 1.7"). Nothing else at the ports
+changes, and ID still reads revision 0x02.
+
+- Trim. `acq_input` summed the cross products in 12 bits, so Q = 2,048 for x = -8 - 8j at gain -2 - 2j
+  (TRIM 0x8080) wrapped and saturated to -8 instead of +7. The sums and the rounding's argument are 13 bits.
+- SINGLE. The register file cleared RUN at the fourth edge after a SINGLE run's last sample on a decision
+  the sequencer took at the third from SINGLE's old value, so a CTRL write performed at the third edge was
+  undone. The clear now gives way to a CTRL write performed at the edge before it too. The interface
+  specification states when the block takes SINGLE ("Run control").
+- Register port. After a clk_smp reset, a request that had been acknowledged was executed again and its read
+  data reloaded while the clk_reg side could be taking them. A request now counts as answered until its
+  level falls, through a clk_smp reset too, and after the reset is acknowledged again with the data it had. The
+  sign-off's reason for the held-data crossing and the plan's section "Clocks, resets and test" say so.
+- Tests. `trim_extreme` (a new model case), `single_stop_write` and `reset_read` are appended to three of the
+  twelve runs, each after the tests already there, since the sign-off takes no more runs. Each failed on the
+  1.6 RTL, and `make fault-mutants` (in CI) plants each fault again and requires its run to fail.
+- Layout. Laid out afresh with the same scripts but one change: scan_en's tree is sized again after each
+  repair, since the first layout left a BUFx2 of the repair driving 26 scan-enable pins 36 ps over the slew
+  limit, which the layout tool's timer cannot see under case analysis. The floorplan check follows a scan
+  chain through clock inverters too. Power 62.50 mW, setup +88.8 ps, hold +14.3 ps. The abstract is byte for
+  byte 1.4's; the timing models, clock arrivals and reset constraints moved (integration notes, section
+  "Release 1.7").
+- The interface specification also closes five outcomes that a reader could not find: when a CFAR ends
+  after a run's last sample, acknowledges around a clk_reg reset, a RUN = 1 write as a run could start,
+  stopped clocks, and an abort as a CFAR ends.
 
 Release 1.6 takes release 1.5's function into the sources and gates the array's idle registers (plan,
 section "Release 1.6"; run record "Release 1.6").
@@ -77,8 +109,8 @@ section "Release 1.6"; run record "Release 1.6").
   the array's registers take 2.71 mW less and the tree's buffers 0.78 mW less, while the gates' logic and
   more hold buffers add about 0.49 mW. Own clock report 44.3 / 312.1 ps. The abstract is byte for byte 1.4's;
   the timing models moved and are renewed in `views/`.
-- Hand-off. `make handoff` builds `build/handoff/1.6/`, with the files of the 1.4 package (integration
-  notes, section "Release 1.6").
+- Hand-off. At its commit, `make handoff` builds `build/handoff/1.6/`, with the files of the 1.4 package
+  (integration notes, section "Release 1.6").
 
 Release 1.5 kept release 1.4's flow, RTL, netlist, layout, testbench, cases, design description and pending
 list unchanged; at its commit the change's RTL, specification, model and bench are patches in `eco/` that
@@ -174,10 +206,10 @@ write while BUSY is refused with WRITE_ERR, and a clk_smp reset returns F to 1. 
 at 0x007, reads 0 there and ignores writes without an error. Release 1.1 made the change as an ECO on the 1.0
 routed database (run record "Release 1.1 ECO").
 
-`make handoff` builds the package that chip integration receives, release 1.6's `build/handoff/1.6/`: the
+`make handoff` builds the package that chip integration receives, release 1.7's `build/handoff/1.7/`: the
 GDS, the final netlist, its SPEF, the abstract LEF, timing models at SS and FF, the SDC of each mode, the clock
 arrivals at the port registers at SS and FF, the rules report and the spare report, with a `MANIFEST` of each
-file's SHA-256 and size. Release 1.5's package comes from its commit (`make release RELEASE=1.5
+file's SHA-256 and size. Earlier releases' packages come from their commits (`make release RELEASE=1.6
 RELEASE_TARGET=handoff`, not run this time). The
 abstract and the models are also committed under `views/`, and the sign-off holds them equal to the built
 ones.
@@ -185,14 +217,14 @@ ones.
 What the integrator must know first (integration notes):
 
 - Each reset pin needs a constraint at the chip that no Liberty arc can carry: `set_max_delay
-  -ignore_clock_latency` of 796.6 ps (`rst_smp_n`) and 935.9 ps (`rst_reg_n`) at SS to the pin, and
+  -ignore_clock_latency` of 786.2 ps (`rst_smp_n`) and 960.8 ps (`rst_reg_n`) at SS to the pin, and
   `set_false_path -hold`. Each reset must stay low for at least four cycles of its running clock.
 - The models' delays are nominal: derate them by 0.95 and 1.05 as any cell's, and leave their checks
   without a derate.
 - Every third M7 track, pitch 0.192 um from x = 0.032 um at the west edge, is free for the chip's routing
   over the block; M8 and M9 are free between the block's supply straps, which are its supply pins.
-- The port budgets count from the clocks' arrival at the port registers: clk_smp 263.6 ps at SS and
-  168.3 ps at FF, clk_reg 102.4 and 61.2 ps, nominal means (section "Clocks").
+- The port budgets count from the clocks' arrival at the port registers: clk_smp 268.4 ps at SS and
+  172.3 ps at FF, clk_reg 84.2 and 49.1 ps, nominal means (section "Clocks").
 - The block uses 1.55% of its 2.5% static IR budget with its top straps fed ideally.
 - Timing into and out of the memories rests on their typical-only views and is an estimate.
 - The 18 scan chains invert at every flop.
@@ -201,59 +233,74 @@ What the integrator must know first (integration notes):
 
 ## Targets and results
 
-"Release run" is `make signoff` at the release bars from a clean checkout: commit cb4fe8a for 1.5 (its level
-`danube_acq_metal`; run record "Sign-off from a clean checkout") and commit d5d1fa2 for 1.6 (run record
-"Release 1.6"). The `make` targets named in the last column ran in the 1.6 release run, or on its working
-build, whose final DEF it repeated byte for byte (md5 8187b3615a8d5cbdb44d526dcc7627a8).
+"Release run" is `make signoff` at the release bars from a clean checkout: commit d5d1fa2 for 1.6 (run record
+"Release 1.6") and commit 4c35650 for 1.7 (run record "Release 1.7"). The `make` targets named in the last
+column ran in the 1.7 release run, or on its working build, whose final DEF it repeated byte for byte (md5
+528facb1bc19fe2eb5122286cf0ea615).
 
-| target (specification) | limit | 1.5 | 1.6 | run |
+| target (specification) | limit | 1.6 | 1.7 | run |
 |---|---|---|---|---|
-| power on the sustained workload (release goal) | 63.0 mW (1.5: 70.0 mW) | 65.6 mW (65.553), of which 41.6 mW in the macros and 0.12 mW in the spares | 62.6 mW (62.620), the same macros and spares | release run; `make power-table` |
-| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +88.0 ps (func), +738.8 ps (shift) | +97.9 ps (func, in the CFAR), +731.2 ps (shift) | release run |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15.1 ps (func and shift, FF) | +14.6 ps (func), +14.4 ps (shift), FF | release run |
-| gate enables, setup at SS / hold at FF | slack >= 0 | tile +386.7 / +116.7 ps; fold +251.8 / +105.3; power +412.2 / +137.0 | tile +423.7 / +106.2; accumulator +391.3 / +93.2; drain +392.8 / +101.2; fold +228.2 / +161.7; power +515.9 / +146.0 | `make worst-paths` |
-| new gates' activity against their tile gates' on the workload | share within 5% | no such gates | accumulator 0.67305 (87/129: 0.67442), drain 0.08607 (11/129: 0.08527); no quad gate edge in a shut tile (RTL `mask` run) | `make gate-activity`, `make sim-gate-mask` |
-| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 8.6 ps (func) and 18.2 ps (shift) at SS | met; within 10.5 ps (func) and 21.5 ps (shift) at SS | release run |
-| clk_smp skew | 80 ps | 44.0 ps (sign-off), 49.0 ps (own clock report) | 40.0 ps (sign-off), 44.3 ps (own clock report, SS) | release run; `make clock-report` |
-| clk_smp insertion delay | 350 ps | 306.9 ps latest (own clock report); 258.8 ps mean (sign-off) | 312.1 ps latest (own clock report); 262.2 ps mean (sign-off) | `make clock-report`; release run |
-| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | 21 taken, 899 free; reach over clusters with a free gate or flop 32.8 um | 46 clusters of 20 cells, none taken; 32.8 um | `make spare-report` |
-| SLVT share of cells | 35% | 9.76% | 10.09% (6,632 of 65,742) | `make slvt-share` |
-| static IR drop per rail | 2.5% | 1.56% (VDD) | 1.55% (VDD), 0.86% (VSS) | release run |
+| power on the sustained workload (release goal) | 63.0 mW | 62.6 mW (62.620), of which 41.6 mW in the macros and 0.12 mW in the spares | 62.5 mW (62.500), the same macros and spares | release run; `make power-table` |
+| clk_smp period, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | slack >= 0 | +97.9 ps (func, in the CFAR), +731.2 ps (shift) | +88.8 ps (func, in the transform), +777.9 ps (shift) | release run |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +14.6 ps (func), +14.4 ps (shift), FF | +14.3 ps (func and shift), FF | release run |
+| gate enables, setup at SS / hold at FF | slack >= 0 | tile +423.7 / +106.2; accumulator +391.3 / +93.2; drain +392.8 / +101.2; fold +228.2 / +161.7; power +515.9 / +146.0 | tile +438.3 / +113.4; accumulator +402.4 / +103.0; drain +331.5 / +99.1; fold +234.5 / +140.1; power +384.2 / +139.1 | `make worst-paths` |
+| new gates' activity against their tile gates' on the workload | share within 5% | accumulator 0.67305 (87/129: 0.67442), drain 0.08607 (11/129: 0.08527); no quad gate edge in a shut tile (RTL `mask` run) | the same | `make gate-activity`, `make sim-gate-mask` |
+| port budgets (smp 420 ps in, rpt 500 ps out, reg 3.6 ns); port registers near the mean arrival (50.1 ps func, 500 ps shift) | met | met; within 10.5 ps (func) and 21.5 ps (shift) at SS | met; within 10.3 ps (func) and 20.7 ps (shift) at SS | release run |
+| clk_smp skew | 80 ps | 40.0 ps (sign-off), 44.3 ps (own clock report, SS) | 39.4 ps (sign-off), 44.6 ps (own clock report, SS) | release run; `make clock-report` |
+| clk_smp insertion delay | 350 ps | 312.1 ps latest (own clock report); 262.2 ps mean (sign-off) | 311.0 ps latest (own clock report); 262.8 ps mean (sign-off) | `make clock-report`; release run |
+| spare clusters: cells by master, grid points, ties, clocks on ungated clk_smp, port bands; reach | table; 35 um | 46 clusters of 20 cells, none taken; 32.8 um | the same; 32.8 um | `make spare-report` |
+| SLVT share of cells | 35% | 10.09% (6,632 of 65,742) | 9.29% (6,180 of 66,554) | `make slvt-share` |
+| static IR drop per rail | 2.5% | 1.55% (VDD), 0.86% (VSS) | 1.55% (VDD), 1.27% (VSS) | release run |
 | rules report: shapes on reserved M7 tracks; trunk length off M6/M7; missing padding | 0 | 0; 0 um; 0 | 0; 0 um; 0 | `make rules-report` |
-| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | byte for byte the 1.4 abstract | byte for byte the 1.4 abstract; 222 pins | `make check-abstract`; release run (rebuilt) |
-| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | base layers and M6/M7 unchanged against 1.4 | 0 changes on each | release run (frozen) |
-| timing models against the routed block, SS and FF | met | the same check passes | every figure within 1 ps (looser) or 2 ps (stricter), 872 figures a corner, no miss | `make check-models` |
-| scan: 18 chains, lengths, spare flops on no chain | met | chain 2 of 971 with the flag's spare flop | 17 clk_smp chains of 972 or 973 flops and 131 on clk_reg; 92 spare flops on no chain | `make check-floorplan`, `make scan-shift` |
+| abstract LEF: reserved M7 tracks open, pins as in the DEF | met | byte for byte the 1.4 abstract; 222 pins | byte for byte the 1.4 abstract; 222 pins | `make check-abstract`; release run (rebuilt) |
+| frozen ports, pins, pin order and outline against release 1.1's placed layout | unchanged | 0 changes on each | 0 changes on each | release run (frozen) |
+| timing models against the routed block, SS and FF | met | every figure within 1 ps (looser) or 2 ps (stricter), no miss | the same, 882 figures a corner as Liberty and 872 in a top, no miss | `make check-models` |
+| scan: 18 chains, lengths, spare flops on no chain | met | 17 clk_smp chains of 972 or 973 flops and 131 on clk_reg; 92 spare flops on no chain | the same | `make check-floorplan`, `make scan-shift` |
 | surface period (`FIGURE surface_cycles`) | 8,128 cycles | 8,128 | 8,128 | release run |
-| die area, fixed at RTL freeze; starting utilization, aspect | 34,711 um2; 48%, about 1.5:1 | 34,710.9 um2; 47.9%, 1.500 | the same | release run; `make check-floorplan` |
-| cells (planned about 50,000) | 150,000 synthesized | 53,429 synthesized (patched RTL), 62,221 placed | 54,154 synthesized, 65,742 placed | release run |
+| die area, fixed at RTL freeze; starting utilization, aspect | 34,711 um2; 48%, about 1.5:1 | 34,710.9 um2; 1.500 | 34,710.9 um2; 48.7%, 1.500 | release run; `make check-floorplan` |
+| cells (planned about 50,000) | 150,000 synthesized | 54,154 synthesized, 65,742 placed | 54,103 synthesized, 66,554 placed | release run |
 | DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | release run |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 20 of 20 | 100% lines and branches; 28 of 30 and 20 of 20 (survivors: `u_dft0.product_valid`, one accumulator gate's latch input stuck at 1, which `make sim-gate-mask-selftest` catches) | release run |
-| planted faults of the project's own: floor compare, register-port cut, SMP_GAP, the gates' enables | fail a run | floor and regport-cut on the 1.4 level; SMP_GAP in the metal bench self-test | all fail their runs | CI |
-| equivalence of the netlist with the RTL | proved | the changed netlist with the patched RTL (24 s) | placed netlist in one job (19 s); the sign-off's equiv and rtl checks | `make equiv`; release run |
-| CI on a clean checkout | 20 min | 552 s (21 steps) | 818 s (22 steps, commit d5d1fa2; 787 s at 571a76e) | CI trials |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 20 of 20 | 100% of 1,004 lines and 356 branches; 28 of 30 and 20 of 20 (the same survivors: `u_dft0.product_valid`, one accumulator gate's latch input stuck at 1, which `make sim-gate-mask-selftest` catches) | release run |
+| planted faults of the project's own: floor compare, register-port cut, SMP_GAP, the gates' enables, the three faults that 1.7 mends | fail a run | all but the last three fail their runs | all fail their runs | CI (`make fault-mutants` for the last three) |
+| equivalence of the netlist with the RTL | proved | placed netlist in one job (19 s); the sign-off's equiv and rtl checks | placed netlist in one job (20 s); the sign-off's equiv and rtl checks | `make equiv`; release run |
+| CI on a clean checkout | 20 min | 818 s (22 steps, commit d5d1fa2) | 1,009 s (23 steps, commit 4c35650, beside the release run) | CI trials |
 
 Power by kind, from the sign-off's own figures (`make power-table` reads the same run's instances and equals
 each figure to 0.0001 mW):
 
-| kind | 1.5 (mW) | 1.6 (mW) |
+| kind | 1.6 (mW) | 1.7 (mW) |
 |---|---|---|
-| clock (gates and tree buffers) | 4.54 | 3.82 |
-| sequential | 13.12 | 10.41 |
-| combinational | 6.31 | 6.80 |
-| macros: Liberty (nearly all clock-pin energy) | 11.58 | 11.59 |
+| clock (gates and tree buffers) | 3.82 | 3.71 |
+| sequential | 10.41 | 10.42 |
+| combinational | 6.80 | 6.78 |
+| macros: Liberty (nearly all clock-pin energy) | 11.59 | 11.60 |
 | macros: the specification's IR figure, 2.5 and 5 mW a macro | 30.00 | 30.00 |
-| total | 65.55 | 62.62 |
+| total | 62.62 | 62.50 |
 
 The run is repeatable, since every stage pins its thread count: the working build's flow, run twice, gave the
 same final DEF byte for byte. Timing through the SRAM macros rests on their typical-only Liberty views with a
 10% derate, so those figures, and the power of the macros, are estimates. The memories have no layout in the
 kit and are black boxes in the GDS. The block is one flat level, so flat timing across a hierarchy does not
-apply. What bounds each margin is in the run records "Release 1.4" and "Release 1.6".
+apply. What bounds each margin is in the run records "Release 1.4", "Release 1.6" and "Release 1.7".
 
 ## Open items and known weaknesses
 
-Release 1.6:
+Release 1.7:
+
+- `reset_read` holds a read that returns the reset value to an acknowledge from the third clk_reg edge after
+  `rst_smp_n` rises, and the mended RTL answers exactly at that edge in 35 of its 62 such reads, so the test
+  has no margin in edge count. A port that reloaded the read data later than that would pass it: the bench
+  may not look inside the block, and the crossing's steadiness is argued from the RTL, not measured.
+- `single_stop_write` takes a run's first report as the moment every unit is idle, within 64 cycles, which
+  the specification does not state; a wrong guess fails the test rather than passing it.
+- The trim case keeps CFAR_FLOOR at its reset value, since the model's tests fix the set of floor files.
+- Other sums and registered decisions of the same kind were looked for by reading `acq_input` and `acq_regs`
+  only; no sweep was run for them.
+- The sign-off takes twelve bench runs, so the new tests are appended to three runs rather than given runs
+  of their own.
+- No test patterns are generated for the changed logic.
+
+Carried from release 1.6:
 
 - The new gates' masked-tile rule is judged in RTL simulation only (`make sim-gate-mask`): the sign-off's
   workload masks no tile, and its gate-level activity opens every gate in reset.
@@ -271,7 +318,8 @@ Release 1.6:
 - The SMP_GAP bench's self-test against the 1.4 RTL was retired with the metal level; its planted faults run
   as `make gap-mutant`.
 - No test patterns are generated for the new gates and their enables.
-- The release run's memory use was not logged.
+- The 1.6 release run's memory use was not logged. In the 1.7 release run the machine's used memory peaked
+  at 21.6 GB while CI ran beside it and at 15.2 GB after CI had ended (`free`, sampled every 20 s).
 
 Release 1.5 (at its commit; the metal level is retired):
 
@@ -385,11 +433,11 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, the spare report on it, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, the zero-chip runs, the lane quad gates' edge counts, and the bench's own checks with their planted faults |
+| `bash .ci/run` | the CI: the lock and function checks of the sign-off, model checks, the flow through global placement, the spare report on it, equivalence, the early sign-off, the floorplan check and its self-tests, the RTL runs at an odd lane count and from all-ones and all-zeros starts, the zero-chip runs, the lane quad gates' edge counts, and the bench's own checks with their planted faults, those of the three faults that 1.7 mends among them |
 | `make place` | synthesis, floorplan, grid, scan and placement, with their checks |
 | `make eco` | the scripted repair stage on the routed database; on the 1.4 database it found nothing to repair (flow timing +84.1 ps setup, +15.9 ps hold), so the sign-off reads the final database |
 | `make floor-mutant`, `make floor-beam-mutant`, `make bench-model` | the floor compare made > in every beam and in each beam alone must fail a bench run; the model, the cases and their second generation agree |
-| `make handoff` | the hand-off package in `build/handoff/1.6/` with its manifest and the abstract's check |
+| `make handoff` | the hand-off package in `build/handoff/1.7/` with its manifest and the abstract's check |
 | `make check-models` | the hand-off timing models against the routed block's own timing at SS and FF |
 | `make worst-paths` | the worst path of each group, the enables of the memory, tile, accumulator and drain gates among them, timed with a sign-off run's extraction and constraints |
 | `make power-table` | the sign-off run's power by unit and kind, held to its own figures (`POWER_BASELINE=DIR` prints another run beside it) |
@@ -402,6 +450,7 @@ installed `signoff` command is the project's sign-off; only its `SIGNOFF PASS` i
 | `make sim-zero-chip`, `make sim-zero-chip-selftest` | ten bench tests on the model's cases rotated so that chip 0 is zero; the self-test fails an accumulator enable without its `pass_start` leg |
 | `make gate-activity`, `make sim-gate-mask` (and their `-selftest`) | each lane quad gate's activity against its tile gate's, on a sign-off run's workload and in the RTL's `mask` and `workload` runs |
 | `make gap-mutant` | two planted faults of the SMP_GAP register must fail their bench runs |
+| `make fault-mutants` | the three faults that release 1.7 mends, each planted again as one changed line, must fail the runs that hold their tests |
 | `make frozen-pins` | the pins of release 1.1's placed layout written to `flow/frozen_pins.tcl` |
 | `make signoff` | the flow to GDS, the package, release 1.1's placed layout for the frozen table, the whole sign-off at the release bars and the project's own checks; passes only on `SIGNOFF PASS` |
 
